@@ -317,11 +317,20 @@ module frag_assemble import bond_pkg::*; (
     );
   end
 
+  // The even word of a pair is taken whenever the head is an even word, not
+  // only when it goes, so the gate waits for the line's word count alone. The
+  // words of a chunk are consecutive on the link, so the head that follows
+  // a held even word is its odd partner, and a head that waits is taken again
+  // unchanged.
+  logic head_odd;
+
+  assign head_odd = ~head_first & ctx_words[line][0];
+
   gated_reg #(.WIDTH(32)) u_even_word (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (line_word & ~marker_go & ~abort_any & ~stale_open & kept & ~index[0]),
+    .enable  (head_valid & ~head_marker & ~head_odd),
     .d       (head_data),
     .q       (even_word)
   );
@@ -434,11 +443,14 @@ module frag_assemble import bond_pkg::*; (
     end
   end
 
+  // Both request registers are written in every cycle in which no request
+  // is pending, like the bank write entry, since the slot table reads them
+  // only while one is offered
   gated_reg #(.WIDTH(38)) u_request (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (cr_load),
+    .enable  (~cr_pending),
     .d       ({load_group, load_seq, load_head, load_tail, load_cells}),
     .q       ({cr_group, cr_seq, cr_head, cr_tail, cr_cells})
   );
@@ -447,7 +459,7 @@ module frag_assemble import bond_pkg::*; (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (cr_frame_load),
+    .enable  (~cr_pending),
     .d       ({head_first ? head_sop : ctx_sop[ctx_line], head_first ? head_eop : ctx_eop[ctx_line],
                index, head_bytes}),
     .q       ({cr_sop, cr_eop, cr_bytes})
