@@ -260,11 +260,14 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - The release path took 7 cycles against the 6 required, since the
        bank requests are registered at the macros.
      - serious
-     - Partly fixed. The release reader keeps a copy of the last slot-table
-       write and issues the first pair from it, so a release whose entry is
-       the last one written takes 6 cycles. A release after an expiry or a
-       skip, or one whose entry was written before another commit, still
-       takes 7. Listed as a miss.
+     - Fixed. The release reader issues the first pair from a copy of the
+       entry that is likely released next, the last one written for its
+       group's expected ID or one prefetched from the slot table. An expiry
+       prefetches the slot it jumps to a cycle before the jump, and a skip
+       prefetches the new expected slot. Every release of the check takes 6
+       cycles, those after an expiry included. A release still takes 7 when
+       the slot table's port is contended at the prefetch or between the
+       copy and the release.
      - ``make check-release-latency``
    * - T12
      - In ``port_reset`` (seed 1) a group's lines fall on both ports one

@@ -298,6 +298,19 @@ slot entry, walks its cell chain, reads the banks and frees each cell after
 its last word is read. The next fragment's slot read overlaps the current
 fragment, so fragments leave back to back without an idle cycle.
 
+The reader keeps a copy of the slot entry that is likely to be released
+next, so that it can start a fragment before the release's own slot read
+returns. The copy is either the entry last written for its group's expected
+ID or the entry last prefetched. The slot that an expiry jumps to is
+prefetched in the cycle in which the expiry engine finds it, one cycle before
+the jump, and the new expected slot after a skip is prefetched in the cycle
+of the skip. A prefetch is a read of the slot table that takes the port only
+in a cycle in which no release read and no commit needs it, so it never
+delays a commit. The SRAM holds the prefetched entry at its output until the
+next read, which therefore ends a prefetched copy. A write of the copied slot
+ends either kind of copy. Other writes leave it, because the fragments that
+arrive around a skip are later IDs of the same group.
+
 The reader packs each group's fragments into contiguous frame bytes and keeps
 up to three residual bytes per group. When a fragment's last word and the
 residual bytes make less than a word, the packer takes the first word of the
@@ -551,13 +564,16 @@ of the slot table. A port's request register is busy for 5 cycles of each
 fragment, about one fragment every 5 cycles for each port.
 
 The requirements ask for a released fragment's first word within 6 core
-cycles. The release reader keeps a copy of the last entry written to the slot
-table. When a release reads that entry, as an in-order release does when no
-other commit came between, the first pair is issued from the copy and the
-path takes 6 cycles. Otherwise the entry comes from the slot table read and
-the path takes 7, one cycle more than required, because the SRAM outputs and
-the bank requests are registered at the macros to meet the clock. Releases
-after an expiry or a skip are of the second kind. Each step loads the
+cycles. When the released entry is in the reader's copy (section 3.3), the
+first pair is issued from the copy and the path takes 6 cycles. Otherwise the
+entry comes from the release's own slot table read and the path takes 7,
+because the SRAM outputs and the bank requests are registered at the macros
+to meet the clock. An in-order release finds the entry that was written last
+for its group's expected ID, and the release after an expiry or a skip finds
+the prefetched entry. A release therefore takes 7 cycles only when the slot
+table's port is contended, that is when a commit or another group's release
+read takes the port in the cycle of the prefetch, or when an access that ends
+the copy comes between the copy and the release. Each step loads the
 register named at the end of its cycle.
 
 =====  ===========================================  ===========================
@@ -575,9 +591,10 @@ Cycle  Step, entry in the copy                      Step, entry from the table
                                                      register
 =====  ===========================================  ===========================
 
-The copy is loaded on every write of the slot table's single port, and a read
-never shares a cycle with a write, so the copy equals the table at its
-address until the next write.
+A written copy equals the table at its address until the next write of that
+address, because a read never shares a cycle with a write. A prefetched copy
+is the SRAM's read data, which the macro and the register at its pins hold
+until the next read.
 
 The reader keeps up to four pairs between issue and packing, which covers the
 three cycles from issue to bank data, so the words of a fragment leave without
@@ -587,7 +604,9 @@ A group affected by a stop or a loss must have the first word of its next
 fragment out within ``LOSS_TIMEOUT`` + 8 core cycles of its timer's start. The
 expiry decision is taken ``LOSS_TIMEOUT`` - 15 cycles after the timer's start
 and moves the expected ID. The timer's start is the cycle in which it loads
-its deadline. The release path then takes up to 7 cycles with its decision.
+its deadline. The release path then takes up to 7 cycles with its decision,
+because the prefetch of the slot that the expiry jumps to can lose the port
+to a commit or to another group's release read.
 The expiry engine decides one group a cycle, and each group that leaves loss
 takes the reader with a suspended context of its own, but groups that leave
 loss within a few cycles of each other queue at the packer, two words for each

@@ -45,6 +45,9 @@ module group_state import bond_pkg::*; (
   output logic                               rel_read,
   output logic [3:0]                         rel_group,
   output logic [3:0]                         rel_index,
+  output logic                               pf_read,
+  output logic [3:0]                         pf_group,
+  output logic [3:0]                         pf_index,
   output logic                               ev_valid,
   output logic [3:0]                         ev_group,
   output logic                               ev_release,
@@ -471,6 +474,22 @@ module group_state import bond_pkg::*; (
   end
 
   assign chk_start = (sk_state == SK_START);
+
+  // ==========================================================================
+  // Slot prefetch
+  // ==========================================================================
+  // The slot that an expiry jumps to is read in the search cycle, so its
+  // entry lands while the release of the next cycle is still at the slot
+  // table. The new head after a skip is read in the cycle of the skip. The
+  // slot table serves a prefetch only in a cycle that no release read or
+  // commit needs, and the reader checks the address, so a prefetch whose
+  // event does not follow is harmless.
+  logic                    pf_expiry;
+
+  assign pf_expiry = p_valid & ~search_head;
+  assign pf_read   = pf_expiry | (sk_state == SK_FIRE);
+  assign pf_group  = pf_expiry ? encode(p_hot) : chk_group;
+  assign pf_index  = pf_expiry ? search_slot : chk_next[3:0];
 
   // ==========================================================================
   // Loss of sync choice

@@ -17,6 +17,10 @@ module release_reader import bond_pkg::*; (
   input  logic [3:0]             ev_index,
   input  logic [31:0]            slot_rdata,
   input  logic                   slot_write,
+  input  logic                   slot_expected,
+  input  logic                   slot_read,
+  input  logic                   slot_prefetch,
+  input  logic [7:0]             slot_addr,
   input  logic [7:0]             slot_waddr,
   input  logic [18:0]            slot_wentry,
   output logic [GROUPS-1:0]      next_free,
@@ -53,29 +57,53 @@ module release_reader import bond_pkg::*; (
 );
 
   // ==========================================================================
-  // Last slot write
+  // Last known slot entry
   // ==========================================================================
-  // Every write of the slot table passes here, so until the next write this
-  // copy equals the table at its address. A release read of that address
-  // lets the first pair issue from the copy a cycle before the read lands.
+  // The copy holds the entry that is likely released next: the last one
+  // written for its group's expected ID, or the last one prefetched, whose
+  // entry is the table's read data. The output register at the macro holds
+  // that until the next read, so another read ends a prefetched copy, and a
+  // write of the copied address ends either kind. Other writes leave it,
+  // because the fragments that arrive around a skip are later IDs of the
+  // same group. A release read of the address lets the first pair issue a
+  // cycle before its own read lands.
   logic        last_valid;
+  logic        last_fetched;
+  logic        last_load;
+  logic        last_write;
   logic [7:0]  last_addr;
   logic [18:0] last_entry;
 
-  gated_reg #(.WIDTH(27)) u_last (
+  assign last_write = slot_write & slot_expected;
+  assign last_load  = last_write | slot_prefetch;
+
+  gated_reg #(.WIDTH(8)) u_last_addr (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (slot_write),
-    .d       ({slot_waddr, slot_wentry}),
-    .q       ({last_addr, last_entry})
+    .enable  (last_load),
+    .d       (slot_addr),
+    .q       (last_addr)
+  );
+
+  gated_reg #(.WIDTH(19)) u_last_entry (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (last_write),
+    .d       (slot_wentry),
+    .q       (last_entry)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else if (slot_write) begin
-      last_valid <= 1'b1;
+      last_valid   <= 1'b0;
+      last_fetched <= 1'b0;
+    end else if (last_load) begin
+      last_valid   <= 1'b1;
+      last_fetched <= slot_prefetch;
+    end else if ((slot_read & last_fetched) | (slot_write & (slot_waddr == last_addr))) begin
+      last_valid   <= 1'b0;
     end
   end
 
@@ -95,9 +123,8 @@ module release_reader import bond_pkg::*; (
   logic [9:0]  d1_seq;
   logic [9:0]  d2_seq;
   logic        hit;
-  logic        d1_hit;
-  logic        d2_hit;
   logic        early;
+  logic        early_copy;
   logic        d2_early;
 
   assign hit = ev_valid & ev_release & last_valid & ({ev_group, ev_index} == last_addr);
@@ -122,9 +149,8 @@ module release_reader import bond_pkg::*; (
       d2_seq     <= '0;
       d1_hot     <= '0;
       d2_hot     <= '0;
-      d1_hit     <= 1'b0;
-      d2_hit     <= 1'b0;
       early      <= 1'b0;
+      early_copy <= 1'b0;
       d2_early   <= 1'b0;
     end else begin
       d1_valid   <= ev_valid;
@@ -141,13 +167,12 @@ module release_reader import bond_pkg::*; (
       d2_seq     <= d1_seq;
       d1_hot     <= ev_valid ? GROUPS'(1) << ev_group : '0;
       d2_hot     <= d1_hot;
-      d1_hit     <= hit;
-      d2_hit     <= d1_hit;
       d2_early   <= early;
 
       // A hit lands early unless the event ahead of it lands its read data
       // in the same cycle
       early      <= hit & ~(d1_valid & ~early);
+      early_copy <= hit & ~(d1_valid & ~early) & ~last_fetched;
     end
   end
 
@@ -193,8 +218,9 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Landing
   // ==========================================================================
-  // An early entry lands from the copy, a cycle ahead of its read data. Its
-  // read still returns, and only the cell count is taken from it.
+  // An early entry lands from the copy, or from the read data of its
+  // prefetch, a cycle ahead of its own read data. Its own read still
+  // returns, and only the cell count is taken from it.
   logic [GROUPS-1:0]       land_event;
   logic [7:0]              land_head;
   logic [8:0]              land_bytes;
@@ -205,10 +231,10 @@ module release_reader import bond_pkg::*; (
   logic                    land_urgent;
 
   assign land_event   = early ? d1_hot : (d2_hot & {GROUPS{~d2_early}});
-  assign land_head    = early ? last_entry[7:0] : slot_rdata[7:0];
-  assign land_bytes   = early ? last_entry[16:8] : slot_rdata[16:8];
-  assign land_sop     = early ? last_entry[17] : slot_rdata[17];
-  assign land_eop     = early ? last_entry[18] : slot_rdata[18];
+  assign land_head    = early_copy ? last_entry[7:0] : slot_rdata[7:0];
+  assign land_bytes   = early_copy ? last_entry[16:8] : slot_rdata[16:8];
+  assign land_sop     = early_copy ? last_entry[17] : slot_rdata[17];
+  assign land_eop     = early_copy ? last_entry[18] : slot_rdata[18];
   assign land_release = early | d2_release;
   assign land_lost    = early ? d1_lost : d2_lost;
   assign land_urgent  = early ? d1_urgent : d2_urgent;
@@ -1031,18 +1057,18 @@ module release_reader import bond_pkg::*; (
   endproperty
   assert property (landing_slot_free);
 
-  // A read that hit the copy returns the copied entry. The register is for
-  // this check only.
-  logic [18:0] d2_last_entry;
+  // The read of an early entry returns the entry that landed. The register
+  // is for this check only.
+  logic [18:0] d2_landed;
 
   always_ff @(posedge clk) begin
-    d2_last_entry <= last_entry;
+    d2_landed <= {land_eop, land_sop, land_bytes, land_head};
   end
 
-  property hit_matches;
+  property early_matches;
     @(posedge clk) disable iff (!rst_n)
-      d2_hit |-> slot_rdata[18:0] == d2_last_entry;
+      d2_early |-> slot_rdata[18:0] == d2_landed;
   endproperty
-  assert property (hit_matches);
+  assert property (early_matches);
 
 endmodule

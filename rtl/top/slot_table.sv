@@ -35,11 +35,18 @@ module slot_table import bond_pkg::*; (
   input  logic                        rel_read,
   input  logic [3:0]                  rel_group,
   input  logic [3:0]                  rel_index,
+  input  logic                        pf_read,
+  input  logic [3:0]                  pf_group,
+  input  logic [3:0]                  pf_index,
   output logic [31:0]                 slot_rdata,
   output logic [GROUPS-1:0][15:0]     valid,
 
-  // Slot writes, for the reader's copy of the last entry
+  // Port use, for the reader's copy of a slot entry
   output logic                        slot_write,
+  output logic                        slot_expected,
+  output logic                        slot_read,
+  output logic                        slot_prefetch,
+  output logic [7:0]                  slot_addr,
   output logic [7:0]                  slot_waddr,
   output logic [18:0]                 slot_wentry,
 
@@ -354,7 +361,7 @@ module slot_table import bond_pkg::*; (
                        ~evict_hold[ev_group] &
                        ~(cand_valid & cand_group == ev_group);
   assign evict_group = ev_group;
-  assign ev_read     = (ev_state == EV_READ) & ~rel_read & ~commit_now;
+  assign ev_read     = (ev_state == EV_READ) & ~rel_read & ~commit_now & ~pf_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -423,6 +430,8 @@ module slot_table import bond_pkg::*; (
   // Slot memory
   // ==========================================================================
   // Entry: [7:0] head cell, [16:8] bytes-1, [17] sop, [18] eop, [28:19] seq[13:4]
+  // A prefetch takes the port only in a cycle that no release read or
+  // commit needs, so it never delays a commit.
   logic         mem_en;
   logic         mem_write;
   logic [7:0]   mem_addr;
@@ -441,15 +450,22 @@ module slot_table import bond_pkg::*; (
       mem_write = 1'b1;
       mem_addr  = {cand_group, cand_seq[3:0]};
       mem_wdata = {3'd0, cand_seq[13:4], cand_eop, cand_sop, cand_bytes, cand_head};
+    end else if (pf_read) begin
+      mem_en   = 1'b1;
+      mem_addr = {pf_group, pf_index};
     end else if (ev_read) begin
       mem_en   = 1'b1;
       mem_addr = {ev_group, ev_index};
     end
   end
 
-  assign slot_write  = mem_en & mem_write;
-  assign slot_waddr  = mem_addr;
-  assign slot_wentry = mem_wdata[18:0];
+  assign slot_write    = mem_en & mem_write;
+  assign slot_expected = is_expected | ~synced[cand_group];
+  assign slot_read     = mem_en & ~mem_write;
+  assign slot_prefetch = pf_read & ~rel_read & ~commit_now;
+  assign slot_addr     = mem_addr;
+  assign slot_waddr    = {cand_group, cand_seq[3:0]};
+  assign slot_wentry   = mem_wdata[18:0];
 
   sram_1p_256x32 u_slots (
     .clk     (clk),
