@@ -21,7 +21,8 @@ SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
 
 SYNTH_RUN    = $(SYNTH_EXE)
-PNR_RUN      = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
+PNR_RUN      = ROUTER_SETTINGS=$(abspath $(TOOLS_DIR))/router_settings.tcl \
+               $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
 PNR_PATH     = $(shell command -v $(PNR_EXE))
 SIM_RUN      = $(SIM_EXE) sim --threads $(THREADS)
 EQUIV_RUN    = $(EQUIV_EXE)
