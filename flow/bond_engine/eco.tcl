@@ -11,6 +11,7 @@ set route_setup_margin 0.50
 # partition edge gets a diode: beside the partition's input pin, and beside
 # each gate that a partition output drives
 proc before_route {} {
+  router_settings
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
@@ -47,6 +48,15 @@ proc before_route {} {
   detailed_placement
   route_resources
   reset_budget
+}
+
+# The top's logic lies in channels far larger than the cells need, so the
+# repairs may spend more area on a near miss than the router's default
+# allows. The router's own settings for that are kept with the tool.
+proc router_settings {} {
+  if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+  }
 }
 
 proc route_resources {} {
@@ -105,11 +115,16 @@ proc after_global_route {} {
 # Slew, capacitance, setup and hold on extracted wires, since the detailed
 # routes of a few nets run far longer than their global routes
 # A second round takes up what the first round's new routes cost.
+# The setup repair aims past zero, since the second round's new routes took
+# 0.12 ns from a path that the first round had left at +0.007 ns.
+set eco_setup_margin 0.15
+
 proc after_route {} {
+  router_settings
   foreach round {6_eco 6_eco2} {
     eco_round $round [list \
       [list repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin] \
-      [list repair_timing -setup -setup_margin $::setup_margin] \
+      [list repair_timing -setup -setup_margin $::eco_setup_margin] \
       [list repair_timing -hold -hold_margin $::hold_margin]]
   }
 }
