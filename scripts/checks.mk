@@ -7,11 +7,12 @@ CHECKS        := $(OUT)/checks
 CHECK_CORNERS := slow fast
 CLOCK_CORNERS := slow typ fast
 CHECK_MODES   := func shift
-KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+SRAM_MODELS   := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                  $(foreach macro,$(sort $(bond_port_MACROS) $(bond_engine_MACROS)),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(SRAM_MODELS)
 
 # Result lines of a check's log, or its last lines where it stopped
 show_result = grep -hE '^(PASS|FAIL) |[0-9]+ failed$$|PASS,|FATAL|ERROR' $(1) || tail -5 $(1)
@@ -138,11 +139,7 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 # Release latency on the RTL
 # ----------------------------------------------------------------------------
 # The bench's classes and the kit cells' stand-ins, without the top bench
-LATENCY_BENCH := tb/kit_cells.sv \
-                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                 $(foreach macro,$(sort $(bond_port_MACROS) $(bond_engine_MACROS)),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
-                 $(bond_engine_RTL) \
+LATENCY_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) \
                  $(filter-out tb/bond_tb.sv tb/egress_monitor.sv,$(shell cat tb/bench.f)) tb/release_latency_tb.sv
 
 check-release-latency:
@@ -155,12 +152,72 @@ check-release-latency:
 	  grep -hE 'releases|cycles:|LATENCY' $(CHECKS)/release_latency/run.log; \
 	  grep -q 'LATENCY PASS' $(CHECKS)/release_latency/run.log && exit $$status; exit 1
 
-checks-cases: check-floorplan-case check-reset-x-case
+# ----------------------------------------------------------------------------
+# Stop and restart on the final netlists
+# ----------------------------------------------------------------------------
+# The top's final netlist with four copies of the partition's, in the bench
+# of the RTL. The bench hands its drivers their class handles in a race
+# between initial blocks at time 0, which the simulator resolves against it,
+# so the run is built in Verilator as the sign-off command builds it.
+STOP_RESTART_RUN  := +test=stop_restart +period_ns=7.0765
+STOP_RESTART_SEED := 1
+STOP_RESTART_WALL := 1800
+
+# The kit's cell models take their inputs only through timing blocks, which
+# Verilator ignores, so the cells are read from the slow Liberty's functions.
+# Liberty holds the clock gate only as a state table: tb/kit_cells.sv gives
+# it, and replaces the cells of the same names.
+STAND_IN_CELLS    := $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/kit_cells.sv)
+NETLIST_BENCH     := tb/kit_cells.sv $(SRAM_MODELS) rtl/bond_pkg.sv
+
+# $(call cell_functions,FOLDER)
+cell_functions = yosys -q -l $(1)/cells.log \
+  -p 'read_liberty -ignore_miss_func $(STD_LIB_SLOW); delete $(STAND_IN_CELLS); write_verilog -noattr $(1)/cells.v' \
+  > /dev/null 2>&1 || { tail -20 $(1)/cells.log; exit 1; }
+
+# $(call netlist_bench,FOLDER,NETLISTS)
+netlist_bench = rm -rf $(1)/obj; \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+  -j 4 --threads 1 --top-module bond_tb --Mdir $(1)/obj -o bond_tb \
+  $(1)/cells.v $(NETLIST_BENCH) $(2) $(shell cat tb/bench.f) > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+
+# $(call stop_restart_run,FOLDER)
+# From a random start. Only the bench's own BENCH PASS line, with no failure
+# and a clean exit within the wall time, passes.
+stop_restart_run = { \
+  timeout $(STOP_RESTART_WALL) $(1)/obj/bond_tb $(STOP_RESTART_RUN) +verilator+rand+reset+2 \
+    +verilator+seed+$(STOP_RESTART_SEED) > $(1)/stop_restart.log 2>&1; status=$$?; \
+  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^traffic:|%Error|walltime' $(1)/stop_restart.log \
+    || tail -5 $(1)/stop_restart.log; \
+  if [ $$status -eq 124 ]; then echo "stop_restart: no verdict within $(STOP_RESTART_WALL) s"; fi; \
+  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1)/stop_restart.log && ! grep -q 'BENCH FAIL' $(1)/stop_restart.log; }
+
+check-stop-restart-netlist: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
+	@mkdir -p $(CHECKS)/stop_restart
+	@$(call cell_functions,$(CHECKS)/stop_restart)
+	@$(call netlist_bench,$(CHECKS)/stop_restart,$^)
+	@$(call stop_restart_run,$(CHECKS)/stop_restart)
+
+# The run must fail on a copy of the partition whose line 0 keeps its open
+# packet through a port reset, its flag taking the core reset in place of
+# the port's own
+check-stop-restart-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
+	@mkdir -p $(CHECKS)/cases/stop_restart
+	@sed -f tests/cases/open_on_core_reset.sed $< > $(CHECKS)/cases/stop_restart/bond_port.v
+	@! cmp -s $< $(CHECKS)/cases/stop_restart/bond_port.v
+	@$(call cell_functions,$(CHECKS)/cases/stop_restart)
+	@$(call netlist_bench,$(CHECKS)/cases/stop_restart,$(CHECKS)/cases/stop_restart/bond_port.v $(OUT)/bond_engine/6_final.v)
+	@! $(call stop_restart_run,$(CHECKS)/cases/stop_restart)
+	@grep -q 'BENCH FAIL' $(CHECKS)/cases/stop_restart/stop_restart.log
+
+checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency
+        check-release-latency check-stop-restart-netlist
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
-        check-scan-flush-bond_engine check-release-latency checks-cases checks
+        check-scan-flush-bond_engine check-release-latency check-stop-restart-netlist \
+        check-stop-restart-case checks-cases checks

@@ -1,0 +1,6 @@
+# ============================================================================
+# open_on_core_reset.sed
+# Line 0 open-packet flag reset by the core reset
+# ============================================================================
+# Bit 80 of a line's stored context is its open flag.
+/\\u_engine\.g_line\[0\]\.stored\[80\]\$_DFF_PP0_ /,/\.RESET_B(/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/
