@@ -293,3 +293,44 @@ testbench, and the two models are the Murphi models of the reorder protocol
        full while loss markers wait, is a design question. A bench that
        waits longer for these frames was tried and still failed.
      - ``backpressure``
+   * - T14
+     - Between the cycle in which an eviction clears its victim's valid bit
+       and the cycle in which it reads the victim's entry, a commit of the
+       same slot (a duplicate ID, or one 16 ahead with a window of 16) could
+       land; the eviction then freed the new fragment's cells while its slot
+       stayed valid, and the victim's cells were never freed.
+     - serious
+     - Fixed. The slot counts as occupied while the eviction's read is
+       pending, so such a commit is dropped as a duplicate. Found by the
+       pipeline model, whose invariant now holds it. No bench run reaches
+       the case.
+     - ``commit_pipeline`` model
+   * - T15
+     - A line counted as fallen until its group advanced while another of
+       its lines stood. Once every line of a group had fallen none stood
+       again, so a later fall of all its lines never marked the group, and
+       a group whose DSP was then reloaded with IDs behind the expected ID
+       dropped them as late until the IDs wrapped.
+     - serious
+     - Fixed. A line also stands again when it starts a fragment whose ID
+       is not behind the expected ID. Found by a probe of the protocol
+       model; the repository model takes the new rule but has no invariant
+       for this case, and no bench run reaches it.
+     - ``reorder_protocol`` model (rule only)
+   * - T16
+     - A line that came back and started a fragment before the group's last
+       standing line fell still counted as fallen under the old rule, so the
+       group could be marked and lose synchronization while that line was
+       delivering, and an open frame ended with an error word.
+     - minor
+     - Covered by the rule of T15, since the start ends the line's fall. Not
+       run in the bench.
+     - ``reorder_protocol`` model
+   * - T17
+     - Section 3.5 named the newest fragment not expected next, committed or
+       in flight, as the eviction victim. The RTL evicts only committed
+       fragments, the one furthest ahead of its group's expected ID, the
+       groups searched in rotation.
+     - minor (document)
+     - Fixed in section 3.5, which now states the RTL's rule.
+     - ``commit_pipeline`` model

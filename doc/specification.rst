@@ -389,7 +389,9 @@ no fragment therefore starts at the synchronizing fragment.
 A group also becomes unsynchronized when every one of its lines has fallen and
 no slot is valid. A line counts as fallen from the fall of its port's
 ``link_up`` until its group advances while another of its lines is up and has
-not fallen, so the lines can fall at different times. Once every line has
+not fallen, or until the line starts a fragment whose ID is not behind the
+expected ID, so the lines can fall at different times and a group whose lines
+have all fallen has lines that stand again once they restart. Once every line has
 fallen, the group is marked, and later advances leave the mark, so fragments
 that were on their way and are released after the fall do not keep the group
 synchronized. The mark is removed when one of its lines starts a fragment
@@ -408,13 +410,16 @@ expected next by its group takes a free cell for every chunk. Any other
 fragment is dropped and counted when a chunk of it finds the free cells at
 ``CELL_RESERVE`` or its group holding ``GROUP_CAP`` cells. The cap counts
 every cell that the group holds, in open assemblies, committed fragments and
-the fragment being read. If an expected fragment still finds no free cell, the
-newest fragment that is not expected next, committed or in flight, is
-discarded, counted in its group's ``DROPPED``, and its cells are reused. The
-newest fragment is the one whose first word reached the top last. An eviction
-never removes the expected fragment of its cycle, nor the one that an expiry
-in the same cycle makes expected. A freed cell rejoins the free list at the
-end of its cycle and can be allocated from the next.
+the fragment being read. If an expected fragment still finds no free cell, a
+committed fragment that is not expected next is evicted: discarded, counted
+in its group's ``DROPPED``, and its cells reused. The groups are searched in
+rotation, one a cycle, and the victim is the committed fragment furthest
+ahead of its group's expected ID. An eviction never removes the expected
+fragment of its cycle, nor the one that an expiry in the same cycle makes
+expected. The victim's slot counts as occupied from the clearing of its
+valid bit until the eviction has read its entry, so a commit of the same ID
+in between is dropped as a duplicate. A freed cell rejoins the free list at
+the end of its cycle and can be allocated from the next.
 
 The reserve check uses the free count of the previous cycle, in which a spare
 cell taken in that cycle still counts as free. In the cycle in which the free
@@ -1017,13 +1022,151 @@ needs no hold multiplexer.
 ==================
 
 The reorder protocol and the commit pipeline are checked with two Murphi
-models at the smallest size at which requests collide. The protocol model
-covers the fragments of one group with a line on each of two ports, with loss,
-window, timeout and port reset, and treats a message that a state does not expect as an error. The
-pipeline model follows the commit, release and free pipeline cycle by cycle
-with its tables, and only the stalls and bypasses stated in sections 3.2 to
-3.5. They check ownership of cells, data, order and deadlock. Every
-counterexample becomes a testbench case.
+models at the smallest size at which requests collide. ``make model`` runs
+both with the Rumur model checker at four threads. It is not part of CI, and
+each model must finish within five minutes. Every counterexample becomes a
+testbench case.
+
+11.1 Reorder Protocol
+---------------------
+
+The protocol model holds one group with a line on each of two ports, 16 IDs,
+4 slots and a window of 4. Six fragments are sent in order, each on either
+line or lost on the way, and one of them can be sent a second time while the
+first is still on its way. A last word can be bad, and either port can reset
+at any time until resets stop for good. The group commits and releases as in
+sections 3.2 and 3.3 and applies the four rules of section 3.4. An expiry
+comes at any time after the timing assumption of section 3.4 allows it. The
+skip of rule 3 is checked once for each expected ID and again after every
+start that is not behind, and the line sweep, the fallen lines and the mark
+lead to the loss of synchronization. The skip check and the sweep each act in
+one step.
+
+The following properties are checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Property
+     - Kind
+     - Meaning
+   * - fragment from a running line lost
+     - invariant
+     - Every intact fragment sent on a line that stays up, from the
+       synchronizing fragment on, is released.
+   * - released out of order
+     - assertion
+     - Released IDs increase while the group stays synchronized.
+   * - released fragment is not the expected ID
+     - assertion
+     - A release takes the expected ID's own fragment.
+   * - group can release its valid fragments
+     - liveness
+     - A state without a valid slot can always be reached.
+   * - group recovers from an arrival beyond its window
+     - liveness
+     - After a drop beyond the window, an advance or a loss of
+       synchronization can always be reached.
+
+The release order starts afresh at each loss of synchronization, because the
+group may then take older IDs.
+
+11.2 Commit Pipeline
+--------------------
+
+The pipeline model follows the commit, release and free path cycle by cycle
+with two groups, two ports, 3 cells, 4 IDs, 2 slots, a window of 2 and
+fragments of up to 2 cells. A last word passes the request register, the bank
+write, the port's offer register and the commit candidate, and is committed
+in the sixth cycle of section 5.2. The acknowledge is registered, so the
+request stays pending for one cycle after the candidate has taken it. A
+candidate whose group has moved in the previous cycle waits one cycle. The
+release choice is made a cycle ahead, an expiry goes ahead of it, and one
+event is taken a cycle. The reader lands an entry one cycle after its event
+from the copy of the last slot write when the addresses match, and otherwise
+two cycles after it from the table read. Bad fragments, admission drops and
+the aborts of a port reset are discarded through the same request register.
+An expected chunk that finds no cell starts an eviction, which clears the
+valid bit of a committed fragment that is not expected next and reads its
+entry when the table port is free.
+
+The model leaves out the link-list SRAM port and its free queue, the bank
+arbiter, the cap check at commit, the scan time of the eviction, the
+reader's pair queue and packing. A freed cell can be allocated in the next
+cycle, and the reader frees one cell a cycle. Only port 0 resets. The ports
+send three fragments in all, each with the expected ID, the next one or the
+one just behind. The model checks the following properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Property
+     - Kind
+     - Meaning
+   * - cell is in exactly one place
+     - invariant
+     - Every cell is free or held by exactly one assembly, request,
+       candidate, valid slot, reader stage, reader context or eviction.
+   * - cell freed twice
+     - assertion
+     - No cell is freed while free or returning.
+   * - cell data belongs to another fragment
+     - assertion
+     - The reader reads only cells of the fragment it releases.
+   * - slot entry is not the released fragment
+     - assertion
+     - The landed entry, from the copy or the table, is the released ID's.
+   * - released out of order
+     - assertion
+     - Each release lies 1 to 2 IDs after the group's previous one.
+   * - release choice is stale
+     - assertion
+     - A chosen group still has a valid expected slot when it releases.
+   * - reader context overwritten
+     - assertion
+     - A landing entry never meets a full context of its group.
+   * - every group waits
+     - assertion
+     - From any state, with the ports finishing their fragments and a timer
+       expiring once its expected fragment is off the link, every cell is
+       free within 24 cycles.
+   * - no commit into a slot under eviction
+     - invariant
+     - No commit lands in a slot between the eviction's clearing of its
+       valid bit and the eviction's read of its entry.
+
+One case is assumed away: a late fragment cannot alias into the window,
+which only the model's four IDs allow. A commit into a slot whose valid bit
+an eviction has cleared but whose entry it has not yet read would have its
+cells freed by the eviction and the old fragment's cells lost. The model
+found this in an earlier slot table, which now counts such a slot as
+occupied (section 3.5), and the invariant no commit into a slot under
+eviction holds it.
+
+11.3 Results
+------------
+
+The state counts and run times at four threads are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``reorder_protocol``
+     - 7,146,476
+     - 31,413,742
+     - 116
+   * - ``commit_pipeline``
+     - 11,480,728
+     - 21,526,615
+     - 245
 
 12 Standards
 ============

@@ -4,32 +4,35 @@
 -- ============================================================================
 
 -- Left out to stay within five minutes: the single port of the link-list
--- SRAM (free list and chains sit in flops, a freed cell returns in the next
--- cycle), the bank arbiter, suspended reader contexts, egress packing and
--- FCS, and the recorded-ID and resynchronization rules (checked in
--- reorder_protocol.m). Only port 0 resets. Ports send three fragments in all,
--- with the expected ID, the next one or the one just behind. Eviction may pick
--- any fragment that is not expected next, which covers the newest. The race
--- of eviction and expiry needs four fragments and was checked at that size
--- separately (about five minutes).
+-- SRAM and its free queue (free list and chains sit in flops, a freed cell
+-- returns in the next cycle), the bank arbiter (a bank write is granted in the
+-- cycle after it), the cap check of the slot table, the search time of the
+-- eviction scan and its two-cycle read wait, the reader's pair queue, egress
+-- packing and FCS, and the skip, beyond-window and synchronization rules
+-- (checked in reorder_protocol.m). The expiry engine acts in one step and
+-- the reader frees one cell a cycle. Only port 0 resets. Ports send three
+-- fragments in all, with the expected ID, the next one or the one just
+-- behind. The eviction scan may pick any valid slot that is not expected
+-- next, which covers the one furthest ahead.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 
 const
-  GROUPS     : 2;
-  PORTS      : 2;
-  CELLS      : 3;
-  IDS        : 4;
-  WINDOW     : 2;
-  SLOTS      : 2;
-  FRAG_CELLS : 2;
-  RESERVE    : 1;
-  CAP        : 2;
-  VICTIMS    : PORTS + GROUPS * SLOTS;
-  EXPIRY_MASKS : 4;
-  FRAGMENTS  : 3;
+  GROUPS       : 2;
+  PORTS        : 2;
+  CELLS        : 3;
+  IDS          : 4;
+  WINDOW       : 2;
+  SLOTS        : 2;
+  FRAG_CELLS   : 2;
+  RESERVE      : 1;
+  CAP          : 2;
+  VICTIMS      : GROUPS * SLOTS;
+  FIRST_OPTION : 6;
+  FRAGMENTS    : 3;
+  DRAIN_LIMIT  : 24;
 
 type
   group_t  : 0..GROUPS-1;
@@ -39,6 +42,8 @@ type
   slot_t   : 0..SLOTS-1;
   count_t  : 0..CELLS;
   victim_t : 0..VICTIMS-1;
+  option_t : 0..FIRST_OPTION+GROUPS*IDS-1;
+  expire_t : 0..GROUPS;
 
   word_t : enum { NONE, FIRST, MORE, LAST_GOOD, LAST_BAD, DOWN, UP };
 
@@ -57,9 +62,14 @@ type
   end;
 
   assembly_t : record
-    state  : enum { IDLE, OPEN, DROP };
+    state  : enum { IDLE, OPEN, DROP, ABORT };
     frag   : fragment_t;
     chunks : 0..FRAG_CELLS;
+  end;
+
+  request_t : record
+    frag : fragment_t;
+    good : boolean;
   end;
 
   tag_t : record
@@ -72,50 +82,54 @@ type
     id   : id_t;
   end;
 
-  slot_write_t : record
+  copy_t : record
+    group : group_t;
+    slot  : slot_t;
+    entry : entry_t;
+  end;
+
+  -- Release event in the reader's descriptor stages, with the entry it read
+  descriptor_t : record
+    group : group_t;
+    id    : id_t;
+    early : boolean;
+    entry : entry_t;
+  end;
+
+  context_t : record
+    id   : id_t;
+    cell : cell_t;
+  end;
+
+  evict_t : record
+    state : enum { EV_IDLE, EV_SCAN, EV_CLEAR, EV_READ, EV_FREE };
     group : group_t;
     slot  : slot_t;
     head  : cell_t;
-    id    : id_t;
-  end;
-
-  slot_read_t : record
-    group : group_t;
-    slot  : slot_t;
-    id    : id_t;
-  end;
-
-  reader_t : record
-    group : group_t;
-    id    : id_t;
-    cell  : cell_t;
-  end;
-
-  snapshot_t : record
-    assembly   : array [port_t] of assembly_t;
-    commit_reg : array [port_t] of fragment_t;
-    free       : array [cell_t] of boolean;
-    expected   : array [group_t] of id_t;
-    valid      : array [group_t] of array [slot_t] of boolean;
-    held       : array [port_t] of input_t;
-    slot_write : slot_write_t;
-    slot_read  : slot_read_t;
-    fetched    : reader_t;
-    reading    : reader_t;
   end;
 
 var
   -- Environment
   drain         : boolean;
+  drained       : 0..DRAIN_LIMIT;
   to_send       : 0..FRAGMENTS;
   aliased       : boolean;
+  overwritten   : boolean;
   link_up       : array [port_t] of boolean;
   held          : array [port_t] of input_t;
   word_in       : array [port_t] of input_t;
 
-  -- Assembly and commit registers
+  -- Assembly, request and offer registers
   assembly      : array [port_t] of assembly_t;
-  commit_reg    : array [port_t] of fragment_t;
+  request       : array [port_t] of request_t;
+  bank_busy     : array [port_t] of boolean;
+  offer         : array [port_t] of boolean;
+  ack           : array [port_t] of boolean;
+
+  -- Commit selection
+  rotate        : port_t;
+  candidate     : request_t;
+  moved         : array [group_t] of boolean;
 
   -- Cells
   free          : array [cell_t] of boolean;
@@ -127,12 +141,15 @@ var
   expected      : array [group_t] of id_t;
   valid         : array [group_t] of array [slot_t] of boolean;
   entry         : array [group_t] of array [slot_t] of entry_t;
-  slot_write    : slot_write_t;
-  slot_read     : slot_read_t;
+  choice        : group_t;
+  evict         : evict_t;
 
   -- Release reader
-  fetched       : reader_t;
-  reading       : reader_t;
+  copy          : copy_t;
+  stage1        : descriptor_t;
+  stage2        : descriptor_t;
+  next_ctx      : array [group_t] of context_t;
+  active        : array [group_t] of context_t;
   last_released : array [group_t] of id_t;
 
 -- ----------------------------------------------------------------------------
@@ -172,7 +189,7 @@ begin
   error "no free cell";
 end;
 
--- Cells that the group's committed fragments hold.
+-- Cells that the group holds, from the cell tags.
 function group_cells(g : group_t) : count_t;
 var
   n : count_t;
@@ -186,25 +203,65 @@ begin
   return n;
 end;
 
+function head_valid(g : group_t) : boolean;
+begin
+  return valid[g][slot_of(expected[g])];
+end;
+
+function timer_running(g : group_t) : boolean;
+begin
+  return !head_valid(g) &
+         exists d : 1..WINDOW-1 do
+           valid[g][slot_of((expected[g] + d) % IDS)]
+         endexists;
+end;
+
+-- A group takes a release only while its next context and both descriptor
+-- stages are free of it.
+function next_free(g : group_t) : boolean;
+begin
+  return isundefined(next_ctx[g].cell) &
+         (isundefined(stage1.group) | stage1.group != g) &
+         (isundefined(stage2.group) | stage2.group != g);
+end;
+
+function holds(r : request_t; g : group_t; i : id_t) : boolean;
+begin
+  return !isundefined(r.frag.group) & r.frag.group = g & r.frag.id = i;
+end;
+
 -- The expected fragment is still on its way, so the loss timer keeps restarting.
 function expected_on_its_way(g : group_t) : boolean;
 begin
-  return exists p : port_t do
+  return holds(candidate, g, expected[g]) |
+         exists p : port_t do
            (assembly[p].state = OPEN & assembly[p].frag.group = g &
             assembly[p].frag.id = expected[g]) |
-           (!isundefined(commit_reg[p].group) & commit_reg[p].group = g &
-            commit_reg[p].id = expected[g]) |
+           holds(request[p], g, expected[g]) |
            (!isundefined(held[p].word) & held[p].word = FIRST &
             held[p].group = g & held[p].id = expected[g])
          endexists;
 end;
 
-function timer_running(g : group_t) : boolean;
+function victim_ok(v : victim_t) : boolean;
+var
+  g : group_t;
+  s : slot_t;
 begin
-  return !valid[g][slot_of(expected[g])] &
-         exists d : 1..WINDOW-1 do
-           valid[g][slot_of((expected[g] + d) % IDS)]
-         endexists;
+  g := v / SLOTS;
+  s := v % SLOTS;
+  return valid[g][s] & s != slot_of(expected[g]);
+end;
+
+function any_victim() : boolean;
+begin
+  return exists v : victim_t do victim_ok(v) endexists;
+end;
+
+-- The scan picks its victim ahead of the cycle that ends the scan.
+function scan_open() : boolean;
+begin
+  return evict.state = EV_SCAN & isundefined(evict.group) & any_victim();
 end;
 
 -- A freed cell joins the free list at the end of the cycle.
@@ -241,7 +298,6 @@ var
   c : cell_t;
 begin
   c := lowest_free();
-  assert free[c] "cell taken twice";
   free[c] := false;
   tag[c].group := g;
   tag[c].id := i;
@@ -258,7 +314,19 @@ begin
   return head = c | (!isundefined(next_cell[head]) & next_cell[head] = c);
 end;
 
--- Places that hold the cell: free list, assembly, commit register, slot, reader.
+function request_holds(r : request_t; c : cell_t) : boolean;
+begin
+  return !isundefined(r.frag.head) & in_chain(r.frag.head, c);
+end;
+
+function stage_holds(s : descriptor_t; c : cell_t) : boolean;
+begin
+  return !isundefined(s.entry.head) & in_chain(s.entry.head, c);
+end;
+
+-- Places that hold the cell: free list, assembly, request, candidate, slot,
+-- descriptor stage, reader context, eviction. An acknowledged request has
+-- passed its cells to the candidate.
 function holders(c : cell_t) : 0..16;
 var
   n : 0..16;
@@ -268,35 +336,39 @@ begin
     n := n + 1;
   endif;
   for p : port_t do
-    if assembly[p].state = OPEN & in_chain(assembly[p].frag.head, c) then
+    if (assembly[p].state = OPEN | assembly[p].state = ABORT) & in_chain(assembly[p].frag.head, c) then
       n := n + 1;
     endif;
-    if !isundefined(commit_reg[p].head) & in_chain(commit_reg[p].head, c) then
+    if !ack[p] & request_holds(request[p], c) then
       n := n + 1;
     endif;
   endfor;
-  for g : group_t do
-    for s : slot_t do
-      if valid[g][s] then
-        if !isundefined(slot_write.group) & slot_write.group = g & slot_write.slot = s then
-          if in_chain(slot_write.head, c) then
-            n := n + 1;
-          endif;
-        elsif in_chain(entry[g][s].head, c) then
-          n := n + 1;
-        endif;
-      endif;
-    endfor;
-  endfor;
-  if !isundefined(slot_read.group) then
-    if in_chain(entry[slot_read.group][slot_read.slot].head, c) then
-      n := n + 1;
-    endif;
-  endif;
-  if !isundefined(fetched.cell) & in_chain(fetched.cell, c) then
+  if request_holds(candidate, c) then
     n := n + 1;
   endif;
-  if !isundefined(reading.cell) & in_chain(reading.cell, c) then
+  for g : group_t do
+    for s : slot_t do
+      if valid[g][s] & in_chain(entry[g][s].head, c) then
+        n := n + 1;
+      endif;
+    endfor;
+    if !isundefined(next_ctx[g].cell) & in_chain(next_ctx[g].cell, c) then
+      n := n + 1;
+    endif;
+    if !isundefined(active[g].cell) & in_chain(active[g].cell, c) then
+      n := n + 1;
+    endif;
+  endfor;
+  if stage_holds(stage1, c) then
+    n := n + 1;
+  endif;
+  if stage_holds(stage2, c) then
+    n := n + 1;
+  endif;
+  if evict.state = EV_READ & in_chain(entry[evict.group][evict.slot].head, c) then
+    n := n + 1;
+  endif;
+  if evict.state = EV_FREE & in_chain(evict.head, c) then
     n := n + 1;
   endif;
   return n;
@@ -309,23 +381,34 @@ end;
 startstate
 begin
   drain := false;
+  drained := 0;
   to_send := FRAGMENTS;
   aliased := false;
+  overwritten := false;
   undefine held;
   undefine word_in;
   undefine assembly;
-  undefine commit_reg;
+  undefine request;
+  undefine candidate;
   undefine next_cell;
   undefine tag;
   undefine entry;
-  undefine slot_write;
-  undefine slot_read;
-  undefine fetched;
-  undefine reading;
+  undefine choice;
+  undefine evict;
+  undefine copy;
+  undefine stage1;
+  undefine stage2;
+  undefine next_ctx;
+  undefine active;
   undefine last_released;
+  rotate := 0;
+  evict.state := EV_IDLE;
   for p : port_t do
     link_up[p] := true;
     assembly[p].state := IDLE;
+    bank_busy[p] := false;
+    offer[p] := false;
+    ack[p] := false;
   endfor;
   for c : cell_t do
     free[c] := true;
@@ -333,6 +416,7 @@ begin
   endfor;
   for g : group_t do
     expected[g] := 0;
+    moved[g] := false;
     for s : slot_t do
       valid[g][s] := false;
     endfor;
@@ -343,43 +427,76 @@ end;
 -- Link words for the coming cycle
 -- ----------------------------------------------------------------------------
 
--- A port holds a word the top did not take, or goes down.
-function word_allowed(p : port_t; w : word_t; g : group_t; i : id_t) : boolean;
+-- A port repeats a word the top did not take, or goes down. Option 0 stands
+-- for the repeated word, and the options from FIRST_OPTION up for a first
+-- word of each group and ID.
+function option_word(p : port_t; o : option_t) : input_t;
+var
+  w : input_t;
 begin
-  if w = DOWN then
-    return p = 0 & link_up[p];
-  elsif !isundefined(held[p].word) then
-    return w = held[p].word & g = held[p].group & i = held[p].id;
-  elsif w = NONE then
-    return true;
-  elsif w = UP then
-    return !link_up[p];
-  elsif !link_up[p] then
-    return false;
-  elsif w = FIRST then
-    return assembly[p].state = IDLE & to_send > 0 &
-           (ahead(i, expected[g]) < WINDOW | ahead(i, expected[g]) = IDS - 1);
-  elsif w = MORE then
-    return assembly[p].state != IDLE & assembly[p].chunks < FRAG_CELLS;
+  if !isundefined(held[p].word) then
+    return held[p];
+  endif;
+  w.group := 0;
+  w.id := 0;
+  switch o
+  case 0: w.word := NONE;
+  case 1: w.word := MORE;
+  case 2: w.word := LAST_GOOD;
+  case 3: w.word := LAST_BAD;
+  case 4: w.word := DOWN;
+  case 5: w.word := UP;
   else
-    return assembly[p].state != IDLE & g = 0 & i = 0;
+    w.word := FIRST;
+    w.group := (o - FIRST_OPTION) / IDS;
+    w.id := (o - FIRST_OPTION) % IDS;
+  endswitch;
+  return w;
+end;
+
+function option_allowed(p : port_t; o : option_t) : boolean;
+var
+  w : input_t;
+begin
+  if !isundefined(held[p].word) then
+    return o = 0;
+  endif;
+  w := option_word(p, o);
+  switch w.word
+  case NONE:
+    return true;
+  case DOWN:
+    return p = 0 & link_up[p];
+  case UP:
+    return !link_up[p];
+  case FIRST:
+    return link_up[p] & (assembly[p].state = IDLE | assembly[p].state = ABORT) & to_send > 0 &
+           (ahead(w.id, expected[w.group]) < WINDOW | ahead(w.id, expected[w.group]) = IDS - 1);
+  case MORE:
+    return link_up[p] & (assembly[p].state = OPEN | assembly[p].state = DROP) &
+           assembly[p].chunks < FRAG_CELLS;
+  else
+    return link_up[p] & (assembly[p].state = OPEN | assembly[p].state = DROP);
+  endswitch;
+end;
+
+procedure put_word(p : port_t; o : option_t);
+begin
+  word_in[p] := option_word(p, o);
+  if word_in[p].word = FIRST & isundefined(held[p].word) then
+    to_send := to_send - 1;
   endif;
 end;
 
-ruleset p : port_t; w : word_t; g : group_t; i : id_t do
+-- The last port's word is chosen with the cycle itself.
+ruleset p : port_t; o : option_t do
   rule "link word"
-    !drain & isundefined(word_in[p].word) &
+    !drain & p < PORTS - 1 & isundefined(word_in[p].word) & !scan_open() &
     forall q : port_t do q >= p | !isundefined(word_in[q].word) endforall &
-    ((w = FIRST | !isundefined(held[p].word)) | (g = 0 & i = 0)) &
-    word_allowed(p, w, g, i)
+    option_allowed(p, o)
   ==>
   begin
-    word_in[p].word := w;
-    word_in[p].group := g;
-    word_in[p].id := i;
-    if w = FIRST & isundefined(held[p].word) then
-      to_send := to_send - 1;
-    endif;
+    put_word(p, o);
   end;
 end;
 
@@ -387,195 +504,273 @@ end;
 -- One core cycle
 -- ----------------------------------------------------------------------------
 
--- A chunk can wait for a cell only if it is a first or further chunk.
-function chunk_in() : boolean;
+-- The expiry engine may act on a group whose timer runs, whose reader
+-- context is free and which has no commit candidate.
+function may_expire(g : group_t) : boolean;
 begin
-  return exists p : port_t do
-           (word_in[p].word = FIRST | word_in[p].word = MORE) & assembly[p].state != DROP
-         endexists;
+  return timer_running(g) & next_free(g) &
+         (isundefined(candidate.frag.group) | candidate.frag.group != g);
 end;
 
-function take_snapshot() : snapshot_t;
+procedure core_cycle(expire : expire_t; egress_ready : boolean);
 var
-  n : snapshot_t;
-begin
-  n.assembly := assembly;
-  n.commit_reg := commit_reg;
-  n.free := free;
-  n.expected := expected;
-  n.valid := valid;
-  n.held := held;
-  n.slot_write := slot_write;
-  n.slot_read := slot_read;
-  n.fetched := fetched;
-  n.reading := reading;
-  return n;
-end;
-
-function bit(mask : 0..EXPIRY_MASKS-1; g : group_t) : boolean;
-var
-  m : 0..EXPIRY_MASKS-1;
-begin
-  m := mask;
-  for k : group_t do
-    if k < g then
-      m := m / 2;
-    endif;
-  endfor;
-  return m % 2 = 1;
-end;
-
-procedure core_cycle(expiry : 0..EXPIRY_MASKS-1; egress_ready : boolean; victim : victim_t);
-var
-  port_busy  : boolean;
-  decided    : boolean;
-  pick       : group_t;
-  filled     : array [group_t] of boolean;
-  old_exp    : array [group_t] of id_t;
-  old_valid  : array [group_t] of array [slot_t] of boolean;
-  need_cell  : boolean;
-  c          : cell_t;
-  d          : id_t;
-  f          : fragment_t;
-  w          : input_t;
-  is_exp     : boolean;
-  room       : boolean;
-  evicted    : boolean;
-  checked    : boolean;
+  old_exp     : array [group_t] of id_t;
+  old_valid   : array [group_t] of array [slot_t] of boolean;
+  old_moved   : array [group_t] of boolean;
+  old_choice  : group_t;
+  old_request : array [port_t] of request_t;
+  old_offer   : array [port_t] of boolean;
+  old_ack     : array [port_t] of boolean;
+  old_busy    : array [port_t] of boolean;
+  old_cand    : request_t;
+  old_stage1  : descriptor_t;
+  old_evict   : evict_t;
+  old_copy    : copy_t;
+  ready       : array [group_t] of boolean;
+  event       : boolean;
+  event_group : group_t;
+  event_id    : id_t;
+  rel_read    : boolean;
+  commit_now  : boolean;
+  need_cell   : boolean;
+  landing     : descriptor_t;
+  served      : boolean;
+  c           : cell_t;
+  d           : id_t;
+  f           : fragment_t;
+  w           : input_t;
+  is_exp      : boolean;
+  room        : boolean;
 begin
   old_exp := expected;
   old_valid := valid;
-  port_busy := false;
+  old_moved := moved;
+  undefine old_choice;
+  if !isundefined(choice) then
+    old_choice := choice;
+  endif;
+  old_request := request;
+  old_offer := offer;
+  old_ack := ack;
+  old_busy := bank_busy;
+  old_cand := candidate;
+  old_stage1 := stage1;
+  old_evict := evict;
+  old_copy := copy;
   need_cell := false;
+  event := false;
+  rel_read := false;
+  commit_now := false;
+
+  -- Release choice for the next cycle, without the group chosen for this one
   for g : group_t do
-    filled[g] := false;
+    ready[g] := head_valid(g) & next_free(g) & (isundefined(old_choice) | old_choice != g);
+  endfor;
+  undefine choice;
+  for k : 1..GROUPS do
+    if isundefined(choice) then
+      if isundefined(old_choice) then
+        if ready[k - 1] then
+          choice := k - 1;
+        endif;
+      elsif ready[(old_choice + k) % GROUPS] then
+        choice := (old_choice + k) % GROUPS;
+      endif;
+    endif;
   endfor;
 
-  -- Reader: one cell a cycle while egress is ready
-  if !isundefined(reading.cell) then
-    if egress_ready then
-      c := reading.cell;
-      assert tag[c].group = reading.group & tag[c].id = reading.id "cell data belongs to another fragment";
-      if isundefined(next_cell[c]) then
-        release_cell(c);
-        undefine reading;
-      else
-        reading.cell := next_cell[c];
-        release_cell(c);
-      endif;
-    endif;
-  elsif !isundefined(fetched.cell) then
-    if !isundefined(last_released[fetched.group]) then
-      d := ahead(fetched.id, last_released[fetched.group]);
-      assert d >= 1 & d <= WINDOW "released out of order";
-    endif;
-    last_released[fetched.group] := fetched.id;
-    reading := fetched;
-    undefine fetched;
-  endif;
-
-  -- Slot table port: entry write of the last check, or release read
-  if !isundefined(slot_write.group) then
-    entry[slot_write.group][slot_write.slot].head := slot_write.head;
-    entry[slot_write.group][slot_write.slot].id := slot_write.id;
-    undefine slot_write;
-    port_busy := true;
-  endif;
-  if !isundefined(slot_read.group) then
-    assert !port_busy "slot table read and write in one cycle";
-    assert isundefined(fetched.cell) "entry register overwritten";
-    assert entry[slot_read.group][slot_read.slot].id = slot_read.id "slot entry is not the expected fragment";
-    fetched.group := slot_read.group;
-    fetched.id := entry[slot_read.group][slot_read.slot].id;
-    fetched.cell := entry[slot_read.group][slot_read.slot].head;
-    undefine entry[slot_read.group][slot_read.slot];
-    undefine slot_read;
-    port_busy := true;
-  endif;
-
-  -- Release loop: one group a cycle, its read takes the port next cycle
-  decided := false;
-  if isundefined(fetched.cell) & isundefined(slot_read.group) then
-    for g : group_t do
-      if !decided & old_valid[g][slot_of(old_exp[g])] then
-        decided := true;
-        pick := g;
-      endif;
-    endfor;
-  endif;
-  if decided then
-    valid[pick][slot_of(old_exp[pick])] := false;
-    expected[pick] := (old_exp[pick] + 1) % IDS;
-    slot_read.group := pick;
-    slot_read.slot := slot_of(old_exp[pick]);
-    slot_read.id := old_exp[pick];
-  endif;
-
-  -- Commit check and valid bit, against this cycle's expected ID
-  checked := false;
-  if !decided then
-    for p : port_t do
-      if !checked & !isundefined(commit_reg[p].group) then
-        checked := true;
-        f := commit_reg[p];
-        undefine commit_reg[p];
-        d := ahead(f.id, old_exp[f.group]);
-        if d < WINDOW & !old_valid[f.group][slot_of(f.id)] then
-          aliased := aliased | f.late;
-          valid[f.group][slot_of(f.id)] := true;
-          slot_write.group := f.group;
-          slot_write.slot := slot_of(f.id);
-          slot_write.head := f.head;
-          slot_write.id := f.id;
-          if d = 0 then
-            filled[f.group] := true;
-          endif;
-        else
-          release_chain(f.head);
-        endif;
-      endif;
-    endfor;
-  endif;
-
-  -- Loss timer expiry, unless the expected slot fills in this cycle
+  -- One event a cycle: an expiry goes ahead of the chosen release
   for g : group_t do
-    if bit(expiry, g) & !filled[g] then
+    if expire = g then
+      event := true;
+      event_group := g;
       for k : 1..WINDOW-1 do
         if expected[g] = old_exp[g] & old_valid[g][slot_of((old_exp[g] + k) % IDS)] then
-          expected[g] := (old_exp[g] + k) % IDS;
+          event_id := (old_exp[g] + k) % IDS;
+          expected[g] := (event_id + 1) % IDS;
         endif;
       endfor;
     endif;
   endfor;
+  if !event & !isundefined(old_choice) then
+    if next_free(old_choice) then
+      assert head_valid(old_choice) "release choice is stale";
+      event := true;
+      event_group := old_choice;
+      event_id := old_exp[old_choice];
+      expected[old_choice] := (old_exp[old_choice] + 1) % IDS;
+    endif;
+  endif;
 
-  -- Link words into the assemblies
+  -- Release read of the slot table, with the copy hit for the reader
+  undefine stage1;
+  if event then
+    rel_read := true;
+    if !isundefined(last_released[event_group]) then
+      d := ahead(event_id, last_released[event_group]);
+      assert d >= 1 & d <= WINDOW "released out of order";
+    endif;
+    last_released[event_group] := event_id;
+    valid[event_group][slot_of(event_id)] := false;
+    stage1.group := event_group;
+    stage1.id := event_id;
+    stage1.entry := entry[event_group][slot_of(event_id)];
+
+    -- A copy hit lands early unless the event ahead lands in the same cycle
+    stage1.early := !isundefined(old_copy.group) & old_copy.group = event_group &
+                    old_copy.slot = slot_of(event_id) &
+                    (isundefined(old_stage1.group) | old_stage1.early);
+  endif;
+
+  -- Commit check of the candidate against this cycle's expected ID. A
+  -- candidate whose group moved in the last cycle waits for a new distance.
+  if !isundefined(old_cand.frag.group) & !old_moved[old_cand.frag.group] then
+    f := old_cand.frag;
+    d := ahead(f.id, old_exp[f.group]);
+    -- A slot under an eviction's read counts as taken, as in the RTL
+    if old_cand.good & d < WINDOW & !old_valid[f.group][slot_of(f.id)] &
+       !(old_evict.state = EV_READ & old_evict.group = f.group &
+         old_evict.slot = slot_of(f.id)) then
+      if !rel_read then
+        commit_now := true;
+        aliased := aliased | f.late;
+        overwritten := overwritten |
+                       (old_evict.state = EV_READ & old_evict.group = f.group &
+                        old_evict.slot = slot_of(f.id));
+        valid[f.group][slot_of(f.id)] := true;
+        entry[f.group][slot_of(f.id)].head := f.head;
+        entry[f.group][slot_of(f.id)].id := f.id;
+        copy.group := f.group;
+        copy.slot := slot_of(f.id);
+        copy.entry := entry[f.group][slot_of(f.id)];
+        undefine candidate;
+      endif;
+    else
+      release_chain(f.head);
+      undefine candidate;
+    endif;
+  endif;
+
+  -- Offer selection into the candidate, acknowledged from a register
+  for p : port_t do
+    ack[p] := false;
+  endfor;
+  if isundefined(old_cand.frag.group) then
+    for k : 0..PORTS-1 do
+      if isundefined(candidate.frag.group) & old_offer[(rotate + k) % PORTS] then
+        candidate := old_request[(rotate + k) % PORTS];
+        ack[(rotate + k) % PORTS] := true;
+      endif;
+    endfor;
+    for p : port_t do
+      if ack[p] then
+        rotate := (p + 1) % PORTS;
+      endif;
+    endfor;
+  endif;
+
+  -- Port request and offer registers; the offer follows the last bank write
+  for p : port_t do
+    offer[p] := !isundefined(old_request[p].frag.group) & !old_busy[p] & !old_ack[p];
+    bank_busy[p] := false;
+    if old_ack[p] then
+      undefine request[p];
+    endif;
+  endfor;
+
+  -- Reader: an early entry lands from the copy one cycle after its event,
+  -- any other from the slot table read two cycles after it
+  if !isundefined(old_stage1.group) & old_stage1.early then
+    landing := old_stage1;
+    landing.entry := old_copy.entry;
+  elsif !isundefined(stage2.group) & !stage2.early then
+    landing := stage2;
+  else
+    undefine landing;
+  endif;
+  stage2 := old_stage1;
+  if !isundefined(stage2.group) & stage2.early then
+    undefine stage2.entry;
+  endif;
+  if !isundefined(landing.group) then
+    assert !isundefined(landing.entry.id) & landing.entry.id = landing.id
+           "slot entry is not the released fragment";
+    assert isundefined(next_ctx[landing.group].cell) "reader context overwritten";
+    if isundefined(active[landing.group].cell) then
+      active[landing.group].cell := landing.entry.head;
+      active[landing.group].id := landing.id;
+    else
+      next_ctx[landing.group].cell := landing.entry.head;
+      next_ctx[landing.group].id := landing.id;
+    endif;
+  endif;
+
+  -- One cell read a cycle while egress is ready, then freed
+  served := false;
+  for g : group_t do
+    if !served & egress_ready & !isundefined(active[g].cell) then
+      served := true;
+      c := active[g].cell;
+      assert !isundefined(tag[c].group) & tag[c].group = g & tag[c].id = active[g].id
+             "cell data belongs to another fragment";
+      if isundefined(next_cell[c]) then
+        release_cell(c);
+        active[g] := next_ctx[g];
+        undefine next_ctx[g];
+      else
+        active[g].cell := next_cell[c];
+        release_cell(c);
+      endif;
+    endif;
+  endfor;
+
+  -- Link words into the assemblies. Chunk starts and last words wait while
+  -- the port's request is pending.
   for p : port_t do
     w := word_in[p];
     undefine word_in[p];
     undefine held[p];
-    switch w.word
-    case NONE, UP:
-      if w.word = UP then
-        link_up[p] := true;
+
+    -- A pending abort goes first and takes the request register when free
+    if assembly[p].state = ABORT then
+      if isundefined(old_request[p].frag.group) then
+        request[p].frag := assembly[p].frag;
+        request[p].good := false;
+        bank_busy[p] := true;
+        undefine assembly[p];
+        assembly[p].state := IDLE;
       endif;
+      if w.word = FIRST then
+        held[p] := w;
+        w.word := NONE;
+      endif;
+    endif;
+
+    switch w.word
+    case NONE:
+    case UP:
+      link_up[p] := true;
     case DOWN:
       link_up[p] := false;
       if assembly[p].state = OPEN then
-        release_chain(assembly[p].frag.head);
+        assembly[p].state := ABORT;
+      elsif assembly[p].state != ABORT then
+        undefine assembly[p];
+        assembly[p].state := IDLE;
       endif;
-      undefine assembly[p];
-      assembly[p].state := IDLE;
     case FIRST, MORE:
-      if w.word = FIRST then
-        assembly[p].state := OPEN;
-        assembly[p].frag.group := w.group;
-        assembly[p].frag.id := w.id;
-        assembly[p].frag.late := ahead(w.id, old_exp[w.group]) >= WINDOW;
-        assembly[p].chunks := 0;
-      endif;
-      if assembly[p].state = DROP then
+      if w.word = MORE & assembly[p].state = DROP then
         assembly[p].chunks := assembly[p].chunks + 1;
+      elsif !isundefined(old_request[p].frag.group) then
+        held[p] := w;
       else
+        if w.word = FIRST then
+          assembly[p].state := OPEN;
+          assembly[p].frag.group := w.group;
+          assembly[p].frag.id := w.id;
+          assembly[p].frag.late := ahead(w.id, old_exp[w.group]) >= WINDOW;
+          assembly[p].chunks := 0;
+        endif;
         is_exp := assembly[p].frag.id = old_exp[assembly[p].frag.group];
         room := free_cells() > RESERVE & group_cells(assembly[p].frag.group) < CAP;
         if free_cells() > 0 & (is_exp | room) then
@@ -589,7 +784,9 @@ begin
           assembly[p].chunks := assembly[p].chunks + 1;
         elsif !is_exp then
           if w.word = MORE then
-            release_chain(assembly[p].frag.head);
+            request[p].frag := assembly[p].frag;
+            request[p].good := false;
+            bank_busy[p] := true;
           endif;
           undefine assembly[p].frag;
           assembly[p].state := DROP;
@@ -604,52 +801,70 @@ begin
         endif;
       endif;
     case LAST_GOOD, LAST_BAD:
-      if assembly[p].state = OPEN & w.word = LAST_GOOD then
-        if isundefined(commit_reg[p].group) then
-          commit_reg[p] := assembly[p].frag;
+      if assembly[p].state = OPEN then
+        if !isundefined(old_request[p].frag.group) then
+          held[p] := w;
+        else
+          request[p].frag := assembly[p].frag;
+          request[p].good := w.word = LAST_GOOD;
+          bank_busy[p] := true;
           undefine assembly[p];
           assembly[p].state := IDLE;
-        else
-          held[p] := w;
         endif;
       else
-        if assembly[p].state = OPEN then
-          release_chain(assembly[p].frag.head);
-        endif;
         undefine assembly[p];
         assembly[p].state := IDLE;
       endif;
     endswitch;
   endfor;
 
-  -- Eviction of a fragment that is not expected next, for a waiting expected chunk
-  evicted := false;
-  for v : victim_t do
-    if need_cell & !evicted & (v = victim | drain) then
-      if v < PORTS then
-        if assembly[v].state = OPEN &
-           assembly[v].frag.id != old_exp[assembly[v].frag.group] &
-           assembly[v].frag.id != expected[assembly[v].frag.group] then
-          release_chain(assembly[v].frag.head);
-          undefine assembly[v].frag;
-          assembly[v].state := DROP;
-          evicted := true;
-        endif;
-      else
-        for g : group_t do
-          for s : slot_t do
-            if v = PORTS + g * SLOTS + s & !port_busy & valid[g][s] & old_valid[g][s] &
-               s != slot_of(old_exp[g]) & s != slot_of(expected[g]) then
-              valid[g][s] := false;
-              release_chain(entry[g][s].head);
-              undefine entry[g][s];
-              evicted := true;
-            endif;
-          endfor;
-        endfor;
-      endif;
+  -- Eviction of a committed fragment for an expected chunk without a cell.
+  -- The valid bit is cleared first and the entry read when the port is free.
+  switch old_evict.state
+  case EV_IDLE:
+    if need_cell then
+      evict.state := EV_SCAN;
     endif;
+  case EV_SCAN:
+    if !isundefined(evict.group) then
+      evict.state := EV_CLEAR;
+    else
+      evict.state := EV_IDLE;
+    endif;
+  case EV_CLEAR:
+    if old_valid[evict.group][evict.slot] &
+       evict.slot != slot_of(old_exp[evict.group]) &
+       !(event & event_group = evict.group) &
+       (isundefined(old_cand.frag.group) | old_cand.frag.group != evict.group) then
+      valid[evict.group][evict.slot] := false;
+      evict.state := EV_READ;
+    else
+      undefine evict;
+      evict.state := EV_SCAN;
+    endif;
+  case EV_READ:
+    if !rel_read & !commit_now then
+      evict.head := entry[evict.group][evict.slot].head;
+      evict.state := EV_FREE;
+    endif;
+  case EV_FREE:
+    release_chain(evict.head);
+    undefine evict;
+    evict.state := EV_IDLE;
+  endswitch;
+
+  -- A move matters only to a candidate of the group in the next cycle, and
+  -- the copy only until its slot is released and its early entry has landed
+  for g : group_t do
+    moved[g] := event & event_group = g & !isundefined(candidate.frag.group) &
+                candidate.frag.group = g;
   endfor;
+  if !isundefined(copy.group) then
+    if !valid[copy.group][copy.slot] &
+       !(!isundefined(stage1.group) & stage1.early) then
+      undefine copy;
+    endif;
+  endif;
 
   -- Free list update
   for c : cell_t do
@@ -660,18 +875,28 @@ begin
   endfor;
 end;
 
-ruleset expiry : 0..EXPIRY_MASKS-1; egress_ready : boolean; victim : victim_t do
-  rule "core cycle"
-    !drain &
-    forall p : port_t do !isundefined(word_in[p].word) endforall &
-    (egress_ready | !isundefined(reading.cell)) &
-    (victim = 0 | chunk_in()) &
-    forall g : group_t do
-      !bit(expiry, g) | timer_running(g)
-    endforall
+ruleset v : victim_t do
+  rule "eviction victim"
+    !drain & scan_open() & victim_ok(v) &
+    forall p : port_t do isundefined(word_in[p].word) endforall
   ==>
   begin
-    core_cycle(expiry, egress_ready, victim);
+    evict.group := v / SLOTS;
+    evict.slot := v % SLOTS;
+  end;
+end;
+
+ruleset o : option_t; expire : expire_t; egress_ready : boolean do
+  rule "core cycle"
+    !drain &
+    forall p : port_t do p = PORTS - 1 | !isundefined(word_in[p].word) endforall &
+    (egress_ready | exists g : group_t do !isundefined(active[g].cell) endexists) &
+    (expire = GROUPS | may_expire(expire)) &
+    option_allowed(PORTS - 1, o)
+  ==>
+  begin
+    put_word(PORTS - 1, o);
+    core_cycle(expire, egress_ready);
   end;
 end;
 
@@ -681,31 +906,24 @@ end;
 
 -- From any state the ports finish their fragments and send no more, egress is
 -- ready and a timer expires once its expected fragment is no longer on its
--- way, as with the full timeout. A drain cycle that changes nothing while
--- cells are still held means every group waits.
+-- way, as with the full timeout. Every cell must be free within the limit.
 rule "start draining"
-  !drain & isundefined(word_in[0].word)
+  !drain & !scan_open() & forall p : port_t do isundefined(word_in[p].word) endforall
 ==>
 begin
   drain := true;
 end;
 
 rule "drain cycle"
-  drain
+  drain & free_cells() < CELLS
 ==>
 var
-  mask   : 0..EXPIRY_MASKS-1;
-  weight : 1..EXPIRY_MASKS;
-  before : snapshot_t;
+  expire : expire_t;
 begin
-  mask := 0;
-  weight := 1;
+  expire := GROUPS;
   for g : group_t do
-    if timer_running(g) & !expected_on_its_way(g) then
-      mask := mask + weight;
-    endif;
-    if weight < EXPIRY_MASKS then
-      weight := weight * 2;
+    if expire = GROUPS & may_expire(g) & !expected_on_its_way(g) then
+      expire := g;
     endif;
   endfor;
   for p : port_t do
@@ -714,16 +932,26 @@ begin
     else
       word_in[p].group := 0;
       word_in[p].id := 0;
-      if assembly[p].state != IDLE then
+      if assembly[p].state = OPEN | assembly[p].state = DROP then
         word_in[p].word := LAST_GOOD;
+      elsif !link_up[p] then
+        word_in[p].word := UP;
       else
         word_in[p].word := NONE;
       endif;
     endif;
   endfor;
-  before := take_snapshot();
-  core_cycle(mask, true, 0);
-  assert free_cells() = CELLS | take_snapshot() != before "every group waits";
+  if scan_open() then
+    for v : victim_t do
+      if isundefined(evict.group) & victim_ok(v) then
+        evict.group := v / SLOTS;
+        evict.slot := v % SLOTS;
+      endif;
+    endfor;
+  endif;
+  core_cycle(expire, true);
+  assert drained < DRAIN_LIMIT "every group waits";
+  drained := drained + 1;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -734,6 +962,11 @@ end;
 -- the model's four.
 assume "late fragment does not alias into the window"
   !aliased;
+
+-- A commit into a slot whose eviction has cleared the valid bit but not yet
+-- read the entry would have its cells freed by the eviction
+invariant "no commit into a slot under eviction"
+  !overwritten;
 
 ruleset c : cell_t do
   invariant "cell is in exactly one place (free, linked or read)"

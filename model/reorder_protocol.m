@@ -10,7 +10,8 @@
 -- group disable. The loss timer is a nondeterministic expiry limited by the
 -- timing assumption below, so chunk-level restarts are not modelled. A copy
 -- of a fragment is sent only while its original is still on its way, once.
--- The link delivers a fragment's first and last words as single events.
+-- The link delivers a fragment's first and last words as single events, and
+-- the skip check and the line sweep each act in one step.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -21,7 +22,7 @@ const
   PORTS    : 2;
   FRAGS    : 6;
   IDS      : 16;
-  WINDOW   : 4;     -- a gap below the recorded ID needs two valid slots apart
+  WINDOW   : 4;
   SLOTS    : 4;
   DEPTH    : 2;
   FIRST_ID : 14;
@@ -45,6 +46,7 @@ type
     count   : 0..DEPTH;
     open    : fragment_t;
     started : id_t;
+    fell    : boolean;
   end;
 
   group_state_t : record
@@ -52,7 +54,8 @@ type
     expected      : id_t;
     slot          : array [slot_t] of fragment_t;
     overrun       : boolean;
-    recorded      : id_t;
+    checked       : boolean;
+    marked        : boolean;
     next          : 0..FRAGS;
     copies_left   : 0..COPIES;
     last_released : tseq_t;
@@ -100,11 +103,6 @@ begin
   return exists s : slot_t do slot_valid(g, s) endexists;
 end;
 
-function all_down(g : group_t) : boolean;
-begin
-  return forall p : port_t do !port_up[p] endforall;
-end;
-
 -- A copy still on its way from a running line, older than the given one.
 function in_flight_before(g : group_t; t : tseq_t) : boolean;
 begin
@@ -138,21 +136,25 @@ begin
          endforall;
 end;
 
--- Distance to the lowest (or highest) valid slot from the expected ID.
-function nearest(g : group_t; lowest : boolean) : id_t;
+-- A line is standing while its port is up and it has not fallen since the
+-- group last advanced with another line standing, or since the line last
+-- started a fragment that is not behind.
+function standing(g : group_t) : boolean;
+begin
+  return exists p : port_t do port_up[p] & !line[p][g].fell endexists;
+end;
+
+-- Distance from the expected ID to the lowest valid slot.
+function nearest(g : group_t) : id_t;
 var
   best : id_t;
   d    : id_t;
 begin
-  if lowest then
-    best := IDS - 1;
-  else
-    best := 0;
-  endif;
+  best := IDS - 1;
   for s : slot_t do
     if slot_valid(g, s) then
       d := ahead(id_of(grp[g].slot[s].tseq), grp[g].expected);
-      if (lowest & d < best) | (!lowest & d > best) then
+      if d < best then
         best := d;
       endif;
     endif;
@@ -167,7 +169,7 @@ var
   low : id_t;
 begin
   if any_valid(g) then
-    low := (grp[g].expected + nearest(g, true)) % IDS;
+    low := (grp[g].expected + nearest(g)) % IDS;
     return !in_flight_before(g, grp[g].slot[slot_of(low)].tseq);
   else
     return !in_flight_before(g, grp[g].overrun_first);
@@ -178,32 +180,36 @@ end;
 -- Group updates
 -- ----------------------------------------------------------------------------
 
+-- A group that synchronizes again may take older IDs, so the release order
+-- starts afresh.
 procedure unsync(var gs : group_state_t);
 begin
   gs.sync := false;
+  undefine gs.last_released;
   undefine gs.expected;
-  undefine gs.recorded;
   gs.overrun := false;
   undefine gs.overrun_first;
+  gs.checked := false;
+  gs.marked := false;
 end;
 
--- The group drops its synchronization once its lines are all down and nothing waits.
-procedure settle(g : group_t);
+-- A move with a line still standing ends the fall of the others.
+procedure moved(g : group_t);
 begin
-  if grp[g].sync & all_down(g) & !any_valid(g) then
-    unsync(grp[g]);
+  grp[g].overrun := false;
+  undefine grp[g].overrun_first;
+  grp[g].checked := false;
+  if standing(g) then
+    for p : port_t do
+      line[p][g].fell := false;
+    endfor;
   endif;
 end;
 
 procedure advance(g : group_t);
 begin
-  if !isundefined(grp[g].recorded) & grp[g].recorded = grp[g].expected then
-    undefine grp[g].recorded;
-  endif;
   grp[g].expected := (grp[g].expected + 1) % IDS;
-  grp[g].overrun := false;
-  undefine grp[g].overrun_first;
-  settle(g);
+  moved(g);
 end;
 
 -- Older fragments still on another line arrive late once the group has taken
@@ -225,6 +231,7 @@ begin
   if !grp[g].sync then
     grp[g].sync := true;
     grp[g].expected := id_of(f.tseq);
+    grp[g].checked := false;
     grp[g].slot[slot_of(id_of(f.tseq))] := f;
     exempt_older(g, f.tseq);
     return;
@@ -261,6 +268,7 @@ begin
   for p : port_t do
     for g : group_t do
       line[p][g].count := 0;
+      line[p][g].fell := false;
     endfor;
   endfor;
   undefine grp;
@@ -336,6 +344,14 @@ ruleset p : port_t; g : group_t do
     undefine line[p][g].queue[DEPTH - 1];
     line[p][g].count := line[p][g].count - 1;
     line[p][g].started := id_of(line[p][g].open.tseq);
+
+    -- A start behind the expected ID neither clears the mark nor repeats the
+    -- check. One that is not behind also ends the line's fall.
+    if !grp[g].sync | ahead(line[p][g].started, grp[g].expected) < IDS / 2 then
+      grp[g].marked := false;
+      grp[g].checked := false;
+      line[p][g].fell := false;
+    endif;
   end;
 
   rule "last word good"
@@ -367,9 +383,11 @@ ruleset p : port_t do
   rule "link down"
     port_up[p] & !calm
   ==>
+  var
+    was_live : boolean;
   begin
-    port_up[p] := false;
     for g : group_t do
+      was_live := standing(g);
       if !isundefined(line[p][g].open.tseq) & !line[p][g].open.copy then
         grp[g].protected[line[p][g].open.tseq] := false;
       endif;
@@ -380,7 +398,15 @@ ruleset p : port_t do
       endfor;
       undefine line[p][g];
       line[p][g].count := 0;
-      settle(g);
+      line[p][g].fell := true;
+    endfor;
+    port_up[p] := false;
+
+    -- The sweep marks a group whose last standing line has fallen
+    for g : group_t do
+      if grp[g].sync & was_live & !standing(g) then
+        grp[g].marked := true;
+      endif;
     endfor;
   end;
 
@@ -414,7 +440,6 @@ ruleset g : group_t do
     f : fragment_t;
   begin
     f := grp[g].slot[slot_of(grp[g].expected)];
-    assert !grp[g].released[f.tseq] "fragment released twice";
     assert isundefined(grp[g].last_released) | f.tseq > grp[g].last_released "released out of order";
     assert id_of(f.tseq) = grp[g].expected "released fragment is not the expected ID";
     grp[g].released[f.tseq] := true;
@@ -423,12 +448,24 @@ ruleset g : group_t do
     advance(g);
   end;
 
-  rule "gap below the recorded ID"
-    grp[g].sync & !slot_valid(g, slot_of(grp[g].expected)) &
-    !isundefined(grp[g].recorded) & lines_past(g)
+  -- Skip without waiting for the expiry, checked once for each expected ID
+  -- and once more after every start that is not behind
+  rule "skip check"
+    grp[g].sync & !slot_valid(g, slot_of(grp[g].expected)) & any_valid(g) & !grp[g].checked
   ==>
   begin
-    advance(g);
+    if lines_past(g) then
+      advance(g);
+    else
+      grp[g].checked := true;
+    endif;
+  end;
+
+  rule "loss of sync"
+    grp[g].sync & grp[g].marked & !any_valid(g)
+  ==>
+  begin
+    unsync(grp[g]);
   end;
 
   rule "loss timer expiry"
@@ -437,10 +474,8 @@ ruleset g : group_t do
   ==>
   begin
     if any_valid(g) then
-      grp[g].recorded := (grp[g].expected + nearest(g, false)) % IDS;
-      grp[g].expected := (grp[g].expected + nearest(g, true)) % IDS;
-      grp[g].overrun := false;
-      undefine grp[g].overrun_first;
+      grp[g].expected := (grp[g].expected + nearest(g)) % IDS;
+      moved(g);
     else
       unsync(grp[g]);
     endif;

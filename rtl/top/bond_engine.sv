@@ -292,6 +292,7 @@ module bond_engine import bond_pkg::*; (
   logic [PORTS-1:0]                   chk_ok;
   logic [PORTS-1:0]                   start_valid;
   logic [PORTS-1:0][3:0]              start_group;
+  logic [PORTS-1:0][LINE_BITS-1:0]    start_line;
 
   // ==========================================================================
   // Link receive and assembly per port
@@ -398,7 +399,8 @@ module bond_engine import bond_pkg::*; (
       .chk_done      (chk_done[n]),
       .chk_ok        (chk_ok[n]),
       .start_valid   (start_valid[n]),
-      .start_group   (start_group[n])
+      .start_group   (start_group[n]),
+      .start_line    (start_line[n])
     );
   end
 
@@ -603,6 +605,7 @@ module bond_engine import bond_pkg::*; (
     .port_up        (port_up),
     .start_valid    (start_valid),
     .start_group    (start_group),
+    .start_line     (start_line),
     .group_enable   (group_enable),
     .valid          (valid),
     .cand_valid     (cand_valid),

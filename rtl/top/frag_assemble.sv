@@ -79,7 +79,8 @@ module frag_assemble import bond_pkg::*; (
 
   // Fragment starts that are not behind their group
   output logic                        start_valid,
-  output logic [3:0]                  start_group
+  output logic [3:0]                  start_group,
+  output logic [LINE_BITS-1:0]        start_line
 );
 
   // ==========================================================================
@@ -506,6 +507,7 @@ module frag_assemble import bond_pkg::*; (
       restart_group <= '0;
       start_valid   <= 1'b0;
       start_group   <= '0;
+      start_line    <= '0;
     end else begin
       restart_valid <= take_cell & is_expected;
       restart_group <= group;
@@ -513,6 +515,7 @@ module frag_assemble import bond_pkg::*; (
       // was reloaded with older IDs still falls out of sync and takes them up.
       start_valid   <= line_word & head_first & map_enable[line] & ~is_behind;
       start_group   <= map_group[line];
+      start_line    <= line;
     end
   end
 

@@ -14,6 +14,7 @@ module group_state import bond_pkg::*; (
   input  logic [PORTS-1:0]                   port_up,
   input  logic [PORTS-1:0]                   start_valid,
   input  logic [PORTS-1:0][3:0]              start_group,
+  input  logic [PORTS-1:0][LINE_BITS-1:0]    start_line,
   input  logic [GROUPS-1:0]                  group_enable,
 
   // Slot table
@@ -589,7 +590,9 @@ module group_state import bond_pkg::*; (
   // Liveness sweep
   // ==========================================================================
   // A line counts as fallen from the fall of its port's link_up until its
-  // group advances while another of its lines is still standing. A group
+  // group advances while another of its lines is still standing, or until it
+  // starts a fragment that is not behind its group's expected ID. The second
+  // way lets the lines of a group whose lines have all fallen stand again. A group
   // whose lines have all fallen is found within one sweep of the lines and
   // stays armed through later advances, until one of its lines starts a
   // fragment again. It becomes unsynchronized once its slots are empty.
@@ -624,7 +627,8 @@ module group_state import bond_pkg::*; (
         for (int l = 0; l < LINES; l++) begin
           if (port_up_q[p] && !port_up[p]) begin
             fell[p][l] <= 1'b1;
-          end else if (adv_seen && adv_standing && map_group[p][l] == adv_group) begin
+          end else if ((adv_seen && adv_standing && map_group[p][l] == adv_group) ||
+                       (start_valid[p] && start_line[p] == LINE_BITS'(l))) begin
             fell[p][l] <= 1'b0;
           end
         end

@@ -211,6 +211,7 @@ module slot_table import bond_pkg::*; (
   logic         in_window;
   logic         behind;
   logic         occupied;
+  logic         evict_slot;
   logic         is_expected;
   logic [8:0]   group_cells [GROUPS];
   logic [9:0]   cells_after;
@@ -258,7 +259,10 @@ module slot_table import bond_pkg::*; (
   assign cand_window   = window[cand_group];
   assign behind        = dist_behind;
   assign in_window     = dist_near & ({1'b0, dist_low} < cand_window);
-  assign occupied      = valid[cand_group][cand_seq[3:0]];
+  // A slot whose valid bit an eviction has cleared stays taken until the
+  // eviction has read its entry, or a commit into it would have its cells
+  // freed by the eviction and leave the victim's cells lost
+  assign occupied      = valid[cand_group][cand_seq[3:0]] | evict_slot;
   assign is_expected   = dist_expected;
   assign cells_after = 10'(group_cells[cand_group]) + 10'(cand_cells);
   assign cap_ok      = is_expected | (cells_after <= 10'(cap));
@@ -361,6 +365,7 @@ module slot_table import bond_pkg::*; (
                        ~evict_hold[ev_group] &
                        ~(cand_valid & cand_group == ev_group);
   assign evict_group = ev_group;
+  assign evict_slot  = (ev_state == EV_READ) & (ev_group == cand_group) & (ev_index == cand_seq[3:0]);
   assign ev_read     = (ev_state == EV_READ) & ~rel_read & ~commit_now & ~pf_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
