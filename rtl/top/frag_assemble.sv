@@ -278,14 +278,23 @@ module frag_assemble import bond_pkg::*; (
   // Wide context fields, one clock gate per field and line
   for (genvar l = 0; l < LINES; l++) begin : g_ctx
     logic hit;
+    logic header_load;
 
     assign hit = line_word & ~marker_go & ~abort_any & ~stale_open & (line == LINE_BITS'(l));
+
+    // The header of a line whose fragment is closed or dropped is read by
+    // nothing but the skip sweep, so it is taken from every first word of
+    // the line at the head, whether the word goes or waits. Its gate then
+    // does not wait for the head decision. A waiting word is taken again
+    // unchanged, and the line has sent it, so the sweep may count it.
+    assign header_load = head_valid & ~head_marker & head_first & line_ok & (line == LINE_BITS'(l)) &
+                         ~(ctx_open[l] & ctx_keep[l]);
 
     gated_reg #(.WIDTH(20)) u_header (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (hit & head_first),
+      .enable  (header_load),
       .d       ({map_group[line], head_seq, head_sop, head_eop}),
       .q       ({ctx_group[l], ctx_seq[l], ctx_sop[l], ctx_eop[l]})
     );
