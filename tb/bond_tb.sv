@@ -412,8 +412,10 @@ module bond_tb;
     return count;
   endfunction
 
-  // Stop new frames, let every line finish and every due frame leave
-  task automatic quiesce(real limit_ns);
+  // Stop new frames, let every line finish and every due frame leave. With
+  // admission set, the fates that the admission rules leave open are
+  // settled once the reorder buffer has emptied, before any frame is judged.
+  task automatic quiesce(real limit_ns, bit admission = 1'b0);
     real start;
     real quiet_ns;
     for (int g = 0; g < 16; g++) begin
@@ -429,6 +431,15 @@ module bond_tb;
       tb_fail("traffic did not finish its frames in time");
     end
     quiet_ns = now_ns();
+    if (admission) begin
+      while ((free_values.size() == 0 || free_values[$] != TB_CELLS) && now_ns() - quiet_ns < limit_ns) begin
+        cycles(64);
+      end
+      cycles(64);
+      watch_cells = 1'b0;
+      mark_late_at_sync();
+      mark_admission();
+    end
     start    = now_ns();
     while (frames_missing(1'b0) > 0 && now_ns() - start < 20000.0) begin
       cycles(64);
@@ -443,16 +454,21 @@ module bond_tb;
       cycles(64);
     end
     for (int g = 0; g < 16; g++) begin
-      if (u_egress.open[g] && !skip_state[g]) begin
+      if (u_egress.open[g] && !skip_state[g] && open_tail(g) == 0) begin
         tb_fail($sformatf("group %0d: a frame is still open on egress %0.1f us after the traffic ended", g,
                           (now_ns() - quiet_ns) / 1000.0));
       end
+    end
+
+    // a group waiting on a dropped last ID may still run its timer
+    while (admission && now_ns() - quiet_ns < (loss_timeout + 8) * core_period + 3000.0) begin
+      cycles(64);
     end
   endtask
 
   function automatic bit frames_open();
     for (int g = 0; g < 16; g++) begin
-      if (u_egress.open[g] && !skip_state[g]) begin
+      if (u_egress.open[g] && !skip_state[g] && open_tail(g) == 0) begin
         return 1'b1;
       end
     end
@@ -493,11 +509,15 @@ module bond_tb;
   endtask
 
   // Once the traffic has ended and every frame has left, a group waits on
-  // the ID after the last one sent, synchronized and with its timer stopped
+  // the ID after the last one sent, synchronized and with its timer stopped.
+  // Where its last IDs were left to the design, it may wait on the first of
+  // them, or have left sync at an expiry with no valid slot.
   task automatic check_group_state(int group);
     bit [31:0] value;
+    bit        waiting;
     u_reg.read(group_addr(group, GR_STATE), value);
-    if (value[17] || !value[16] || value[13:0] != source[group].next_seq) begin
+    waiting = value[16] ? seq_diff(source[group].next_seq, value[13:0]) <= open_tail(group) : open_tail(group) > 0;
+    if (value[17] || !waiting) begin
       tb_fail($sformatf("group %0d: GROUP_STATE 0x%08h at the end, expected synchronized, timer stopped, ID %0d",
                         group, value, source[group].next_seq));
     end
@@ -1269,23 +1289,289 @@ module bond_tb;
   // ==========================================================================
   // Free cells during a run
   // ==========================================================================
-  int  fewest_free;
-  bit  watch_cells;
+  int      fewest_free;
+  bit      watch_cells;
+  realtime free_times[$];
+  int      free_values[$];
 
-  task automatic watch_free_cells();
+  task automatic watch_free_cells(int interval = 100);
     bit [31:0] value;
     fewest_free = TB_CELLS;
     watch_cells = 1'b1;
+    free_times.delete();
+    free_values.delete();
     fork
       while (watch_cells) begin
         u_reg.read(REG_FREE_CELLS, value);
+        free_times.push_back($realtime);
+        free_values.push_back(int'(value[8:0]));
         if (int'(value[8:0]) < fewest_free) begin
           fewest_free = int'(value[8:0]);
         end
-        cycles(100);
+        cycles(interval);
       end
     join_none
   endtask
+
+  function automatic int fewest_between(real from_ns, real to_ns);
+    int fewest;
+    fewest = TB_CELLS;
+    foreach (free_times[i]) begin
+      if (free_times[i] / 1ns >= from_ns && free_times[i] / 1ns <= to_ns && free_values[i] < fewest) begin
+        fewest = free_values[i];
+      end
+    end
+    return fewest;
+  endfunction
+
+  // A sample at or below level lies in [from, to], or the last one before
+  // from is at or below it. Without a sample before from the answer is yes.
+  function automatic bit free_at_most(realtime from, realtime to, int level);
+    int low;
+    int high;
+    int middle;
+    low  = 0;
+    high = free_times.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (free_times[middle] < from) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    if (low == 0) begin
+      return 1'b1;
+    end
+    for (int i = low - 1; i < free_times.size() && free_times[i] <= to; i++) begin
+      if (free_values[i] <= level) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Admission allowance
+  // ==========================================================================
+  // A fragment that is not expected next is dropped when a chunk of it finds
+  // the free cells at CELL_RESERVE or its group holding GROUP_CAP cells, and
+  // a held fragment can be evicted once no cell is free (Specification,
+  // 3.5). The bench bounds from above what a group holds: a chunk counts
+  // from the moment its last octet is on the bus, and its fragment until its
+  // last octet has left the egress or a later frame of its group has begun
+  // there, and never before its last chunk can have reached the top. The
+  // fragment's own earlier chunks count against the cap as well.
+  // FREE_CELLS is read about every 8 cycles, in which each link brings at
+  // most two chunks, so a sample within NEAR_CELLS of a level may hide it.
+  localparam int NEAR_CELLS = 8;
+
+  int admission_cap[16];
+  int admission_reserve[16];
+  int admission_evict[16];
+  int admission_bound[16];
+
+  function automatic int fragment_cells(tb_fragment fragment);
+    return (fragment.payload.size() + 63) / 64;
+  endfunction
+
+  function automatic realtime chunk_time(tb_fragment fragment, int chunk);
+    return (chunk < fragment.t_chunk.size()) ? fragment.t_chunk[chunk] : fragment.t_end;
+  endfunction
+
+  // Octets of the fragment's frame up to its own last octet
+  function automatic int frame_offset(tb_fragment fragment);
+    int offset;
+    tb_frame frame;
+    offset = 0;
+    for (int i = 0; i < model.frames[fragment.group].size(); i++) begin
+      frame = model.frames[fragment.group][i];
+      if (frame.index == fragment.frame_index) begin
+        for (int j = 0; j < frame.fragments.size(); j++) begin
+          offset += frame.fragments[j].payload.size();
+          if (frame.fragments[j] == fragment) begin
+            return offset;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Time after which the fragment surely holds no cell, 0 for never
+  function automatic realtime cells_gone(tb_fragment fragment);
+    int      g;
+    int      offset;
+    realtime gone;
+    g      = fragment.group;
+    offset = frame_offset(fragment);
+    if (!fragment.ended || offset < 0) begin
+      return 0;
+    end
+    for (int i = 0; i < u_egress.track_time[g].size(); i++) begin
+      if (u_egress.track_frame[g][i] > fragment.frame_index ||
+          (u_egress.track_frame[g][i] == fragment.frame_index && u_egress.track_octets[g][i] >= offset)) begin
+        gone = u_egress.track_time[g][i];
+        return (gone > fragment.t_end + LINK_SLACK) ? gone : fragment.t_end + LINK_SLACK;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Cells of a fragment that the top may hold at some time in [from, to]
+  function automatic int cells_held(tb_fragment fragment, realtime gone, realtime from, realtime to);
+    int count;
+    count = 0;
+    if (gone != 0 && gone <= from) begin
+      return 0;
+    end
+    for (int k = 0; k < fragment_cells(fragment); k++) begin
+      if ((k < fragment.t_chunk.size() || fragment.ended) && chunk_time(fragment, k) <= to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Leaves a fragment to the design where a rule of admission could have
+  // dropped it. Fragments after a drop in its frame need no mark: the
+  // frame's fate covers them.
+  function automatic void mark_admission();
+    tb_fragment members[$];
+    realtime    gone[$];
+    realtime    from;
+    realtime    to;
+    realtime    last;
+    int         others;
+    bit         by_cap;
+    bit         by_reserve;
+    bit         by_eviction;
+    last = (free_times.size() > 0) ? free_times[$] : $realtime;
+    for (int g = 0; g < 16; g++) begin
+      members.delete();
+      gone.delete();
+      admission_cap[g]     = 0;
+      admission_reserve[g] = 0;
+      admission_evict[g]   = 0;
+      admission_bound[g]   = 0;
+      foreach (model.fragments[i]) begin
+        if (model.fragments[i].group == g && model.fragments[i].started && !model.fragments[i].extra) begin
+          members.push_back(model.fragments[i]);
+          gone.push_back(cells_gone(model.fragments[i]));
+        end
+      end
+      foreach (members[m]) begin
+        if (!members[m].ended) begin
+          continue;
+        end
+        by_cap      = 1'b0;
+        by_reserve  = 1'b0;
+        for (int k = 0; k < fragment_cells(members[m]); k++) begin
+          from   = chunk_time(members[m], k);
+          to     = from + LINK_SLACK;
+          others = 0;
+          foreach (members[n]) begin
+            if (n != m) begin
+              others += cells_held(members[n], gone[n], from, to);
+            end
+          end
+          if (others + k + 1 > admission_bound[g]) begin
+            admission_bound[g] = others + k + 1;
+          end
+          by_cap     |= (others + k >= CAP_RESET);
+          by_reserve |= free_at_most(from, to, RESERVE_RESET + NEAR_CELLS);
+        end
+        by_eviction = free_at_most(chunk_time(members[m], 0), (gone[m] != 0) ? gone[m] : last, NEAR_CELLS);
+        admission_cap[g]     += by_cap;
+        admission_reserve[g] += by_reserve;
+        admission_evict[g]   += by_eviction;
+        if ((by_cap || by_reserve || by_eviction) && members[m].fate == FATE_GOOD) begin
+          members[m].fate = FATE_MAYBE;
+        end
+      end
+      if (members.size() > 0) begin
+        $display("admission: group %0d: %0d fragments, highest bound %0d cells, open to the cap %0d, the reserve %0d, eviction %0d, longest wait of a frame %0.1f us",
+                 g, members.size(), admission_bound[g], admission_cap[g], admission_reserve[g], admission_evict[g],
+                 longest_wait(g) / 1000.0);
+      end
+    end
+  endfunction
+
+  // A group synchronizes on the first intact fragment whose last word
+  // reaches the top, and an older fragment still arriving is then dropped as
+  // late (Specification, 3.4). Any fragment that ended within LINK_SLACK of
+  // the group's first end may be that one.
+  function automatic void mark_late_at_sync();
+    tb_fragment candidates[$];
+    realtime    first_end;
+    for (int g = 0; g < 16; g++) begin
+      candidates.delete();
+      first_end = 0;
+      foreach (model.fragments[i]) begin
+        if (model.fragments[i].group == g && model.fragments[i].ended && !model.fragments[i].bad_crc &&
+            !model.fragments[i].extra && (first_end == 0 || model.fragments[i].t_end < first_end)) begin
+          first_end = model.fragments[i].t_end;
+        end
+      end
+      foreach (model.fragments[i]) begin
+        if (model.fragments[i].group == g && model.fragments[i].ended && !model.fragments[i].bad_crc &&
+            !model.fragments[i].extra && model.fragments[i].t_end <= first_end + LINK_SLACK) begin
+          candidates.push_back(model.fragments[i]);
+        end
+      end
+      foreach (model.fragments[i]) begin
+        foreach (candidates[c]) begin
+          if (model.fragments[i].group == g && model.fragments[i].started && !model.fragments[i].extra &&
+              model.fragments[i] != candidates[c] && model.fragments[i].fate == FATE_GOOD &&
+              seq_diff(candidates[c].seq, model.fragments[i].seq) < SEQ_MOD / 2) begin
+            model.fragments[i].fate = FATE_MAYBE;
+            $display("admission: group %0d: ID %0d may be late to ID %0d, on which the group may synchronize",
+                     g, model.fragments[i].seq, candidates[c].seq);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Longest time from the moment a frame's first fragment was on the bus,
+  // or its group's previous egress word if later, to its own first word
+  function automatic real longest_wait(int group);
+    real     longest;
+    real     ready;
+    int      tag;
+    longest = 0.0;
+    for (int i = 0; i < u_egress.track_time[group].size(); i++) begin
+      tag = u_egress.track_frame[group][i];
+      if (tag < 0 || tag >= model.frames[group].size() || (i > 0 && u_egress.track_frame[group][i - 1] == tag)) begin
+        continue;
+      end
+      ready = model.frames[group][tag].fragments[0].t_end / 1ns;
+      if (i > 0 && u_egress.track_time[group][i - 1] / 1ns > ready) begin
+        ready = u_egress.track_time[group][i - 1] / 1ns;
+      end
+      if (u_egress.track_time[group][i] / 1ns - ready > longest) begin
+        longest = u_egress.track_time[group][i] / 1ns - ready;
+      end
+    end
+    return longest;
+  endfunction
+
+  // A group whose last fragments were left to the design may wait on the
+  // first of them with its frame open, until a later ID arrives
+  function automatic int open_tail(int group);
+    int count;
+    count = 0;
+    if (source[group] == null) begin
+      return 0;
+    end
+    for (int i = source[group].issued.size() - 1; i >= 0; i--) begin
+      if (source[group].issued[i].fate == FATE_GOOD) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
 
   // ==========================================================================
   // Test: workload
@@ -2326,6 +2612,7 @@ module bond_tb;
   task automatic test_backpressure();
     real t_full;
     real t_open;
+    int  fewest;
 
     layout_pairs();
     make_sources(64, 1518, 64, 384);
@@ -2335,6 +2622,8 @@ module bond_tb;
     reset_all();
     configure();
     staggered_start(5);
+    watch_free_cells(2);
+    u_egress.track = 1'b1;
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b1;
@@ -2360,7 +2649,6 @@ module bond_tb;
     end
     wait_ns(5000.0);
     t_full = now_ns();
-    watch_free_cells();
     u_egress.ready_mode = 3;
     wait_ns(40000.0);
     u_egress.ready_mode = 1;
@@ -2369,20 +2657,16 @@ module bond_tb;
     u_egress.ready_mode = 0;
     t_open = now_ns();
     wait_ns(40000.0);
-    watch_cells = 1'b0;
-    $display("backpressure: fewest free cells %0d while egress was held", fewest_free);
-    if (fewest_free > TB_CELLS / 2) begin
+    fewest = fewest_between(t_full, now_ns());
+    $display("backpressure: fewest free cells %0d while egress was held", fewest);
+    if (fewest > TB_CELLS / 2) begin
       tb_fail("backpressure: the reorder buffer never filled");
-    end
-    for (int g = 0; g < 16; g++) begin
-      mark_group_window(g, t_full, t_open + 30000.0);
-      model.fix_group(g, GR_LOST, 0, 1000);
     end
     for (int p = 0; p < 4; p++) begin
       $display("backpressure: port %0d xoff held for %0d line-cycles", p,
                ports[p].xoff_cycles[0] + ports[p].xoff_cycles[LINES / 2]);
     end
-    quiesce(80000.0);
+    quiesce(80000.0, 1'b1);
     report_traffic();
     check_all_counters();
     check_free_cells();
@@ -3120,6 +3404,72 @@ module bond_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+  // Each run's task is started from an initial block of its own, so that
+  // the simulator builds each run as a routine of its own, not all twelve
+  // inside the main block.
+  int test_id;
+  bit test_done;
+  initial begin
+    wait (test_id == 1);
+    test_workload();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 2);
+    test_one_line();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 3);
+    test_errors();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 4);
+    test_stop_restart();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 5);
+    test_core_reset();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 6);
+    test_port_reset();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 7);
+    test_registers();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 8);
+    test_backpressure();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 9);
+    test_races();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 10);
+    test_three_line();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 11);
+    test_ids_behind();
+    test_done = 1'b1;
+  end
+  initial begin
+    wait (test_id == 12);
+    test_many_expiries();
+    test_done = 1'b1;
+  end
+
   initial begin
     checking     = 1'b0;
     clocks_ready = 1'b0;
@@ -3193,20 +3543,23 @@ module bond_tb;
     clocks_ready = 1'b1;
 
     case (test_name)
-      "workload":      test_workload();
-      "one_line":      test_one_line();
-      "errors":        test_errors();
-      "stop_restart":  test_stop_restart();
-      "core_reset":    test_core_reset();
-      "port_reset":    test_port_reset();
-      "registers":     test_registers();
-      "backpressure":  test_backpressure();
-      "races":         test_races();
-      "three_line":    test_three_line();
-      "ids_behind":    test_ids_behind();
-      "many_expiries": test_many_expiries();
+      "workload":      test_id = 1;
+      "one_line":      test_id = 2;
+      "errors":        test_id = 3;
+      "stop_restart":  test_id = 4;
+      "core_reset":    test_id = 5;
+      "port_reset":    test_id = 6;
+      "registers":     test_id = 7;
+      "backpressure":  test_id = 8;
+      "races":         test_id = 9;
+      "three_line":    test_id = 10;
+      "ids_behind":    test_id = 11;
+      "many_expiries": test_id = 12;
       default:         tb_fail($sformatf("unknown test %0s", test_name));
     endcase
+    if (test_id != 0) begin
+      wait (test_done);
+    end
 
     model.match_pending();
     if ($value$plusargs("dump=%d", dump)) begin

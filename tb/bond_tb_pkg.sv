@@ -37,6 +37,8 @@ package bond_tb_pkg;
   localparam bit [11:0] REG_GROUP_CAP    = 12'h005;
   localparam bit [31:0] ID_VALUE         = 32'h424F_4E44;
   localparam int        TIMEOUT_RESET    = 2826;
+  localparam int        RESERVE_RESET    = 16;
+  localparam int        CAP_RESET        = 32;
 
   // group register offsets
   localparam int GR_CFG          = 0;

@@ -42,6 +42,12 @@ module egress_monitor (
   bit            eof_held;
   realtime       released;
 
+  // per-word progress of each group's open frame, kept while track is set
+  bit            track;
+  realtime       track_time[16][$];
+  int            track_frame[16][$];
+  int            track_octets[16][$];
+
   initial begin
     model         = null;
     ready_mode    = READY_ALWAYS;
@@ -60,6 +66,7 @@ module egress_monitor (
     release_at    = 0;
     eof_held      = 1'b0;
     released      = 0;
+    track         = 1'b0;
     for (int g = 0; g < 16; g++) begin
       open[g]        = 1'b0;
       last_word[g]   = 0;
@@ -171,6 +178,15 @@ module egress_monitor (
         open[g] = 1'b1;
         for (int b = 0; b <= int'(eg_bytes); b++) begin
           collected[g].push_back(eg_data[31 - 8 * b -: 8]);
+        end
+
+        // Frames carry their index in octets 2 and 3. The octet of an error
+        // word is no frame data, so it does not count as progress.
+        if (track) begin
+          track_time[g].push_back($realtime);
+          track_frame[g].push_back((collected[g].size() >= 4) ? int'({collected[g][2], collected[g][3]}) : -1);
+          track_octets[g].push_back(collected[g].size() -
+                                    ((eg_eof && eg_err && eg_bytes == 2'd0 && eg_data == 32'h0) ? 1 : 0));
         end
         if (eg_eof) begin
           if (eg_err) begin
