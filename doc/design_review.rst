@@ -280,19 +280,22 @@ testbench, and the two models are the Murphi models of the reorder protocol
        rule was not seen to fail on a bad input.
      - ``port_reset``
    * - T13
-     - In ``backpressure`` (seed 1) fragments are dropped by the commit
-       check for the group's cell cap while the buffer is full after the
-       egress opens again; the group then declares the ID lost or waits on
-       it, as section 3.4 allows, but the bench expects those frames. Four
-       ports at full rate carry about 97% of the egress rate, so the buffer
-       drains slowly.
-     - serious (design), not decided
-     - Open. After the egress opens again it idles 10 to 70% of some 5 us
-       windows while 120 to 200 cells are held (seeds 1 to 4), so the
-       reader's fairness between groups, or a reader context that stays
-       full while loss markers wait, is a design question. A bench that
-       waits longer for these frames was tried and still failed.
-     - ``backpressure``
+     - In ``backpressure`` four ports at full rate carry about 97% of the
+       egress rate, so the buffer drains slowly once the egress opens again.
+       Fragments of backlogged groups are then dropped by the cap check at
+       their commit, and their groups declare the IDs lost or wait on them,
+       as section 3.4 allows. A probe of seed 1 found the losses ending
+       about 83 us after the egress opened, with more than 40 cells free
+       from then on. The bench expected those frames.
+     - serious (design), open
+     - The bench now allows a loss only where the admission rules of
+       section 3.5 could drop the fragment, and every run passes. Open: in
+       the same probe groups 10 and 11 waited 96 to 140 us for a frame while
+       the slot of their expected ID was valid and their timer stopped, for
+       57.7 to 176 us. The release reader's choice among ready groups is
+       suspected to favour low group numbers; this was not decided, and no
+       bench check bounds how long a ready group waits, so the case passes.
+     - ``backpressure`` (losses only)
    * - T14
      - Between the cycle in which an eviction clears its victim's valid bit
        and the cycle in which it reads the victim's entry, a commit of the
@@ -334,3 +337,16 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - minor (document)
      - Fixed in section 3.5, which now states the RTL's rule.
      - ``commit_pipeline`` model
+   * - T18
+     - Section 3.5 counted every cell that a group holds against
+       ``GROUP_CAP``, open assemblies and the fragment being read included,
+       at every chunk. The RTL counts only the group's committed fragments,
+       at the commit, so a group can hold up to one open assembly on each of
+       its lines beyond its cap.
+     - minor (document)
+     - Fixed in sections 3.5 and 5.3 and in the register table, which now
+       state the RTL's rule; the buffer budget of section 5.3 still leaves
+       168 cells for the other lines. The bench's admission allowance bounds
+       a group's cells from above in the old way, so it accepts every drop
+       that the RTL's rule makes, and some that it does not.
+     - ``backpressure``

@@ -572,8 +572,9 @@ for g = 0 to 15 and line-map registers for p = 0 to 3 and l = 0 to 15.
      - GROUP_CAP
      - RW
      - 32
-     - [8:0] cap on the cells that one group holds, in open assemblies,
-       committed fragments and the fragment being read.
+     - [8:0] cap on the cells of one group's committed fragments, checked
+       when a fragment that is not expected next commits (Specification,
+       section 3.5).
    * - 0x040 + 16p + l
      - LINE_MAP
      - RW

@@ -408,9 +408,12 @@ valid.
 Cells are admitted so that an expected fragment never waits. The fragment
 expected next by its group takes a free cell for every chunk. Any other
 fragment is dropped and counted when a chunk of it finds the free cells at
-``CELL_RESERVE`` or its group holding ``GROUP_CAP`` cells. The cap counts
-every cell that the group holds, in open assemblies, committed fragments and
-the fragment being read. If an expected fragment still finds no free cell, a
+``CELL_RESERVE``, or when at its commit its cells would take its group's
+committed cells past ``GROUP_CAP``. The cap counts the cells of the group's
+committed fragments only: open assemblies and the fragment being read do not
+count, so a group holds at most ``GROUP_CAP`` cells, one open assembly on
+each of its lines (up to 8 cells each) and the fragment being read. If an
+expected fragment still finds no free cell, a
 committed fragment that is not expected next is evicted: discarded, counted
 in its group's ``DROPPED``, and its cells reused. The groups are searched in
 rotation, one a cycle, and the victim is the committed fragment furthest
@@ -767,9 +770,10 @@ fragments need 288 cells for their affected live lines alone.
 
 ``GROUP_CAP`` is reset to 32 cells, four 512-byte fragments, which covers an
 affected group of every supported layout (31 cells at most). A single late
-group at its cap, with the reserve and a fragment being read, leaves 256 - 32 -
-16 - 8 = 200 cells for the other lines, well above the average in-flight count
-of the other 22 lines, 22 x 3.5 = 77 cells. A late group beyond its cap drops
+group at its cap, with open assemblies on four lines (32 cells), the reserve
+and a fragment being read, leaves 256 - 32 - 32 - 16 - 8 = 168 cells for the
+other lines, well above the average in-flight count of the other 22 lines,
+22 x 3.5 = 77 cells. A late group beyond its cap drops
 its own fragments, and the other groups keep their cells.
 
 Every figure in this section is computed for 6 lines a port and a timeout of
