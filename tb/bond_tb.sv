@@ -236,6 +236,12 @@ module bond_tb;
   // ==========================================================================
   // Common steps
   // ==========================================================================
+  // Branches still running in each fork that the bench waits on. A fork
+  // with join gives the simulator (Verilator 5.046) a local that it loses
+  // when it splits a long routine, so each such fork is started with
+  // join_none and waited on through its own counter here.
+  int forks_left [8];
+
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -656,10 +662,18 @@ module bond_tb;
     dsp_rst_n[port] = 1'b1;
     ports[port].restart_lines(5);
     t_release = now_ns();
+    forks_left[0] = 2;
     fork
-      u_reg.access(1'b0, port_addr(port, PR_PORT_STATUS), 32'h0, value, 1'b1);
-      check_xoff_release(port);
-    join
+      begin
+        u_reg.access(1'b0, port_addr(port, PR_PORT_STATUS), 32'h0, value, 1'b1);
+        forks_left[0]--;
+      end
+      begin
+        check_xoff_release(port);
+        forks_left[0]--;
+      end
+    join_none
+    wait (forks_left[0] == 0);
     mark_outage(port, t_assert, t_release);
     for (int l = 0; l < LINES; l++) begin
       model.expect_line(port, l, LR_ABORTS, 0, 2);
@@ -2034,20 +2048,24 @@ module bond_tb;
     for (int offset = -16; offset <= 16; offset++) begin
       ports[2].bad_line_words = 2;
       wait_ns(500.0);
+      forks_left[1] = 2;
       fork
         begin
           repeat (20) begin
             @(negedge core_clk);
           end
           u_reg.access(1'b1, port_addr(2, PR_BAD_LINE_WORDS), 32'h0, value, 1'b1);
+          forks_left[1]--;
         end
         begin
           wait_ns((19.5 + offset) * core_period - DSP_PERIOD_NS);
           @(negedge dsp_tick[2]);
           ports[2].bad_line_countdown = 0;
           ports[2].bad_line_words     = 1;
+          forks_left[1]--;
         end
-      join
+      join_none
+      wait (forks_left[1] == 0);
       wait_ns(500.0);
       u_reg.read(port_addr(2, PR_BAD_LINE_WORDS), value);
       results.push_back(int'(value));
@@ -2237,10 +2255,18 @@ module bond_tb;
     for (int p = 1; p < 4; p++) begin
       ports[p].start_measure();
     end
+    forks_left[2] = 2;
     fork
-      stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
-      run_probe(affected, 60000.0);
-    join
+      begin
+        stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
+        forks_left[2]--;
+      end
+      begin
+        run_probe(affected, 60000.0);
+        forks_left[2]--;
+      end
+    join_none
+    wait (forks_left[2] == 0);
     check_rates(0, "stop_restart");
     watch_cells = 1'b0;
 
@@ -2306,16 +2332,25 @@ module bond_tb;
     for (int p = 1; p < 4; p++) begin
       ports[p].start_measure();
     end
+    forks_left[3] = 3;
     fork
-      stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
+      begin
+        stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
+        forks_left[3]--;
+      end
       begin
         wait_ns(100.0);
         foreach (partner_port[i]) begin
           ports[partner_port[i]].encoder[partner_line[i]].hold = 1'b0;
         end
+        forks_left[3]--;
       end
-      run_probe(affected, 40000.0);
-    join
+      begin
+        run_probe(affected, 40000.0);
+        forks_left[3]--;
+      end
+    join_none
+    wait (forks_left[3] == 0);
     check_rates(0, "many_expiries");
     quiesce(80000.0);
     report_traffic();
@@ -2378,10 +2413,18 @@ module bond_tb;
       end
     end
     $display("three_line: stop with ID %0d open on port 0 and ID %0d of 384 bytes starting on port 1", waited.seq, long_one.seq);
+    forks_left[4] = 2;
     fork
-      stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
-      run_probe('{0}, 40000.0);
-    join
+      begin
+        stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
+        forks_left[4]--;
+      end
+      begin
+        run_probe('{0}, 40000.0);
+        forks_left[4]--;
+      end
+    join_none
+    wait (forks_left[4] == 0);
     wait_ns(10000.0);
     quiesce(80000.0);
     report_traffic();
@@ -2438,13 +2481,19 @@ module bond_tb;
                 now_ns() - open_one.t_start / 1ns > 3000.0 && source[0].next_seq != open_one.seq + 14'd1;
       end
     end
+    forks_left[5] = 2;
     fork
       begin
         reset_port(1, 1000.0, t_assert, t_release);
         source[0].next_seq = source[0].next_seq - 14'd100;
+        forks_left[5]--;
       end
-      run_probe('{0}, 20000.0);
-    join
+      begin
+        run_probe('{0}, 20000.0);
+        forks_left[5]--;
+      end
+    join_none
+    wait (forks_left[5] == 0);
     mark_group_window(0, t_release, t_release + 16000.0);
     model.fix_group(0, GR_LOST, 1, 8);
     model.fix_group(0, GR_DROPPED, 0, 20);
@@ -2742,18 +2791,34 @@ module bond_tb;
     ports[3].stop_before_end[2] = 1'b1;
     ports[2].encoder[0].forced.push_back(original);
     ports[3].encoder[2].forced.push_back(copy);
+    forks_left[6] = 2;
     fork
-      wait_stalled(2, 0);
-      wait_stalled(3, 2);
-    join
+      begin
+        wait_stalled(2, 0);
+        forks_left[6]--;
+      end
+      begin
+        wait_stalled(3, 2);
+        forks_left[6]--;
+      end
+    join_none
+    wait (forks_left[6] == 0);
 
     // port 3's other lines pause, so that line 2 goes on the edge chosen
     ports[3].active[0] = 1'b0;
     ports[3].active[1] = 1'b0;
+    forks_left[7] = 2;
     fork
-      release_at(2, 0, now_ns() + 200.0);
-      release_at(3, 2, now_ns() + 200.0 + offset * core_period);
-    join
+      begin
+        release_at(2, 0, now_ns() + 200.0);
+        forks_left[7]--;
+      end
+      begin
+        release_at(3, 2, now_ns() + 200.0 + offset * core_period);
+        forks_left[7]--;
+      end
+    join_none
+    wait (forks_left[7] == 0);
     while (!(original.ended && copy.ended)) begin
       @(posedge core_clk);
     end
