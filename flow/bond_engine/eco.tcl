@@ -114,17 +114,52 @@ proc after_global_route {} {
 
 # Slew, capacitance, setup and hold on extracted wires, since the detailed
 # routes of a few nets run far longer than their global routes
-# A second round takes up what the first round's new routes cost.
+# Each round's new routes can cost what the round gained: in run r17 the
+# second round's incremental global route met an overflow, and the detour of
+# one rerouted net took a path from -0.15 ns to -2.10 ns. Rounds therefore go
+# on until the extracted block meets setup and hold in every mode, at most
+# eco_rounds of them.
 # The setup repair aims past zero, since the second round's new routes took
 # 0.12 ns from a path that the first round had left at +0.007 ns.
 set eco_setup_margin 0.15
+set eco_rounds       5
 
 proc after_route {} {
   router_settings
-  foreach round {6_eco 6_eco2} {
-    eco_round $round [list \
+  for {set round 1} {$round <= $::eco_rounds} {incr round} {
+    set name [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
+    set repairs [list \
       [list repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin] \
       [list repair_timing -setup -setup_margin $::eco_setup_margin] \
       [list repair_timing -hold -hold_margin $::hold_margin]]
+    if {$round > 2 && [routed_slack_met]} {
+      puts "eco: met after [expr {$round - 1}] rounds"
+      break
+    }
+    eco_round $name $repairs
   }
+}
+
+# Worst setup and hold slack over every mode and scene, on the wires that the
+# last extraction gave
+proc routed_slack_met {} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::results/6_eco_check.spef
+  read_extraction $::results/6_eco_check.spef
+  set met 1
+  foreach mode $::timing_modes {
+    set_mode $mode
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -scenes [mode_scenes $mode] \
+        -group_path_count 1 -sort_by_slack]
+      foreach path $paths {
+        if {[get_property $path slack] < 0} {
+          puts "eco: $mode $delay slack [format %.3f [get_property $path slack]]"
+          set met 0
+        }
+      }
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
+  return $met
 }
