@@ -618,12 +618,22 @@ module bond_tb;
   // Port clock stop and port reset
   // ==========================================================================
   task automatic stop_and_restart(int port, real stop_ns, real hold_ns, output real t_stop, output real t_restart);
+    bit [31:0] value;
     dsp_run[port] = 1'b0;
     @(posedge dsp_tick[port]);
     t_stop = ports[port].last_edge / 1ns;
     mark_outage(port, t_stop, t_stop);
     $display("[%0.1f ns] port %0d: DSP clock stopped", now_ns(), port);
     wait_ns(stop_ns);
+
+    // stop seen by the core side
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h4, 32'h5,
+                      $sformatf("port %0d PORT_STATUS while its DSP clock is stopped", port));
+    u_reg.read(REG_PORT_STATUS, value);
+    if (value[port]) begin
+      tb_fail($sformatf("PORT_STATUS shows port %0d up while its DSP clock is stopped", port));
+    end
+
     @(negedge core_clk);
     dsp_rst_n[port] = 1'b0;
     wait_ns(100.0);
@@ -1913,6 +1923,14 @@ module bond_tb;
     check_range(port_addr(1, PR_BAD_LINE_WORDS), 5, 5, "port 1 BAD_LINE_WORDS");
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 0, 0, "port 2 BAD_LINE_WORDS");
     check_free_cells();
+
+    // counters that hold errors clear on a write
+    for (int l = 0; l < 4; l++) begin
+      for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+        u_reg.write(line_addr(0, l, c), 32'hFFFF_FFFF);
+        u_reg.expect_read(line_addr(0, l, c), 32'h0, '1, $sformatf("port 0 line %0d counter %0d after clear", l, c));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2110,9 +2128,62 @@ module bond_tb;
     end
   endfunction
 
+  // Fragment A of 61 payload octets starts at octet 1 of a control codeword
+  // and ends two octets into the next one, so that B starts at octet 4. B
+  // has 57 or 121 payload octets, chosen by the parity of the codeword
+  // starts, so that C1 and its last octet share one bus word. Its last word
+  // then waits for the line's next bus word, which is held back until the
+  // line has been disabled and enabled again.
+  task automatic close_waiting_end(int group, int port, int line, bit bad);
+    line_encoder encoder;
+    tb_fragment  first;
+    tb_fragment  second;
+    longint      next_start;
+    int          key;
+    bit [31:0]   enable;
+
+    encoder = ports[port].encoder[line];
+    key     = 16 * port + line;
+    enable  = 32'((1 << LINES) - 1);
+    while (encoder.open || encoder.end_pending() || encoder.forced.size() > 0) begin
+      cycles(16);
+    end
+
+    // both fragments queued before the next codeword is built
+    @(negedge dsp_tick[port]);
+    next_start = encoder.octets_sent - encoder.position + 65;
+    source[group].line_choices[key] = '{61};
+    first = source[group].next_fragment(port, line);
+    source[group].line_choices[key] = (next_start % 2 == 1) ? '{57} : '{121};
+    source[group].corrupt_count = bad ? 1 : 0;
+    second = source[group].next_fragment(port, line);
+    encoder.forced.push_back(first);
+    encoder.forced.push_back(second);
+
+    // hold the line after the word with the last octet
+    while (!second.ended) begin
+      @(negedge dsp_tick[port]);
+    end
+    ports[port].active[line] = 1'b0;
+
+    wait_ns(500.0);
+    u_reg.write(port_addr(port, PR_LINE_ENABLE), enable & ~(32'h1 << line));
+    wait_ns(1000.0);
+    u_reg.expect_read(line_addr(port, line, LR_STATUS), 32'h2, 32'h7,
+                      $sformatf("port %0d line %0d LINE_STATUS while disabled", port, line));
+    u_reg.write(port_addr(port, PR_LINE_ENABLE), enable);
+    wait_ns(1000.0);
+    ports[port].active[line] = 1'b1;
+    $display("[%0.1f ns] registers: line %0d.%0d disabled after ID %0d (%0d octets, bad TC-CRC %0b)", now_ns(),
+             port, line, second.seq, second.payload.size(), bad);
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] line_status;
+    int        idle_lines[3][2];
+
+    idle_lines = '{'{3, 0}, '{3, 1}, '{3, 5}};
 
     clear_layout();
     add_line(0, 0, 0);
@@ -2121,10 +2192,16 @@ module bond_tb;
     add_line(2, 3, 2);
     add_line(3, 3, 3);
     add_line(4, 3, 4);
+    add_line(5, 2, 3);
+    add_line(6, 2, 1);
+    add_line(7, 2, 2);
+    add_line(8, 2, 0);
     make_sources(64, 600, 64, 256);
     source[1].frame_max           = 128;
     source[1].frag_max            = 128;
     source[1].one_fragment_frames = 1'b1;
+    source[5].one_fragment_frames = 1'b1;
+    source[8].one_fragment_frames = 1'b1;
 
     reset_all();
     cycles(8);
@@ -2134,13 +2211,31 @@ module bond_tb;
 
     // counters under traffic
     configure();
+    ports[2].encoder[3].source = null;
+    ports[2].encoder[3].forced.push_back(source[5].next_fragment(2, 3));
+    ports[2].encoder[0].source = null;
+    ports[2].encoder[0].forced.push_back(source[8].next_fragment(2, 0));
     staggered_start(5);
     ports[2].bad_line_words = 5;
     wait_ns(20000.0);
+
+    // lines without traffic stay in HUNT beside running ones
+    foreach (idle_lines[i]) begin
+      u_reg.expect_read(line_addr(idle_lines[i][0], idle_lines[i][1], LR_STATUS), 32'h0, '1,
+                        $sformatf("port %0d line %0d LINE_STATUS without traffic", idle_lines[i][0], idle_lines[i][1]));
+    end
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 5, 5, "port 2 BAD_LINE_WORDS");
     u_reg.write(port_addr(2, PR_BAD_LINE_WORDS), 32'h1234);
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 0, 0, "port 2 BAD_LINE_WORDS after clear");
     sweep_write_and_increment();
+
+    // disable with an end record waiting, one round with a bad TC-CRC
+    for (int round = 0; round < 5; round++) begin
+      close_waiting_end(5, 2, 3, round == 2);
+    end
+    for (int round = 0; round < 3; round++) begin
+      close_waiting_end(8, 2, 0, 1'b0);
+    end
 
     // unmapped line: fragments go without a count
     u_reg.write(line_map_addr(3, 2), 32'h02);
