@@ -211,7 +211,7 @@ pictures: $(foreach block,$(BLOCKS),$(block)-pictures)
 # The partition through placement: global placement, stitched chains and a
 # legal, repaired placement
 SIGNOFF   ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # RTL and bench of both levels, each run in a folder of its own. The two
 # levels build the bench side by side, so each takes a share of the cores.

@@ -350,3 +350,15 @@ testbench, and the two models are the Murphi models of the reorder protocol
        a group's cells from above in the old way, so it accepts every drop
        that the RTL's rule makes, and some that it does not.
      - ``backpressure``
+   * - T19
+     - Built as the sign-off command builds it, with long routines split
+       every 1000 statements, the simulator (Verilator 5.046) declares the
+       join counter of a fork ... join in one part of a routine and uses it
+       in the next, so the bench's C++ did not compile once each run's task
+       was a routine of its own.
+     - minor (bench)
+     - The eight forks that the bench waits on start with join_none and
+       count their branches down in a module-level counter. A wait on an
+       automatic local crashed the same build (null pointer), so the
+       counters are module variables.
+     - every run
