@@ -14,8 +14,8 @@ Upstream PTM Bonding Engine: Integration Notes
 The engine is delivered as one hard block, ``bond_engine``, which contains
 four placed copies of the partition ``bond_port``. The chip sees only the
 ports of ``bond_engine``. Its outline is a rectangle of about 2.2:1, at the
-time of writing 4442.88 x 2022.30 um (run r09 in the run records), with the
-four partitions along the south edge.
+time of writing 4442.88 x 1999.62 um (layout r18 in the run records), with
+the four partitions along the south edge.
 
 The views below are built by ``make views`` into ``build/``. None of them is
 kept in the repository.
@@ -86,5 +86,5 @@ hold eight. A fragment whose transit time on its line exceeds the loss
 timeout can be declared lost when the group's timer expires elsewhere; at the
 reset timeout of 20 us this sets a payload limit of 457 octets for lossless
 operation during a DSP stop (specification, section 3.4). The release path
-takes 7 core cycles from decision to first word, one more than specified
-(specification, section 5.2).
+takes at most 6 core cycles from decision to first word, in order and after
+a loss (specification, section 5.2).

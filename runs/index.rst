@@ -152,3 +152,21 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - 0
      - 81.3% of the core, 4442.88 x 1995.84 um die
+   * - r15
+     - bond_engine
+     - layouts r17 and r18: ECO rounds until the extracted block meets timing
+     - +0.072 (sign-off, r18), -0.000 (flow)
+     - 0 (sign-off)
+     - +0.102 (sign-off, r18)
+     - n/a
+     - 0
+     - 81.0% of the core, 4442.88 x 1999.62 um die
+   * - r16
+     - bond_engine
+     - layout r19: reset bound held in the ECO rounds, not kept
+     - -0.079 (flow)
+     - not run
+     - +0.085 (flow)
+     - n/a
+     - 0
+     - 81.0% of the core, 4442.88 x 1999.62 um die
