@@ -362,3 +362,17 @@ testbench, and the two models are the Murphi models of the reorder protocol
        automatic local crashed the same build (null pointer), so the
        counters are module variables.
      - every run
+   * - T20
+     - With port 0's link stalled and line 0 sending 16-byte fragments, a
+       fragment that line 2 started was dropped and counted in its
+       ``ABORTS``, although line 2 obeyed ``dsp_xoff`` and had room in its
+       line buffer. The partition refuses a start while fewer than
+       ``LINES`` + 1 descriptor entries are free, and neither document
+       describes that drop.
+     - minor
+     - Section 2.5 now states the rule and its effect. The design keeps it,
+       since the RTL is frozen and a stalled link already loses fragments by
+       the loss timer. ``backpressure`` starts no packet on port 0's other
+       lines while lines 0 and 4 overflow, so their ``ABORTS`` stays at 0;
+       the drop of an obeying line is not checked.
+     - ``backpressure``

@@ -231,6 +231,15 @@ more free words. The 8-word hysteresis is half a chunk, to avoid a toggle on
 every chunk that the drain takes. A word that arrives for a line without room
 is dropped and its fragment ends bad (counted in ``ABORTS``).
 
+The fragments of all lines are queued for the drain in one descriptor FIFO of
+16 entries. A fragment's start is taken only while at least LINES + 1 = 7
+entries are free, so that every open fragment keeps an entry for its end
+record and no push finds the FIFO full. A start refused for lack of entries
+drops its fragment, which ends bad and is counted in ``ABORTS`` of its line.
+Note that ``dsp_xoff`` follows only the line's own buffer words, so while the
+link is stalled, short fragments on other lines of the port can exhaust the
+FIFO and cost a line that obeys ``dsp_xoff`` a fragment.
+
 2.6 Drain and Link
 ------------------
 

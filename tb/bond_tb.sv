@@ -33,6 +33,7 @@ module bond_tb;
   logic        core_rst_n;
   logic [3:0]  dsp_rst_n;
   logic        test_mode;
+  logic        scan_en;
   logic        checking;
 
   // ==========================================================================
@@ -100,7 +101,7 @@ module bond_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_clk   (1'b0),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (10'h000),
     .scan_out   (scan_out)
@@ -1936,6 +1937,51 @@ module bond_tb;
   // ==========================================================================
   // Test: registers
   // ==========================================================================
+  // scan_en moves every clock root to scan_clk, which the bench holds low, so
+  // a pulse of it while every functional clock is low must give no clock
+  // edge. A word for a line that does not exist waits on port 0's bus
+  // through the pulse, with the DSP clocks stopped, and must not be counted.
+  task automatic check_scan_enable_pulse();
+    bit [31:0] value;
+    real       start;
+
+    start = now_ns();
+    do begin
+      u_reg.read(REG_PORT_STATUS, value);
+    end while (value[3:0] != 4'hF && now_ns() - start < 5000.0);
+    if (value[3:0] != 4'hF) begin
+      tb_fail($sformatf("scan_en pulse: PORT_STATUS 0x%0h, the ports never came up", value));
+      return;
+    end
+
+    // stopped DSP clocks, bad-line word on port 0's bus
+    @(negedge core_clk);
+    dsp_run = 4'h0;
+    ports[0].bad_line_words = 1;
+    ports[0].enabled        = 1'b1;
+    @(posedge dsp_tick[0]);
+    #(1ns);
+    wait (dsp_clk == 4'h0);
+    if (!dsp_valid[0] || dsp_line[0] < 4'(LINES)) begin
+      tb_fail("scan_en pulse: the bad-line word is not on port 0's bus");
+    end
+
+    // pulse within a low phase of the core clock
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    #(1ns);
+    scan_en = 1'b0;
+
+    // The driver takes the word off the bus on its next tick, before the
+    // clocks run again, so no functional edge samples it either.
+    @(posedge dsp_tick[0]);
+    #(1ns);
+    ports[0].enabled = 1'b0;
+    dsp_run          = 4'hF;
+    cycles(200);
+    check_range(port_addr(0, PR_BAD_LINE_WORDS), 0, 0, "port 0 BAD_LINE_WORDS after a scan_en pulse with the clocks low");
+  endtask
+
   task automatic check_reset_values();
     bit [31:0] value;
     u_reg.expect_read(REG_ID, ID_VALUE, '1, "ID");
@@ -2204,6 +2250,7 @@ module bond_tb;
     source[8].one_fragment_frames = 1'b1;
 
     reset_all();
+    check_scan_enable_pulse();
     cycles(8);
     check_reset_values();
     check_read_write();
@@ -2749,17 +2796,43 @@ module bond_tb;
   // Test: backpressure
   // ==========================================================================
   // Egress is slowed with random and burst patterns while two ports run,
-  // which must lose nothing; then held low with every port running until
-  // the reorder buffer and the line buffers are full. Drops are then allowed
-  // only as the admission rules give them, never a corrupt frame, a line
-  // buffer overflow or a lost cell.
+  // which must lose nothing; then held low with every port running on
+  // 512-byte fragments until the reader contexts and the expected fragments
+  // hold every cell and the links stall. Port 0 then fills its line buffers:
+  // lines that obey dsp_xoff lose nothing, while lines 0 and 4 ignore it and
+  // overflow. Drops are allowed only as the admission rules, the loss timer
+  // and the overflow give them, never a corrupt frame or a lost cell.
+  //
+  // Layout: the pairs, with groups 0, 7, 8 and 10 split so that all 16 groups
+  // run. Port 0 lines 0, 2 and 4 are then groups of their own (0, 8 and 13).
+  localparam int SPLIT_GROUPS[4] = '{0, 7, 8, 10};
+
+  // Line 4 sends 52-word fragments after its first of 16 words, and it falls
+  // silent after an even count of them, so that its read pointer rests at 4
+  // modulo 8 when the link stalls. Its buffer then overflows in the second
+  // fragment, with the first one whole and unsent in front of it.
+  localparam int OVERFLOW_BYTES = 208;
+
   task automatic test_backpressure();
-    real t_full;
-    real t_open;
-    int  fewest;
+    real       t_full;
+    real       t_xoff;
+    real       t_open;
+    int        fewest;
+    int        sent;
+    int        started[2];
+    longint    xoff_lines;
+    bit [31:0] value;
+    int        overflow_lines[2] = '{0, 4};
 
     layout_pairs();
+    foreach (SPLIT_GROUPS[i]) begin
+      add_line(12 + i, group_port[SPLIT_GROUPS[i]][1], group_line[SPLIT_GROUPS[i]][1]);
+      void'(group_port[SPLIT_GROUPS[i]].pop_back());
+      void'(group_line[SPLIT_GROUPS[i]].pop_back());
+    end
     make_sources(64, 1518, 64, 384);
+    source[13].line_choices[4]     = '{OVERFLOW_BYTES};
+    source[13].one_fragment_frames = 1'b1;
     for (int p = 0; p < 4; p++) begin
       ports[p].xoff_lag = 16;
     end
@@ -2785,32 +2858,114 @@ module bond_tb;
     wait_ns(20000.0);
     u_egress.ready_mode = 0;
 
-    // full buffer: all ports, egress held low
+    // all ports on 512-byte frames, port 0 lines 0, 2 and 4 silent
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b0;
       end
     end
-    wait_ns(5000.0);
+    for (int g = 0; g < 16; g++) begin
+      source[g].one_fragment_frames = 1'b1;
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] != 0 || !(group_line[g][i] inside {0, 4})) begin
+          source[g].line_choices[16 * group_port[g][i] + group_line[g][i]] = '{512};
+        end
+      end
+    end
+    ports[0].encoder[0].hold = 1'b1;
+    ports[0].encoder[2].hold = 1'b1;
+    do begin
+      sent = 0;
+      foreach (source[13].issued[i]) begin
+        sent += (source[13].issued[i].port == 0 && source[13].issued[i].line == 4);
+      end
+      if (sent % 2 == 1) begin
+        cycles(16);
+      end
+    end while (sent % 2 == 1);
+    ports[0].encoder[4].hold = 1'b1;
+    wait_ns(15000.0);
+
+    // egress held until the cells run out
     t_full = now_ns();
     u_egress.ready_mode = 3;
-    wait_ns(40000.0);
-    u_egress.ready_mode = 1;
+    xoff_lines = 0;
+    for (int l = 0; l < LINES; l++) begin
+      xoff_lines -= ports[0].xoff_cycles[l];
+    end
+    while (free_values[$] > 8 && now_ns() - t_full < 60000.0) begin
+      @(posedge core_clk);
+    end
+
+    // An expected fragment on line 2 now finds no cell and no victim, so
+    // port 0's link stalls behind its first word.
+    ports[0].encoder[2].hold = 1'b0;
+    while ((dsp_xoff[0] & 6'b101110) == '0 && now_ns() - t_full < 60000.0) begin
+      @(posedge core_clk);
+    end
+    t_xoff = now_ns();
+    if (dsp_xoff[0] == '0) begin
+      tb_fail("backpressure: port 0 never raised dsp_xoff while egress was held");
+    end
+    $display("[%0.1f ns] backpressure: port 0 dsp_xoff 0x%0h, %0.1f us after egress stopped", t_xoff, dsp_xoff[0],
+             (t_xoff - t_full) / 1000.0);
+
+    // Lines 0 and 4 send and ignore xoff. Line 0 sends frames of 16 bytes,
+    // which fill the descriptor FIFO rather than its buffer. The other lines
+    // start no packet meanwhile, because a start that meets the full FIFO is
+    // dropped, which neither document describes (review row T20).
+    source[0].line_choices[0] = '{16};
+    for (int l = 0; l < LINES; l++) begin
+      ports[0].encoder[l].hold = !(l inside {0, 4});
+    end
+    foreach (overflow_lines[i]) begin
+      ports[0].xoff_ignored[overflow_lines[i]] = 1'b1;
+    end
+    wait_ns(10000.0);
+    foreach (overflow_lines[i]) begin
+      ports[0].xoff_ignored[overflow_lines[i]] = 1'b0;
+    end
+    source[0].line_choices[0] = '{512};
+
+    // egress again, the other lines once the FIFO has drained
+    u_egress.ready_mode    = 1;
     u_egress.ready_percent = 97;
     wait_ns(10000.0);
     u_egress.ready_mode = 0;
+    for (int l = 0; l < LINES; l++) begin
+      ports[0].encoder[l].hold = 1'b0;
+    end
     t_open = now_ns();
-    wait_ns(40000.0);
+    wait_ns(10000.0);
     fewest = fewest_between(t_full, now_ns());
-    $display("backpressure: fewest free cells %0d while egress was held", fewest);
+    for (int l = 0; l < LINES; l++) begin
+      xoff_lines += ports[0].xoff_cycles[l];
+    end
+    $display("backpressure: fewest free cells %0d while egress was held, port 0 xoff held for %0d line-cycles",
+             fewest, xoff_lines);
     if (fewest > TB_CELLS / 2) begin
       tb_fail("backpressure: the reorder buffer never filled");
     end
-    for (int p = 0; p < 4; p++) begin
-      $display("backpressure: port %0d xoff held for %0d line-cycles", p,
-               ports[p].xoff_cycles[0] + ports[p].xoff_cycles[LINES / 2]);
+
+    // A fragment whose line waited under xoff can outlast the loss timeout.
+    // Lines that obeyed xoff keep ABORTS at 0.
+    for (int g = 0; g < 16; g++) begin
+      mark_group_window(g, t_full, t_open);
+    end
+    foreach (overflow_lines[i]) begin
+      started[i] = 0;
+      foreach (model.fragments[f]) begin
+        started[i] += (model.fragments[f].port == 0 && model.fragments[f].line == overflow_lines[i] &&
+                       model.fragments[f].started && model.fragments[f].t_start / 1ns >= t_xoff &&
+                       model.fragments[f].t_start / 1ns <= t_open);
+      end
+      model.expect_line(0, overflow_lines[i], LR_ABORTS, 1, started[i]);
     end
     quiesce(80000.0, 1'b1);
+    foreach (overflow_lines[i]) begin
+      u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
+      $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
+    end
     report_traffic();
     check_all_counters();
     check_free_cells();
@@ -3634,6 +3789,7 @@ module bond_tb;
     checking     = 1'b0;
     clocks_ready = 1'b0;
     test_mode    = 1'b1;
+    scan_en      = 1'b0;
     core_rst_n   = 1'b1;
     dsp_rst_n    = 4'hF;
     dsp_run      = 4'hF;

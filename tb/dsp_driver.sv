@@ -38,7 +38,7 @@ module dsp_driver (
         return 1'b0;
       end
     end
-    if (state.ignore_xoff_words > 0 || !clock_running) begin
+    if (state.ignore_xoff_words > 0 || !clock_running || state.xoff_ignored[l]) begin
       return 1'b1;
     end
     return !dsp_xoff[l] || state.allowance[l] > 0;

@@ -12,6 +12,7 @@ class dsp_port;
   bit            stop_before_end[LINES];
   int            allowance[LINES];
   bit            xoff_seen[LINES];
+  bit            xoff_ignored[LINES];
   longint        xoff_cycles[LINES];
   longint        line_words[LINES];
   int            next_line;
@@ -39,6 +40,7 @@ class dsp_port;
       stop_before_end[l] = 1'b0;
       allowance[l]   = 0;
       xoff_seen[l]   = 1'b0;
+      xoff_ignored[l] = 1'b0;
       xoff_cycles[l] = 0;
       line_words[l]  = 0;
     end
