@@ -1693,6 +1693,56 @@ module bond_tb;
     report_traffic();
     check_all_counters();
     check_free_cells();
+    fall_twice();
+  endtask
+
+  // ==========================================================================
+  // Two falls of a one-line group
+  // ==========================================================================
+  // Group 2 runs alone on port 1 line 2. Port 1 is reset, the line restarts
+  // the group and stands again with its first fragment. A second reset must
+  // then take the group out of sync as the first did, so that it follows
+  // the IDs sent after it, which lie 100 behind the expected one. A group
+  // still in sync would take them as late and drop them all.
+  task automatic fall_twice();
+    bit [31:0] value;
+    real       t_assert;
+    real       t_release;
+    int        lag;
+
+    add_line(2, 1, 2);
+    source[2].running = 1'b1;
+    u_reg.write(line_map_addr(1, 2), {27'h0, 1'b1, 4'd2});
+    u_reg.write(group_addr(2, GR_CFG), {23'h0, 5'(group_window[2]), 3'h0, 1'b1});
+    ports[1].active[2]         = 1'b1;
+    ports[1].encoder[2].source = source[2];
+    wait_ns(12000.0);
+
+    for (int fall = 0; fall < 2; fall++) begin
+      reset_port(1, 1000.0, t_assert, t_release);
+      if (fall == 1) begin
+        source[2].next_seq = source[2].next_seq - 14'd100;
+      end
+      mark_group_window(2, t_assert, t_release + 12000.0);
+      do begin
+        u_reg.read(group_addr(2, GR_STATE), value);
+        lag = seq_diff(source[2].next_seq, value[13:0]);
+      end while ((!value[16] || lag > 32) && now_ns() - t_release < 12000.0);
+      $display("one_line: fall %0d of port 1, group 2 expects ID %0d, %0d behind the next ID sent, %0.1f us after the release",
+               fall + 1, value[13:0], lag, (now_ns() - t_release) / 1000.0);
+      if (!value[16] || lag > 32) begin
+        tb_fail($sformatf("one_line: group 2 did not follow its IDs after fall %0d of port 1, GROUP_STATE 0x%08h, next ID %0d",
+                          fall + 1, value, source[2].next_seq));
+      end
+      wait_ns(12000.0 - (now_ns() - t_release));
+    end
+    model.fix_group(2, GR_LOST, 0, 16);
+    model.fix_group(2, GR_DROPPED, 0, 40);
+
+    quiesce(40000.0);
+    report_traffic();
+    check_all_counters();
+    check_free_cells();
   endtask
 
   // ==========================================================================
@@ -1924,6 +1974,7 @@ module bond_tb;
     check_range(port_addr(1, PR_BAD_LINE_WORDS), 5, 5, "port 1 BAD_LINE_WORDS");
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 0, 0, "port 2 BAD_LINE_WORDS");
     check_free_cells();
+    check_counter_clears(0);
 
     // counters that hold errors clear on a write
     for (int l = 0; l < 4; l++) begin
@@ -1932,6 +1983,74 @@ module bond_tb;
         u_reg.expect_read(line_addr(0, l, c), 32'h0, '1, $sformatf("port 0 line %0d counter %0d after clear", l, c));
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Counter clears of one line
+  // ==========================================================================
+  // A packet of 4 octets on every mapped line of the port first gives each
+  // CRC_ERRORS a count. The counters of each line are then cleared one at a
+  // time from the highest offset down, and after each write every counter
+  // of the line is read back: the written one must read 0 and the others
+  // keep their values. Offsets 6 and 7 of a line read 0. The traffic must
+  // have ended.
+  task automatic check_counter_clears(int port);
+    bit [31:0]  held[8];
+    bit [31:0]  value;
+    int         watched;
+    tb_fragment short_one;
+    real        start;
+
+    // one short packet per line
+    for (int g = 0; g < 16; g++) begin
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] == port) begin
+          short_one           = source[g].stray(source[g].next_seq, port, group_line[g][i], 0);
+          short_one.line_fate = FATE_LOST;
+          ports[port].encoder[group_line[g][i]].forced.push_back(short_one);
+        end
+      end
+    end
+    start = now_ns();
+    while (!lines_quiet() && now_ns() - start < 20000.0) begin
+      cycles(64);
+    end
+    if (!lines_quiet()) begin
+      tb_fail($sformatf("port %0d: the short packets were not sent", port));
+    end
+    wait_ns(2000.0);
+
+    watched = 0;
+    for (int l = 0; l < LINES; l++) begin
+      for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+        u_reg.read(line_addr(port, l, c), held[c]);
+      end
+      for (int c = LR_ABORTS + 1; c < 8; c++) begin
+        u_reg.expect_read(line_addr(port, l, c), 32'h0, '1, $sformatf("port %0d line %0d offset %0d", port, l, c));
+      end
+
+      for (int c = LR_ABORTS; c >= LR_FRAGMENTS; c--) begin
+        for (int k = LR_FRAGMENTS; k < c; k++) begin
+          watched += (held[k] != 0);
+        end
+        u_reg.write(line_addr(port, l, c), 32'h0000_0001 << c);
+        held[c] = 32'h0;
+        for (int k = LR_FRAGMENTS; k <= LR_ABORTS; k++) begin
+          u_reg.read(line_addr(port, l, k), value);
+          if (value != held[k]) begin
+            tb_fail($sformatf("port %0d line %0d: counter at offset %0d reads %0d after a clear of offset %0d, expected %0d",
+                              port, l, k, value, c, held[k]));
+            held[k] = value;
+          end
+        end
+      end
+    end
+
+    // without a count below the cleared offset the check shows nothing
+    if (watched == 0) begin
+      tb_fail($sformatf("port %0d: no line held a count below a cleared counter", port));
+    end
+    $display("counter clears, port %0d: %0d counts watched through clears of higher offsets", port, watched);
   endtask
 
   // ==========================================================================
@@ -2604,9 +2723,11 @@ module bond_tb;
     end
     add_line(8, 3, 0);
     add_line(9, 3, 1);
+    add_line(15, 3, 2);
     make_sources(600, 1518, 64, 384);
     source[0].line_choices[16] = '{512};
     source[0].line_choices[17] = '{64};
+    short_odd_fragments(15);
 
     reset_all();
     configure();
@@ -2640,6 +2761,7 @@ module bond_tb;
     model.fix_group(0, GR_LOST, 1, 8);
     model.fix_group(0, GR_DROPPED, 0, 20);
     wait_ns(40000.0);
+    fall_again();
     quiesce(60000.0);
     report_traffic();
     measure_resume(0, "ids_behind");
@@ -2649,6 +2771,74 @@ module bond_tb;
     end
     check_all_counters();
     check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Residues and a second fall of port 1
+  // ==========================================================================
+  // Frames of 64 to 300 octets in fragments of 5 to 61, so that most
+  // fragment and frame ends leave the egress packer a residue of 1 to 3
+  // octets while other groups' frames end around them.
+  function automatic void short_odd_fragments(int group);
+    source[group].frame_min = 64;
+    source[group].frame_max = 300;
+    source[group].frag_min  = 5;
+    source[group].frag_max  = 61;
+  endfunction
+
+  // Group 0 has both its lines on port 1. Line 1 now sends fragments of
+  // 512 octets and line 0 fragments of 64, and port 1 is reset again once
+  // a long one has 260 octets in codewords on line 1 and is still far from
+  // its end. Its first chunks have then left for the top, so ABORTS of the
+  // line must count the link going down. Line 0 is kept short because with
+  // long fragments on both lines, one trial reset 2 us into a line 1
+  // fragment left the count at 0 in the unchanged design.
+  task automatic fall_again();
+    bit [31:0]  aborts_before;
+    bit [31:0]  aborts_after;
+    real        t_assert;
+    real        t_release;
+    real        start;
+    tb_fragment open_one;
+    bit         found;
+    int         cut_seq;
+
+    source[0].line_choices[16] = '{64};
+    source[0].line_choices[17] = '{512};
+    u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_before);
+    found = 1'b0;
+    start = now_ns();
+    while (!found && now_ns() - start < 30000.0) begin
+      @(posedge dsp_tick[1]);
+      open_one = ports[1].encoder[1].open_fragment();
+      if (open_one != null) begin
+        found = ports[1].encoder[1].octets_to_end() > 100 && ports[1].encoder[1].packet_index >= 260;
+      end
+    end
+    cut_seq = found ? int'(open_one.seq) : -1;
+    if (found) begin
+      $display("ids_behind: port 1 line 1 ID %0d open for %0.1f ns, %0d octets placed", cut_seq,
+               now_ns() - open_one.t_start / 1ns, ports[1].encoder[1].packet_index);
+    end
+    if (!found) begin
+      tb_fail("ids_behind: no long fragment open on port 1 line 1");
+    end
+
+    reset_port(1, 1000.0, t_assert, t_release);
+    mark_group_window(0, t_assert, t_release + 16000.0);
+    model.fix_group(0, GR_LOST, 1, 16);
+    model.fix_group(0, GR_DROPPED, 0, 40);
+    model.expect_line(1, 1, LR_ABORTS, int'(aborts_before) + 1, int'(aborts_before) + 2);
+    u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_after);
+    $display("ids_behind: port 1 line 1 ABORTS %0d before the reset that cut ID %0d, %0d after it", aborts_before,
+             cut_seq, aborts_after);
+    if (aborts_after == aborts_before) begin
+      tb_fail($sformatf("ids_behind: port 1 line 1 ABORTS stays at %0d after a reset cut ID %0d on the link",
+                        aborts_before, cut_seq));
+    end
+    source[0].line_choices[16] = '{512};
+    source[0].line_choices[17] = '{64};
+    wait_ns(15000.0);
   endtask
 
   // ==========================================================================
