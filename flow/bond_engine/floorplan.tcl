@@ -23,23 +23,29 @@ if {[llength $banks] != 8} {
 # Die size
 # ----------------------------------------------------------------------------
 
-# The row of partitions sets the width; the top's own logic and SRAMs set the
-# height of the band above them, which starts right at the partitions' north edge
+# The outline is fixed at RTL freeze. The row of partitions must fill its
+# width, and the band of the top's own logic and SRAMs takes the height above
+# the partitions' north edge.
 set margin      [snap $edge_margin $row_height]
 # Channels round down to the site grid, since their width is a limit
 set channel     [expr {floor($partition_channel / $site_width + 1e-6) * $site_width}]
 set core_width  [snap [expr {4 * $port_width + 3 * $channel}] $site_width]
-set die_width   [expr {$core_width + 2 * $margin}]
+if {abs($core_width + 2 * $margin - $die_width) > 0.001} {
+  error "partitions and channels take [expr {$core_width + 2 * $margin}] um, the outline $die_width um"
+}
 
 set logic_area  [expr {[scan_logic_area] * $growth}]
 set sram_area   [instances_area [concat $banks $slot_table $link_list]]
-set band_height [snap [expr {($logic_area + $sram_area) / $band_utilization / $core_width}] $row_height]
 set port_y      [snap [expr {$margin + $pin_strip}] $row_height]
 set band_y      [snap [expr {$port_y + $port_height}] $row_height]
-set die_height  [expr {$band_y + $band_height + $margin}]
+set band_height [expr {$die_height - $margin - $band_y}]
+if {abs([snap $band_height $row_height] - $band_height) > 0.001} {
+  error "band height $band_height um is off the row grid"
+}
 
-puts [format "top die %.2f x %.2f um (%.2f:1), band %.2f um, logic %.0f um2, SRAMs %.0f um2" \
-  $die_width $die_height [expr {$die_width / $die_height}] $band_height $logic_area $sram_area]
+puts [format "top die %.2f x %.2f um (%.2f:1), band %.2f um, logic %.0f um2, SRAMs %.0f um2, band utilization %.1f%%" \
+  $die_width $die_height [expr {$die_width / $die_height}] $band_height $logic_area $sram_area \
+  [expr {100.0 * ($logic_area + $sram_area) / ($band_height * $core_width)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

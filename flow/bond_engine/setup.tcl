@@ -21,7 +21,9 @@ set timing_modes         {func shift}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set band_utilization     0.55
+# Outline fixed at RTL freeze (2.22:1)
+set die_width            4442.88
+set die_height           1999.62
 set growth               1.15
 set partition_channel    30.0
 set edge_margin          30.0

@@ -16,18 +16,21 @@ if {[llength $srams] != 2} {
 }
 lassign [master_size [lindex $srams 0]] sram_width sram_height
 
-# Logic grown for the clock tree and repair, over the fixed partition width
+# The outline is fixed at RTL freeze; utilization at placement is the result
 set logic_area  [expr {[scan_logic_area] * $growth}]
 set macro_area  [instances_area $srams]
-set core_width  [snap $core_width $site_width]
-set core_height [snap [expr {($logic_area + $macro_area) / $utilization / $core_width}] $row_height]
 set margin_x    [snap $core_margin $site_width]
 set margin_y    [snap $core_margin $row_height]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width  [snap [expr {$die_width - 2 * $margin_x}] $site_width]
+set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
+if {abs($core_width + 2 * $margin_x - $die_width) > 0.001 ||
+    abs($core_height + 2 * $margin_y - $die_height) > 0.001} {
+  error "die $die_width x $die_height um is off the site and row grid"
+}
 
-puts [format "partition core %.2f x %.2f um, logic %.0f um2, macros %.0f um2" \
-  $core_width $core_height $logic_area $macro_area]
+puts [format "partition core %.2f x %.2f um, logic %.0f um2, macros %.0f um2, expected utilization %.1f%% (target %.0f%%)" \
+  $core_width $core_height $logic_area $macro_area \
+  [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -20,11 +20,12 @@ set timing_modes    {func shift}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Utilization is counted at placement, where the scan netlist has grown by
-# about 7% (49.6% placed at a growth of 1.12, run r11)
+# Outline fixed at RTL freeze, sized for 52% utilization at placement, where
+# the scan netlist has grown by about 7% (run r13)
+set die_width       1073.28
+set die_height      1081.08
 set utilization     0.52
 set growth          1.07
-set core_width      1065.60
 set channel_height  130.0
 set south_share     0.50
 set core_margin     3.78
