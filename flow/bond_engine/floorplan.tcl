@@ -148,8 +148,9 @@ foreach bterm [$block getBTerms] {
   if {$target eq ""} {
     error "$name reaches no partition pin"
   }
+  # The location is the pin's centre, so it stands half its length inside the die
   set pin_x [microns [[$target getBBox] xCenter]]
-  place_pin -pin_name $name -layer Metal4 -location [list $pin_x 0] -pin_size {0.20 1.00}
+  place_pin -pin_name $name -layer Metal4 -location [list $pin_x 0.50] -pin_size {0.20 1.00}
 }
 
 # Egress west, clock and test in the middle, register port east on the north edge
