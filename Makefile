@@ -127,10 +127,12 @@ $(OUT)/$(1)/stamps/final: $(OUT)/$(1)/5_route.odb $($(1)_SDC) $(FLOW_LIB) \
 $(OUT)/$(1)/6_final.odb: $(OUT)/$(1)/stamps/final
 	$$(call run_stage,$(1),final,6_final)
 
-$(OUT)/$(1)/6_final.v $(OUT)/$(1)/6_final.sdc $(OUT)/$(1)/6_final.spef: $(OUT)/$(1)/6_final.odb
+$(OUT)/$(1)/6_final.v $(OUT)/$(1)/6_final.sdc $(OUT)/$(1)/6_final.spef \
+$(foreach corner,$(CORNERS),$(OUT)/$(1)/6_final_$(corner).spef): $(OUT)/$(1)/6_final.odb
 
-# Stream out: the cells' and macros' layouts merged under the routed DEF
-$(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.odb flow/lib/gds.py
+# Stream out: the cells', macros' and partitions' layouts merged under the routed DEF
+$(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.odb flow/lib/gds.py \
+    $(foreach partition,$($(1)_BOXES),$(OUT)/$(partition)/6_final.gds $(OUT)/$(partition)/abstract/$(partition).lef)
 	BLOCK=$(1) RESULTS=$(OUT)/$(1) MACROS='$($(1)_MACROS)' PARTITIONS='$($(1)_BOXES)' OUT=$(OUT) \
 	  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/gds.py > $(OUT)/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(OUT)/$(1)/logs/6_gds.log; exit 1; }
@@ -186,17 +188,81 @@ bond_port-abstract: $(bond_engine_VIEWS)
 .PHONY: bond_port-abstract
 
 # ----------------------------------------------------------------------------
-# Levels and hand-off views
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS        := $(OUT)/views
+VIEW_MODES   := func shift
+SPEF_CORNERS := slow fast
+
+define view_rules
+
+# Layout, netlists and extraction as the final stage left them
+$(VIEWS)/$(1)/$(1).gds: $(OUT)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1)_synth.v: $(OUT)/$(1)/synth/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1).v: $(OUT)/$(1)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1)_%.spef: $(OUT)/$(1)/6_final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1)_pg.v: $(OUT)/$(1)/6_final.odb flow/stages/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl
+	$$(call run_stage,$(1),views,8_view_pg_netlist,VIEW=power_netlist TARGET=$$@)
+
+# Constraints of each mode, written from the committed ones
+$(VIEWS)/$(1)/$(1)_%.sdc: $(OUT)/$(1)/6_final.odb $(foreach corner,$(SPEF_CORNERS),$(OUT)/$(1)/6_final_$(corner).spef) \
+    $($(1)_SDC) $($(1)_VIEWS) flow/stages/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl
+	$$(call run_stage,$(1),views,8_view_sdc_$$*,VIEW=sdc MODE=$$* TARGET=$$@)
+
+$(1)-views: $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
+    $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) \
+    $(foreach netlist,synth pg,$(VIEWS)/$(1)/$(1)_$(netlist).v) $(VIEWS)/$(1)/$(1).v \
+    $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+
+.PHONY: $(1)-views
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call view_rules,$(block))))
+
+# The partition hands on the abstract that the top was built with
+$(VIEWS)/bond_port/bond_port.lef: $(OUT)/bond_port/abstract/bond_port.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/bond_port/bond_port_%.lib: $(OUT)/bond_port/abstract/bond_port_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's abstract, each timing view in a session of its own
+$(VIEWS)/bond_engine/bond_engine.lef: $(OUT)/bond_engine/6_final.odb flow/stages/views.tcl $(FLOW_LIB) \
+    flow/bond_engine/setup.tcl
+	$(call run_stage,bond_engine,views,8_view_lef,VIEW=lef TARGET=$@)
+
+$(VIEWS)/bond_engine/bond_engine_%.lib: $(VIEWS)/bond_engine/bond_engine_func.sdc $(OUT)/bond_engine/6_final.odb \
+    $(OUT)/bond_engine/6_final_%.spef $(OUT)/bond_port/abstract/bond_port_%.lib flow/stages/views.tcl $(FLOW_LIB) \
+    flow/bond_engine/setup.tcl
+	$(call run_stage,bond_engine,views,8_view_lib_$*,VIEW=lib CORNER=$* VIEW_SDC=$< TARGET=$@)
+
+# ----------------------------------------------------------------------------
+# Levels
 # ----------------------------------------------------------------------------
 bond_port:   bond_port-final bond_port-abstract
 bond_engine: bond_engine-final
 
-gds:     $(foreach block,$(BLOCKS),$(OUT)/$(block)/6_final.gds)
-lef:     $(OUT)/bond_port/abstract/bond_port.lef
-lib:     $(foreach corner,$(CORNERS),$(OUT)/bond_port/abstract/bond_port_$(corner).lib)
-netlist: $(foreach block,$(BLOCKS),$(OUT)/$(block)/6_final.v)
-spef:    $(foreach block,$(BLOCKS),$(OUT)/$(block)/6_final.spef)
-sdc:     $(foreach block,$(BLOCKS),$(OUT)/$(block)/6_final.sdc)
+gds:     $(foreach block,$(BLOCKS),$(VIEWS)/$(block)/$(block).gds)
+lef:     $(foreach block,$(BLOCKS),$(VIEWS)/$(block)/$(block).lef)
+lib:     $(foreach block,$(BLOCKS),$(foreach corner,$(CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).lib))
+netlist: $(foreach block,$(BLOCKS),$(foreach name,$(block)_synth $(block) $(block)_pg,$(VIEWS)/$(block)/$(name).v))
+spef:    $(foreach block,$(BLOCKS),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).spef))
+sdc:     $(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(block)/$(block)_$(mode).sdc))
 views:   gds lef lib netlist spef sdc
 
 all: views
