@@ -211,13 +211,50 @@ check-stop-restart-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
 	@! $(call stop_restart_run,$(CHECKS)/cases/stop_restart)
 	@grep -q 'BENCH FAIL' $(CHECKS)/cases/stop_restart/stop_restart.log
 
-checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# Each mode's views of a level are timed in a fresh session against the
+# routed database, read as the views were written. The GDS is held to the
+# DEF's die.
+PYTHON_EXE  ?= python3
+CHECK_VIEWS := $(addprefix check-views-,$(BLOCKS))
+
+# $(call views_run,BLOCK,MODE,SOURCE,VIEWS FOLDER,TABLE,LOG)
+views_run = BLOCK=$(1) MODE=$(2) SOURCE=$(3) VIEWS_DIR=$(4) OUT=$(OUT) TABLE=$(5) \
+  $(CHECK_RUN) scripts/check_views.tcl > $(6) 2>&1
+
+$(CHECK_VIEWS): check-views-%: views
+	@mkdir -p $(CHECKS)/$*
+	@status=0; for mode in $(VIEW_MODES); do for source in layout views; do \
+	  log=$(CHECKS)/$*/views_$${mode}_$$source.log; \
+	  $(call views_run,$*,$$mode,$$source,$(VIEWS),$(CHECKS)/$*/views_$${mode}_layout.txt,$$log) || status=1; \
+	  $(call show_result,$$log); \
+	done; done; \
+	  BLOCK=$* GDS=$(VIEWS)/$*/$*.gds DEF=$(OUT)/$*/6_final.def MERGED='$($*_MACROS) $($*_BOXES)' \
+	    $(PYTHON_EXE) scripts/check_gds.py > $(CHECKS)/$*/views_gds.log 2>&1 || status=1; \
+	  $(call show_result,$(CHECKS)/$*/views_gds.log); exit $$status
+
+# The read-back must fail on the partition's views with a branch buffer of
+# core_clk's tree taken out of the final netlist
+check-views-case: views
+	@rm -rf $(CHECKS)/cases/views
+	@mkdir -p $(CHECKS)/cases/views/bond_port
+	@for file in $(VIEWS)/bond_port/*; do ln -s $$(realpath $$file) $(CHECKS)/cases/views/bond_port/; done
+	@rm $(CHECKS)/cases/views/bond_port/bond_port.v
+	@sed -f tests/cases/clock_buffer_removed.sed $(VIEWS)/bond_port/bond_port.v > $(CHECKS)/cases/views/bond_port/bond_port.v
+	@! cmp -s $(VIEWS)/bond_port/bond_port.v $(CHECKS)/cases/views/bond_port/bond_port.v
+	@$(call views_run,bond_port,func,layout,$(VIEWS),$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/layout.log)
+	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)
+	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
+
+checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case check-views-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency check-stop-restart-netlist
+        check-release-latency check-stop-restart-netlist $(CHECK_VIEWS)
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-release-latency check-stop-restart-netlist \
-        check-stop-restart-case checks-cases checks
+        check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks
