@@ -17,19 +17,36 @@ ports of ``bond_engine``. Its outline is a rectangle of about 2.2:1, at the
 time of writing 4442.88 x 1999.62 um (layout r18 in the run records), with
 the four partitions along the south edge.
 
-The views below are built by ``make views`` into ``build/``. None of them is
-kept in the repository.
+The views below are built by ``make views`` from the routed databases into
+``build/views/bond_engine/`` and, for the partition, ``build/views/bond_port/``.
+None of them is kept in the repository.
 
 =====================  ======================================================
-View                   Content
+View                   File in ``build/views/bond_engine/``
 =====================  ======================================================
-GDS                    ``bond_engine/6_final.gds``, partitions and SRAMs merged
-LEF                    ``bond_port/abstract/bond_port.lef`` for the partition
-Liberty                ``bond_port/abstract/bond_port_{slow,typ,fast}.lib``
-Netlist                ``{bond_port,bond_engine}/6_final.v``
-SPEF                   ``{bond_port,bond_engine}/6_final.spef``
-SDC                    ``constraints/bond_engine.sdc``, both modes
+GDS                    ``bond_engine.gds``, partitions and SRAMs merged
+LEF                    ``bond_engine.lef``, supply pins on TopMetal2
+Liberty                ``bond_engine_{slow,typ,fast}.lib``, functional mode
+Netlist                ``bond_engine_synth.v``, ``bond_engine.v`` (final),
+                       ``bond_engine_pg.v`` (final with supply pins)
+SPEF                   ``bond_engine_slow.spef`` (maximum RC),
+                       ``bond_engine_fast.spef`` (minimum RC)
+SDC                    ``bond_engine_{func,shift}.sdc``
 =====================  ======================================================
+
+Each SDC is written from ``constraints/bond_engine.sdc`` on the extracted
+layout with its mode set, so it stands alone. Its port budgets name the
+register that was nearest the mean clock arrival at the slow and fast
+corners, and it must be written again after any change to the layout. The
+Liberty views are written one corner at a time from the functional SDC
+without its input drivers, and hold the functional mode only. The SPEF files differ from
+nominal in capacitance alone (12%), as the flow's timing reads them.
+
+``make check-views-bond_engine`` reads the views back into a timing session
+and compares the worst slack of every clock with the routed database. In
+layout r18 the 116 DSP pins on the south edge reach 0.5 um below the die,
+since their Metal4 shapes are centred on the edge. The GDS and the LEF
+therefore extend to y = -0.5 um, and that check fails on it.
 
 2 Pins and Floorplan
 ====================
