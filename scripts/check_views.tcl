@@ -217,7 +217,10 @@ result [expr {![llength $added] && ![llength $dropped]}] \
   "endpoints  views add [llength $added] and drop [llength $dropped] against the layout [lrange [concat $added $dropped] 0 2]"
 
 proc display {value} {
-  expr {[string is double -strict $value] ? [format %.4f $value] : $value}
+  if {[string is double -strict $value]} {
+    return [format %.4f $value]
+  }
+  return $value
 }
 
 puts [format "      %-22s %9s %9s  (tolerance %.3f ns)" "clock corner check" layout views $tolerance]
