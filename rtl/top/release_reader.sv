@@ -309,7 +309,11 @@ module release_reader import bond_pkg::*; (
   // next group in rotation. So a fragment is interrupted only at a pair. The
   // pick is one-hot and every field is muxed from per-group flags that are
   // decoded beside the contexts, so no compare follows the select.
+  // A turn is one fragment: a group whose next fragment follows at once goes
+  // back into the rotation like any other, or one group with a backlog would
+  // hold the reader while the others wait with valid expected slots.
   logic [GROUPS-1:0]       current_hot;
+  logic                    current_open;
   logic [GROUPS-1:0]       above_current;
   logic                    issue;
   logic [3:0]              sel;
@@ -347,7 +351,7 @@ module release_reader import bond_pkg::*; (
     rotate_first = rotate_bits & ~(wrap_seen(rotate_bits) << 1);
     urgent_hot   = cand_urgent & ~(group_seen(cand_urgent) << 1);
     rotate_hot   = rotate_first[GROUPS-1:0] | rotate_first[2*GROUPS-1:GROUPS];
-    keep_current = |(cand & current_hot);
+    keep_current = current_open & |(cand & current_hot);
     issue        = |cand;
     if (|cand_urgent) begin
       sel_hot = urgent_hot;
@@ -555,6 +559,7 @@ module release_reader import bond_pkg::*; (
       act_link_wait <= '0;
       nxt_valid     <= '0;
       current_hot   <= GROUPS'(1);
+      current_open  <= 1'b0;
       above_current <= ~GROUPS'(1);
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -593,7 +598,8 @@ module release_reader import bond_pkg::*; (
       end
       if (issue) begin
         current_hot   <= sel_hot;
-        above_current <= ~group_seen(sel_hot);
+        current_open  <= ~sel_last;
+        above_current <= group_seen(sel_hot) << 1;
       end
     end
   end
@@ -1050,6 +1056,39 @@ module release_reader import bond_pkg::*; (
       d2_valid & d2_release |-> slot_rdata[31:19] == {3'd0, d2_seq};
   endproperty
   assert property (entry_matches);
+
+  // A rotation pick passes over no candidate between the group last served
+  // and the one picked
+  function automatic logic passed_over(input logic [GROUPS-1:0] bits,
+                                       input logic [GROUPS-1:0] from_hot,
+                                       input logic [GROUPS-1:0] to_hot);
+    int   start;
+    logic found;
+    logic stop;
+    start = 0;
+    found = 1'b0;
+    stop  = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (from_hot[g]) begin
+        start = g;
+      end
+    end
+    for (int k = 1; k < GROUPS; k++) begin
+      if (to_hot[(start + k) % GROUPS]) begin
+        stop = 1'b1;
+      end
+      if (!stop && bits[(start + k) % GROUPS]) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  property rotation_fair;
+    @(posedge clk) disable iff (!rst_n)
+      issue & ~|cand_urgent & ~keep_current |-> !passed_over(cand, current_hot, sel_hot);
+  endproperty
+  assert property (rotation_fair);
 
   property landing_slot_free;
     @(posedge clk) disable iff (!rst_n)
