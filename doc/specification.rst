@@ -332,6 +332,21 @@ Egress words of different groups can therefore interleave. The words of one
 group always leave in order, and the order among suspended fragments of
 different groups is free.
 
+The reader serves the groups' contexts in rotation, one fragment a turn,
+starting after the group served last. A group whose next fragment is already
+in its context takes its place in the rotation like any other group, and a
+group that leaves loss takes one turn out of order. A 512-octet fragment needs
+at most 130 packer cycles (128 words, a residue flush and an error word). A
+group whose context holds a fragment therefore issues its first pair after at
+most 15 x 130 = 1950 cycles in which ``eg_ready`` is high, plus 130 for each
+group that leaves loss meanwhile, and its first word follows within 6 cycles.
+The release choice reaches every ready group within 16 cycles, and again
+within 16 after each expiry, skip or loss of synchronization that takes the
+group's turn. A group whose expected slot is valid can still have two earlier
+fragments in its contexts, each waiting a turn. Its expected fragment's first
+word therefore leaves within 3 x 1950 + 2 x 130 + 16 + 6 = 6132 core cycles
+(43.4 us) with ``eg_ready`` high, without losses in that time.
+
 3.4 Loss Timer and Expiry
 -------------------------
 
@@ -587,11 +602,14 @@ entry comes from the release's own slot table read and the path takes 7,
 because the SRAM outputs and the bank requests are registered at the macros
 to meet the clock. An in-order release finds the entry that was written last
 for its group's expected ID, and the release after an expiry or a skip finds
-the prefetched entry. A release therefore takes 7 cycles only when the slot
-table's port is contended, that is when a commit or another group's release
-read takes the port in the cycle of the prefetch, or when an access that ends
-the copy comes between the copy and the release. Each step loads the
-register named at the end of its cycle.
+the prefetched entry. A release takes 7 cycles when the slot table's port is
+contended, that is when a commit or another group's release read takes the
+port in the cycle of the prefetch, or when an access that ends the copy comes
+between the copy and the release. The copy holds one entry, so a write for
+another group's expected ID ends it too, and an entry written before its ID
+became expected is never in it. With several groups running this is the common
+case of a 7-cycle release, and the requirement is not met there. Each step
+loads the register named at the end of its cycle.
 
 =====  ===========================================  ===========================
 Cycle  Step, entry in the copy                      Step, entry from the table
