@@ -20,6 +20,10 @@ if {![info exists corner_stem($corner)]} {
 if {$mode ni {func shift}} {
   error "unknown mode $mode"
 }
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set"
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 proc need_file {name} {
   if {![info exists ::env($name)]} {
@@ -46,8 +50,11 @@ set level_macros [lsort -unique $level_macros]
 # ----------------------------------------------------------------------------
 # Views and netlists
 # ----------------------------------------------------------------------------
+# Standard cells from the flow's platform, as the layout and sign-off read
+# them. The kit's newer release gives each input a capacitance range, whose
+# upper end the timer takes for late paths, about 2% more delay a stage.
 set stem $corner_stem($corner)
-set liberty [glob $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$stem.lib]
+set liberty [glob $platform/lib/sg13g2_stdcell_$stem.lib]
 foreach macro $level_macros {
   lappend liberty {*}[glob $kit_ref/sg13g2_sram/lib/${macro}_$stem.lib]
 }
