@@ -176,11 +176,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$scan_outside -min 0.0  $held_outputs
 
   # --------------------------------------------------------------------------
-  # Resets
+  # Resets (scan_clk)
   # --------------------------------------------------------------------------
-  # In shift the raw resets drive every register through the bypassed
-  # synchronizers. They stay asynchronous, bounded to one core period.
-  set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-  # Asynchronous pins have no hold relation to scan_clk.
-  set_false_path -hold -from $reset_ports
+  # In shift the raw resets reach every register through the bypassed
+  # synchronizers, and only scan_clk runs. The tester drives them as it
+  # drives the other pins, so they get the same 10 ns of each scan_clk
+  # period, and recovery and removal are checked at every register.
+  set_input_delay  {*}$scan_outside -max 10.0 $reset_ports
+  set_input_delay  {*}$scan_outside -min 0.0  $reset_ports
 }

@@ -182,11 +182,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$scan_outside -min 0.0  $held_outputs
 
   # --------------------------------------------------------------------------
-  # Resets
+  # Resets (scan_clk)
   # --------------------------------------------------------------------------
-  # In shift the raw resets drive every register through the bypassed
-  # synchronizers. They stay asynchronous, bounded to one core period.
-  set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-  # Asynchronous pins have no hold relation to scan_clk.
-  set_false_path -hold -from $reset_ports
+  # In shift the raw resets reach every register through the bypassed
+  # synchronizers, and only scan_clk runs. The tester drives
+  # them within 10 ns of a scan_clk edge at the top's pins, and the top's
+  # route takes up to its 4.0 ns share, so recovery and removal are checked
+  # at every register against scan_clk.
+  set_input_delay  {*}$scan_outside -max 14.0 $reset_ports
+  set_input_delay  {*}$scan_outside -min 0.0  $reset_ports
 }
