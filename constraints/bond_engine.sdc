@@ -19,6 +19,8 @@ set dsp_period  14.153
 set scan_period 40.0
 set dsp_ports   {0 1 2 3}
 
+set reset_top_share 4.0
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -116,9 +118,16 @@ if {$mode eq "func"} {
   # Resets
   # --------------------------------------------------------------------------
   # Raw resets are asynchronous and reach only synchronizers, here and in the
-  # partitions. Bound their wires to one core period so that assertion lands
-  # within a cycle.
+  # partitions. One core period from the port to the last synchronizer lets
+  # an assertion land within a cycle. Each partition takes 3.0 ns of it
+  # behind its pin, so the route to the partition pins gets the other 4.0 ns.
+  # Flat, those pins lie inside the hierarchy, and the period alone applies.
   set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+  set partition_resets [get_pins -quiet -filter "is_hierarchical == 0" \
+                          {u_port*/core_rst_n u_port*/dsp_rst_n}]
+  if {[llength $partition_resets]} {
+    set_max_delay $reset_top_share -ignore_clock_latency -from $reset_ports -to $partition_resets
+  }
   # Asynchronous pins have no hold relation to any clock.
   set_false_path -hold -from $reset_ports
 

@@ -20,6 +20,8 @@ set core_period 7.0765
 set dsp_period  14.153
 set scan_period 40.0
 
+set reset_partition_share 3.0
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -113,9 +115,10 @@ if {$mode eq "func"} {
   # --------------------------------------------------------------------------
   # Resets
   # --------------------------------------------------------------------------
-  # Raw resets are asynchronous and reach only synchronizers here. Bound their
-  # wires to one core period so that assertion lands within a cycle.
-  set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+  # Raw resets are asynchronous and reach only synchronizers here. Of the one
+  # core period from the top's port to the last synchronizer, this partition
+  # takes 3.0 ns behind its pin and the top's route the other 4.0 ns.
+  set_max_delay $reset_partition_share -ignore_clock_latency -from $reset_ports
   # Asynchronous pins have no hold relation to either clock.
   set_false_path -hold -from $reset_ports
 
