@@ -68,14 +68,14 @@ check-flat-timing: $(OUT)/bond_engine/6_final.spef $(OUT)/bond_port/6_final.spef
 	  $(call show_result,$$log); \
 	done; done; exit $$status
 
-# Recovery and removal on every reset pin, each level
+# Recovery and removal on every reset pin, each level in both modes
 $(CHECK_RESET_TIMING): check-reset-timing-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.spef
 	@mkdir -p $(CHECKS)/$*
-	@status=0; for corner in $(CHECK_CORNERS); do \
-	  log=$(CHECKS)/$*/reset_timing_$$corner.log; \
-	  $(call timing_env,$*,$$corner,func) $(CHECK_RUN) scripts/reset_timing.tcl > $$log 2>&1 || status=1; \
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS)/$*/reset_timing_$${mode}_$$corner.log; \
+	  $(call timing_env,$*,$$corner,$$mode) $(CHECK_RUN) scripts/reset_timing.tcl > $$log 2>&1 || status=1; \
 	  $(call show_result,$$log); \
-	done; exit $$status
+	done; done; exit $$status
 
 # Four-state reset simulation of the RTL, both levels
 check-reset-x-rtl:

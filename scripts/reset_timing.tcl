@@ -89,8 +89,8 @@ foreach {check delay} {recovery max removal min} {
     }
   }
 
-  # The reset synchronizers' own flops have no check here, because their raw
-  # pin is bounded by a maximum delay and has no removal relation
+  # In functional mode the reset synchronizers' own flops have no removal
+  # check, because their raw pin is bounded by a maximum delay alone
   set untimed {}
   foreach pin $async_pins {
     if {![dict exists $timed [get_full_name $pin]]} {
