@@ -59,6 +59,12 @@ block. Each ``dspN_rst_n`` resets port N's datapath on both clocks and may be
 asserted while the other ports carry traffic, also with ``dspN_clk`` stopped.
 The specification, section 4, gives what each reset does.
 
+An assertion reaches every synchronizer within 7.0765 ns of the block's
+reset pin. The chip adds its own route to the pin, and the block's timing
+does not cover it. In scan shift the resets reach every register directly
+and are timed like the other pins, changing from 0 to 10 ns after a
+``scan_clk`` edge at the block's pins (specification, section 6.5).
+
 4 Test
 ======
 
