@@ -65,11 +65,10 @@ proc route_resources {} {
   }
 }
 
-# A raw reset is bounded to one core period from its port to the last
-# register, and a partition's own reset tree takes about 4.5 ns of that
-# behind its pin, which its view does not show. The repairs hold the top's
-# share to reset_share; like the SRAMs' hold margin, the bound serves the
-# repairs only and is no constraint.
+# The constraints give the top 4.0 ns from a reset port to a partition pin,
+# which the repair rounds after routing read and hold. The routing stage's
+# repairs aim lower, at reset_share, so that the rounds' buffers still fit.
+# Like the SRAMs' hold margin, this tighter bound serves the repairs only.
 proc reset_budget {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
