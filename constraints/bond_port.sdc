@@ -20,6 +20,8 @@ set core_period 7.0765
 set dsp_period  14.153
 set scan_period 40.0
 
+set reset_partition_share 3.0
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -113,9 +115,10 @@ if {$mode eq "func"} {
   # --------------------------------------------------------------------------
   # Resets
   # --------------------------------------------------------------------------
-  # Raw resets are asynchronous and reach only synchronizers here. Bound their
-  # wires to one core period so that assertion lands within a cycle.
-  set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+  # Raw resets are asynchronous and reach only synchronizers here. Of the one
+  # core period from the top's port to the last synchronizer, this partition
+  # takes 3.0 ns behind its pin and the top's route the other 4.0 ns.
+  set_max_delay $reset_partition_share -ignore_clock_latency -from $reset_ports
   # Asynchronous pins have no hold relation to either clock.
   set_false_path -hold -from $reset_ports
 
@@ -182,11 +185,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$scan_outside -min 0.0  $held_outputs
 
   # --------------------------------------------------------------------------
-  # Resets
+  # Resets (scan_clk)
   # --------------------------------------------------------------------------
-  # In shift the raw resets drive every register through the bypassed
-  # synchronizers. They stay asynchronous, bounded to one core period.
-  set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-  # Asynchronous pins have no hold relation to scan_clk.
-  set_false_path -hold -from $reset_ports
+  # In shift the raw resets reach every register through the bypassed
+  # synchronizers, and only scan_clk runs. The tester drives
+  # them within 10 ns of a scan_clk edge at the top's pins, and the top's
+  # route takes up to its 4.0 ns share, so recovery and removal are checked
+  # at every register against scan_clk.
+  set_input_delay  {*}$scan_outside -max 14.0 $reset_ports
+  set_input_delay  {*}$scan_outside -min 0.0  $reset_ports
 }
