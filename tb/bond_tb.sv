@@ -692,6 +692,92 @@ module bond_tb;
     $display("[%0.1f ns] port %0d: reset from %0.1f ns to %0.1f ns", now_ns(), port, t_assert, t_release);
   endtask
 
+  // Two port resets of 4 core cycles. After each release one line alone
+  // takes the bus, so its first fragment enters the line buffer about 70
+  // DSP cycles later. Between them the line sends 257 words of payload, so
+  // that the second reset meets its buffer one word past a wrap of its
+  // 8-bit pointers. The other lines follow 3 us after the second release,
+  // and every fragment sent after a release must reach the top as sent.
+  localparam int SHORT_RESET_WORDS = 257;
+
+  task automatic short_resets(int port, int line);
+    real         t_assert;
+    real         t_release;
+    real         start;
+    int          group;
+    int          key;
+    int          words;
+    int          want;
+    tb_fragment  fragment;
+    line_encoder encoder;
+
+    group = -1;
+    for (int g = 0; g < 16; g++) begin
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] == port && group_line[g][i] == line) begin
+          group = g;
+        end
+      end
+    end
+    encoder = ports[port].encoder[line];
+    key     = 16 * port + line;
+    for (int round = 0; round < 2; round++) begin
+      @(negedge core_clk);
+      dsp_rst_n[port] = 1'b0;
+      t_assert = now_ns();
+      cycles(4);
+      @(negedge core_clk);
+      dsp_rst_n[port] = 1'b1;
+      ports[port].restart_lines(4);
+      for (int l = 0; l < LINES; l++) begin
+        ports[port].active[l] = 1'b0;
+      end
+      t_release = now_ns();
+
+      // The line starts once xoff has fallen, so that the partition sees its
+      // first sync octet and its third codeword already carries a packet.
+      start = now_ns();
+      while (dsp_xoff[port][line] && now_ns() - start < 1000.0) begin
+        @(negedge dsp_tick[port]);
+      end
+      encoder.restart(3);
+      ports[port].active[line] = 1'b1;
+      mark_outage(port, t_assert, t_release);
+      for (int l = 0; l < LINES; l++) begin
+        model.expect_line(port, l, LR_ABORTS, 0, 2);
+      end
+      $display("[%0.1f ns] port %0d: short reset from %0.1f ns, line %0d alone", now_ns(), port, t_assert, line);
+      if (round == 1) begin
+        break;
+      end
+
+      // known payload words, then a settled buffer
+      encoder.source = null;
+      words          = 0;
+      while (words < SHORT_RESET_WORDS) begin
+        want = 4 * (SHORT_RESET_WORDS - words);
+        source[group].line_choices[key] = '{(want > 512) ? 512 : want};
+        fragment = source[group].next_fragment(port, line);
+        words   += (fragment.payload.size() + 3) / 4;
+        encoder.forced.push_back(fragment);
+      end
+      source[group].line_choices.delete(key);
+      start = now_ns();
+      while (!fragment.ended && now_ns() - start < 30000.0) begin
+        cycles(64);
+      end
+      if (!fragment.ended) begin
+        tb_fail($sformatf("port %0d line %0d: the fragments before the second short reset did not end", port, line));
+      end
+      wait_ns(2000.0);
+      encoder.source = source[group];
+    end
+    wait_ns(3000.0);
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = 1'b1;
+    end
+  endtask
+
   // xoff falls within 4 core cycles and 3 DSP cycles of the release, and
   // one DSP cycle more for its output register
   task automatic check_xoff_release(int port);
@@ -2953,7 +3039,8 @@ module bond_tb;
   // Test: port_reset
   // ==========================================================================
   // Each port reset alone in mid-traffic, one after another. The other ports
-  // keep their rate and their groups lose nothing.
+  // keep their rate and their groups lose nothing. Port 3 then has two
+  // short resets with one line back at the bus rate.
   task automatic test_port_reset();
     real t_assert;
     real t_release;
@@ -2975,6 +3062,7 @@ module bond_tb;
       wait_ns(14000.0);
       check_rates(p, $sformatf("port_reset %0d", p));
     end
+    short_resets(3, 0);
     wait_ns(10000.0);
     quiesce(80000.0);
     report_traffic();
