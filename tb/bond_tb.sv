@@ -692,25 +692,45 @@ module bond_tb;
     $display("[%0.1f ns] port %0d: reset from %0.1f ns to %0.1f ns", now_ns(), port, t_assert, t_release);
   endtask
 
-  // Two port resets of 4 core cycles. After each release one line alone
-  // takes the bus, so its first fragment enters the line buffer about 70
-  // DSP cycles later. Between them the line sends 257 words of payload, so
-  // that the second reset meets its buffer one word past a wrap of its
-  // 8-bit pointers. The other lines follow 3 us after the second release,
-  // and every fragment sent after a release must reach the top as sent.
-  localparam int SHORT_RESET_WORDS = 257;
+  // Port resets of 4 core cycles, after each of which one line alone takes
+  // the bus once xoff has fallen, so that the partition sees its first sync
+  // octet and its third codeword, about 70 DSP cycles after the release,
+  // carries a packet that must be delivered. Before its own reset each line
+  // writes one payload word and rests for 4 us, so that the reset meets its
+  // buffer one word past the start of its 8-bit pointers.
+  task automatic short_reset(int port, int line);
+    real t_assert;
+    real t_release;
+    real start;
+    @(negedge core_clk);
+    dsp_rst_n[port] = 1'b0;
+    t_assert = now_ns();
+    cycles(4);
+    @(negedge core_clk);
+    dsp_rst_n[port] = 1'b1;
+    ports[port].restart_lines(3);
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = 1'b0;
+    end
+    t_release = now_ns();
+    start     = now_ns();
+    while (dsp_xoff[port][line] && now_ns() - start < 1000.0) begin
+      @(negedge dsp_tick[port]);
+    end
+    ports[port].active[line] = 1'b1;
+    mark_outage(port, t_assert, t_release);
+    for (int l = 0; l < LINES; l++) begin
+      model.expect_line(port, l, LR_ABORTS, 0, 2);
+    end
+  endtask
 
-  task automatic short_resets(int port, int line);
-    real         t_assert;
-    real         t_release;
-    real         start;
+  // One payload word on a line alone on the bus, then a rest
+  task automatic one_word(int port, int line);
     int          group;
     int          key;
-    int          words;
-    int          want;
-    tb_fragment  fragment;
+    real         start;
+    tb_fragment  word;
     line_encoder encoder;
-
     group = -1;
     for (int g = 0; g < 16; g++) begin
       foreach (group_port[g][i]) begin
@@ -721,58 +741,64 @@ module bond_tb;
     end
     encoder = ports[port].encoder[line];
     key     = 16 * port + line;
-    for (int round = 0; round < 2; round++) begin
-      @(negedge core_clk);
-      dsp_rst_n[port] = 1'b0;
-      t_assert = now_ns();
-      cycles(4);
-      @(negedge core_clk);
-      dsp_rst_n[port] = 1'b1;
-      ports[port].restart_lines(4);
-      for (int l = 0; l < LINES; l++) begin
-        ports[port].active[l] = 1'b0;
-      end
-      t_release = now_ns();
-
-      // The line starts once xoff has fallen, so that the partition sees its
-      // first sync octet and its third codeword already carries a packet.
-      start = now_ns();
-      while (dsp_xoff[port][line] && now_ns() - start < 1000.0) begin
-        @(negedge dsp_tick[port]);
-      end
-      encoder.restart(3);
-      ports[port].active[line] = 1'b1;
-      mark_outage(port, t_assert, t_release);
-      for (int l = 0; l < LINES; l++) begin
-        model.expect_line(port, l, LR_ABORTS, 0, 2);
-      end
-      $display("[%0.1f ns] port %0d: short reset from %0.1f ns, line %0d alone", now_ns(), port, t_assert, line);
-      if (round == 1) begin
-        break;
-      end
-
-      // known payload words, then a settled buffer
-      encoder.source = null;
-      words          = 0;
-      while (words < SHORT_RESET_WORDS) begin
-        want = 4 * (SHORT_RESET_WORDS - words);
-        source[group].line_choices[key] = '{(want > 512) ? 512 : want};
-        fragment = source[group].next_fragment(port, line);
-        words   += (fragment.payload.size() + 3) / 4;
-        encoder.forced.push_back(fragment);
-      end
-      source[group].line_choices.delete(key);
-      start = now_ns();
-      while (!fragment.ended && now_ns() - start < 30000.0) begin
-        cycles(64);
-      end
-      if (!fragment.ended) begin
-        tb_fail($sformatf("port %0d line %0d: the fragments before the second short reset did not end", port, line));
-      end
-      wait_ns(2000.0);
-      encoder.source = source[group];
+    source[group].line_choices[key] = '{4};
+    word = source[group].next_fragment(port, line);
+    source[group].line_choices.delete(key);
+    encoder.source = null;
+    encoder.forced.push_back(word);
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = (l == line);
     end
-    wait_ns(3000.0);
+    start = now_ns();
+    while (!word.ended && now_ns() - start < 4000.0) begin
+      cycles(16);
+    end
+    if (!word.ended) begin
+      tb_fail($sformatf("port %0d line %0d: the one-word fragment before its short reset was not sent", port, line));
+    end
+    wait_ns(4000.0);
+    encoder.source = source[group];
+  endtask
+
+  // The packet checked after each reset is long, so that its first chunk
+  // leaves before its end record, and the line sends nothing after it.
+  task automatic short_resets(int port);
+    int          group;
+    int          key;
+    real         start;
+    line_encoder encoder;
+    ports[port].encoder[0].source = null;
+    short_reset(port, 0);
+    for (int line = 0; line < LINES; line++) begin
+      one_word(port, line);
+      encoder = ports[port].encoder[line];
+      group   = -1;
+      for (int g = 0; g < 16; g++) begin
+        foreach (group_port[g][i]) begin
+          if (group_port[g][i] == port && group_line[g][i] == line) begin
+            group = g;
+          end
+        end
+      end
+      key = 16 * port + line;
+      source[group].line_choices[key] = '{256};
+      short_reset(port, line);
+      start = now_ns();
+      while (encoder.last_started == null && now_ns() - start < 3000.0) begin
+        cycles(8);
+      end
+      encoder.source = null;
+      source[group].line_choices.delete(key);
+      while (encoder.last_started != null && !encoder.last_started.ended && now_ns() - start < 10000.0) begin
+        cycles(16);
+      end
+      if (encoder.last_started == null || !encoder.last_started.ended) begin
+        tb_fail($sformatf("port %0d line %0d: no packet was sent after its short reset", port, line));
+      end
+      encoder.source = source[group];
+      $display("[%0.1f ns] port %0d line %0d: ID %0d sent after a short reset", now_ns(), port, line,
+               (encoder.last_started != null) ? int'(encoder.last_started.seq) : -1);
+    end
     for (int l = 0; l < LINES; l++) begin
       ports[port].active[l] = 1'b1;
     end
@@ -3039,8 +3065,8 @@ module bond_tb;
   // Test: port_reset
   // ==========================================================================
   // Each port reset alone in mid-traffic, one after another. The other ports
-  // keep their rate and their groups lose nothing. Port 3 then has two
-  // short resets with one line back at the bus rate.
+  // keep their rate and their groups lose nothing. Port 3 then has a short
+  // reset for each line, which comes back alone at the bus rate.
   task automatic test_port_reset();
     real t_assert;
     real t_release;
@@ -3062,7 +3088,7 @@ module bond_tb;
       wait_ns(14000.0);
       check_rates(p, $sformatf("port_reset %0d", p));
     end
-    short_resets(3, 0);
+    short_resets(3);
     wait_ns(10000.0);
     quiesce(80000.0);
     report_traffic();
