@@ -692,6 +692,118 @@ module bond_tb;
     $display("[%0.1f ns] port %0d: reset from %0.1f ns to %0.1f ns", now_ns(), port, t_assert, t_release);
   endtask
 
+  // Port resets of 4 core cycles, after each of which one line alone takes
+  // the bus once xoff has fallen, so that the partition sees its first sync
+  // octet and its third codeword, about 70 DSP cycles after the release,
+  // carries a packet that must be delivered. Before its own reset each line
+  // writes one payload word and rests for 4 us, so that the reset meets its
+  // buffer one word past the start of its 8-bit pointers.
+  task automatic short_reset(int port, int line);
+    real t_assert;
+    real t_release;
+    real start;
+    @(negedge core_clk);
+    dsp_rst_n[port] = 1'b0;
+    t_assert = now_ns();
+    cycles(4);
+    @(negedge core_clk);
+    dsp_rst_n[port] = 1'b1;
+    ports[port].restart_lines(3);
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = 1'b0;
+    end
+    t_release = now_ns();
+    start     = now_ns();
+    while (dsp_xoff[port][line] && now_ns() - start < 1000.0) begin
+      @(negedge dsp_tick[port]);
+    end
+    ports[port].active[line] = 1'b1;
+    mark_outage(port, t_assert, t_release);
+    for (int l = 0; l < LINES; l++) begin
+      model.expect_line(port, l, LR_ABORTS, 0, 2);
+    end
+  endtask
+
+  // One payload word on a line alone on the bus, then a rest
+  task automatic one_word(int port, int line);
+    int          group;
+    int          key;
+    real         start;
+    tb_fragment  word;
+    line_encoder encoder;
+    group = -1;
+    for (int g = 0; g < 16; g++) begin
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] == port && group_line[g][i] == line) begin
+          group = g;
+        end
+      end
+    end
+    encoder = ports[port].encoder[line];
+    key     = 16 * port + line;
+    source[group].line_choices[key] = '{4};
+    word = source[group].next_fragment(port, line);
+    source[group].line_choices.delete(key);
+    encoder.source = null;
+    encoder.forced.push_back(word);
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = (l == line);
+    end
+    start = now_ns();
+    while (!word.ended && now_ns() - start < 4000.0) begin
+      cycles(16);
+    end
+    if (!word.ended) begin
+      tb_fail($sformatf("port %0d line %0d: the one-word fragment before its short reset was not sent", port, line));
+    end
+    wait_ns(4000.0);
+    encoder.source = source[group];
+  endtask
+
+  // The packet checked after each reset is long, so that its first chunk
+  // leaves before its end record, and the line sends nothing after it.
+  task automatic short_resets(int port);
+    int          group;
+    int          key;
+    real         start;
+    line_encoder encoder;
+    ports[port].encoder[0].source = null;
+    short_reset(port, 0);
+    for (int line = 0; line < LINES; line++) begin
+      one_word(port, line);
+      encoder = ports[port].encoder[line];
+      group   = -1;
+      for (int g = 0; g < 16; g++) begin
+        foreach (group_port[g][i]) begin
+          if (group_port[g][i] == port && group_line[g][i] == line) begin
+            group = g;
+          end
+        end
+      end
+      key = 16 * port + line;
+      source[group].line_choices[key] = '{256};
+      short_reset(port, line);
+      start = now_ns();
+      while (encoder.last_started == null && now_ns() - start < 3000.0) begin
+        cycles(8);
+      end
+      encoder.source = null;
+      source[group].line_choices.delete(key);
+      while (encoder.last_started != null && !encoder.last_started.ended && now_ns() - start < 10000.0) begin
+        cycles(16);
+      end
+      if (encoder.last_started == null || !encoder.last_started.ended) begin
+        tb_fail($sformatf("port %0d line %0d: no packet was sent after its short reset", port, line));
+      end
+      encoder.source = source[group];
+      $display("[%0.1f ns] port %0d line %0d: ID %0d sent after a short reset", now_ns(), port, line,
+               (encoder.last_started != null) ? int'(encoder.last_started.seq) : -1);
+    end
+    for (int l = 0; l < LINES; l++) begin
+      ports[port].active[l] = 1'b1;
+    end
+  endtask
+
   // xoff falls within 4 core cycles and 3 DSP cycles of the release, and
   // one DSP cycle more for its output register
   task automatic check_xoff_release(int port);
@@ -2953,7 +3065,8 @@ module bond_tb;
   // Test: port_reset
   // ==========================================================================
   // Each port reset alone in mid-traffic, one after another. The other ports
-  // keep their rate and their groups lose nothing.
+  // keep their rate and their groups lose nothing. Port 3 then has a short
+  // reset for each line, which comes back alone at the bus rate.
   task automatic test_port_reset();
     real t_assert;
     real t_release;
@@ -2975,6 +3088,7 @@ module bond_tb;
       wait_ns(14000.0);
       check_rates(p, $sformatf("port_reset %0d", p));
     end
+    short_resets(3);
     wait_ns(10000.0);
     quiesce(80000.0);
     report_traffic();
