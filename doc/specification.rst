@@ -332,6 +332,21 @@ Egress words of different groups can therefore interleave. The words of one
 group always leave in order, and the order among suspended fragments of
 different groups is free.
 
+A group whose expected fragment is committed waits for its release as
+follows. The round robin lets each of the other 15 groups release at most
+once ahead of it, and the reader serves the groups in rotation, one fragment
+at a time, so at most one fragment of each other group leaves before the
+group's first word. A group that leaves loss takes the reader ahead of the
+rotation, which adds one fragment each time another group leaves loss during
+the wait. A fragment takes at most 129 egress words, 512 octets and up to
+three residual octets of its frame. With e such exits from loss, the group's
+first word therefore leaves within 129 (15 + e) + 15 cycles in which
+``eg_ready`` is 1. The wait is counted from the cycle in which the fragment's
+last word reaches the top, or from the group's previous egress word if that
+is later. The last 15 cycles are the commit (7), the choice a cycle ahead (1)
+and the release path (7) of section 5.2. Without losses the bound is 1950
+cycles (13.8 us).
+
 3.4 Loss Timer and Expiry
 -------------------------
 

@@ -2983,6 +2983,197 @@ module bond_tb;
   endtask
 
   // ==========================================================================
+  // Release wait
+  // ==========================================================================
+  // Specification, 3.3: a group whose expected fragment is committed has its
+  // first word out within 129 (15 + e) + 15 cycles with eg_ready = 1, e
+  // being the times that other groups leave loss during the wait. The
+  // arrival of a fragment is its last word taken at the partition's link
+  // pins. A fragment is judged only when it leaves right after its
+  // predecessor ID, so the group's expected ID was its own from the later
+  // of the two times, and nothing could remove it. A group is taken to
+  // leave loss at every word that follows a gap in its IDs or an error
+  // word, which counts skips and new synchronizations too.
+  localparam int RELEASE_FRAGMENT_WORDS = 129;
+  localparam int RELEASE_PATH_CYCLES    = 15;
+
+  bit      release_watch;
+  longint  wall_cycles;
+  longint  ready_cycles;
+  longint  link_arrival_ready[string];
+  longint  link_arrival_wall[string];
+  int      word_frame[16][$];
+  int      word_first[16][$];
+  int      word_last[16][$];
+  longint  word_ready[16][$];
+  longint  word_wall[16][$];
+  realtime word_time[16][$];
+  int      word_tag[16];
+  int      word_octets[16];
+
+  logic [3:0]        taken_valid;
+  logic [3:0][3:0]   taken_line;
+  logic [3:0][13:0]  taken_seq;
+
+  assign taken_valid[0] = dut.u_port0.link_valid & dut.u_port0.link_ready & dut.u_port0.link_last & dut.u_port0.link_good;
+  assign taken_valid[1] = dut.u_port1.link_valid & dut.u_port1.link_ready & dut.u_port1.link_last & dut.u_port1.link_good;
+  assign taken_valid[2] = dut.u_port2.link_valid & dut.u_port2.link_ready & dut.u_port2.link_last & dut.u_port2.link_good;
+  assign taken_valid[3] = dut.u_port3.link_valid & dut.u_port3.link_ready & dut.u_port3.link_last & dut.u_port3.link_good;
+  assign taken_line     = {dut.u_port3.link_line, dut.u_port2.link_line, dut.u_port1.link_line, dut.u_port0.link_line};
+  assign taken_seq      = {dut.u_port3.link_seq, dut.u_port2.link_seq, dut.u_port1.link_seq, dut.u_port0.link_seq};
+
+  function automatic string arrival_key(int port, int line, int seq);
+    return $sformatf("%0d.%0d.%0d", port, line, seq);
+  endfunction
+
+  always @(posedge core_clk) begin
+    int g;
+    int octets;
+    if (checking && release_watch) begin
+      wall_cycles++;
+      ready_cycles += eg_ready;
+      for (int p = 0; p < 4; p++) begin
+        if (taken_valid[p]) begin
+          link_arrival_ready[arrival_key(p, taken_line[p], taken_seq[p])] = ready_cycles;
+          link_arrival_wall[arrival_key(p, taken_line[p], taken_seq[p])]  = wall_cycles;
+        end
+      end
+      if (eg_valid && eg_ready) begin
+        g = int'(eg_group);
+        if (eg_sof) begin
+          word_tag[g]    = (eg_bytes == 2'd3) ? int'(eg_data[15:0]) : -1;
+          word_octets[g] = 0;
+        end
+        octets = (eg_eof && eg_err && eg_bytes == 2'd0 && eg_data == 32'h0) ? 0 : int'(eg_bytes) + 1;
+        word_frame[g].push_back(octets == 0 ? -1 : word_tag[g]);
+        word_first[g].push_back(word_octets[g]);
+        word_octets[g] += octets;
+        word_last[g].push_back(word_octets[g]);
+        word_ready[g].push_back(ready_cycles);
+        word_wall[g].push_back(wall_cycles);
+        word_time[g].push_back($realtime);
+      end
+    end
+  end
+
+  task automatic watch_releases();
+    release_watch = 1'b1;
+    wall_cycles   = 0;
+    ready_cycles  = 0;
+    for (int g = 0; g < 16; g++) begin
+      word_tag[g]    = -1;
+      word_octets[g] = 0;
+    end
+  endtask
+
+  // Fragment of a frame that holds a given octet
+  function automatic tb_fragment fragment_at(int group, int tag, int octet);
+    int offset;
+    if (tag < 0 || tag >= model.frames[group].size()) begin
+      return null;
+    end
+    offset = 0;
+    foreach (model.frames[group][tag].fragments[i]) begin
+      offset += model.frames[group][tag].fragments[i].payload.size();
+      if (octet < offset) begin
+        return model.frames[group][tag].fragments[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Ready-cycle counts of the words that follow a gap in their group's IDs
+  longint  loss_exit_ready[16][$];
+
+  function automatic void loss_exits(int group);
+    tb_fragment previous;
+    tb_fragment following;
+    loss_exit_ready[group].delete();
+    for (int i = 1; i < word_frame[group].size(); i++) begin
+      if (word_frame[group][i] < 0) begin
+        continue;
+      end
+      if (word_frame[group][i - 1] < 0) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+        continue;
+      end
+      previous  = fragment_at(group, word_frame[group][i - 1], word_last[group][i - 1] - 1);
+      following = fragment_at(group, word_frame[group][i], word_first[group][i]);
+      if (previous == null || following == null) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+      end else if (previous != following && following.seq != previous.seq + 14'd1) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+      end
+    end
+  endfunction
+
+  function automatic void check_release_waits(string label);
+    tb_fragment previous;
+    tb_fragment following;
+    string      key;
+    longint     start;
+    longint     wall;
+    longint     wait_cycles;
+    longint     limit;
+    int         others;
+    int         judged;
+    int         over;
+    longint     worst;
+    int         worst_group;
+    judged      = 0;
+    over        = 0;
+    worst       = 0;
+    worst_group = -1;
+    for (int g = 0; g < 16; g++) begin
+      loss_exits(g);
+    end
+    for (int g = 0; g < 16; g++) begin
+      for (int i = 1; i < word_frame[g].size(); i++) begin
+        if (word_frame[g][i - 1] < 0 || word_frame[g][i] < 0) begin
+          continue;
+        end
+        previous = fragment_at(g, word_frame[g][i - 1], word_last[g][i - 1] - 1);
+        following  = fragment_at(g, word_frame[g][i], word_first[g][i]);
+        if (previous == null || following == null || previous == following || following.seq != previous.seq + 14'd1) begin
+          continue;
+        end
+        key = arrival_key(following.port, following.line, following.seq);
+        if (!link_arrival_ready.exists(key) || link_arrival_wall[key] > word_wall[g][i]) begin
+          continue;
+        end
+        start       = (link_arrival_ready[key] > word_ready[g][i - 1]) ? link_arrival_ready[key] : word_ready[g][i - 1];
+        wall        = word_wall[g][i] - ((link_arrival_wall[key] > word_wall[g][i - 1]) ? link_arrival_wall[key] :
+                                                                                         word_wall[g][i - 1]);
+        wait_cycles = word_ready[g][i] - start;
+        others      = 0;
+        for (int h = 0; h < 16; h++) begin
+          foreach (loss_exit_ready[h][x]) begin
+            others += (h != g && loss_exit_ready[h][x] > start && loss_exit_ready[h][x] <= word_ready[g][i]);
+          end
+        end
+        limit       = RELEASE_FRAGMENT_WORDS * (15 + others) + RELEASE_PATH_CYCLES;
+        judged++;
+        if (wait_cycles > worst) begin
+          worst       = wait_cycles;
+          worst_group = g;
+        end
+        if (wait_cycles > limit) begin
+          over++;
+          if (over <= 8) begin
+            tb_fail($sformatf("%0s: group %0d ID %0d waited %0d cycles with eg_ready high (%0d in all) after it reached the top, until %0.1f ns, limit %0d with %0d exits from loss",
+                              label, g, following.seq, wait_cycles, wall, word_time[g][i] / 1ns, limit, others));
+          end
+        end
+      end
+    end
+    $display("%0s: release waits judged %0d, worst %0d cycles with eg_ready high (group %0d), %0d over the limit",
+             label, judged, worst, worst_group, over);
+    if (judged == 0) begin
+      tb_fail($sformatf("%0s: no release wait could be judged", label));
+    end
+  endfunction
+
+  // ==========================================================================
   // Test: backpressure
   // ==========================================================================
   // Egress is slowed with random and burst patterns while two ports run,
@@ -3031,6 +3222,7 @@ module bond_tb;
     staggered_start(5);
     watch_free_cells(2);
     u_egress.track = 1'b1;
+    watch_releases();
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b1;
@@ -3156,6 +3348,7 @@ module bond_tb;
       u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
       $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
     end
+    check_release_waits("backpressure");
     report_traffic();
     check_all_counters();
     check_free_cells();
