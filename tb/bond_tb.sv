@@ -3194,6 +3194,34 @@ module bond_tb;
   // fragment, with the first one whole and unsent in front of it.
   localparam int OVERFLOW_BYTES = 208;
 
+  // Line 1 falls silent once the egress is held, so that its buffer is empty
+  // when the link stalls. It then sends short fragments and obeys dsp_xoff
+  // while lines 0 and 4 overflow, and must lose none of them.
+  localparam int OBEYING_LINE  = 1;
+  localparam int OBEYING_BYTES = 16;
+
+  // Group of a mapped line, -1 if none
+  function automatic int line_group(int port, int line);
+    for (int g = 0; g < 16; g++) begin
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] == port && group_line[g][i] == line) begin
+          return g;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_started(int port, int line, real from_ns, real to_ns);
+    int count;
+    count = 0;
+    foreach (model.fragments[f]) begin
+      count += (model.fragments[f].port == port && model.fragments[f].line == line && model.fragments[f].started &&
+                model.fragments[f].t_start / 1ns >= from_ns && model.fragments[f].t_start / 1ns <= to_ns);
+    end
+    return count;
+  endfunction
+
   task automatic test_backpressure();
     real       t_full;
     real       t_xoff;
@@ -3204,6 +3232,7 @@ module bond_tb;
     longint    xoff_lines;
     bit [31:0] value;
     int        overflow_lines[2] = '{0, 4};
+    bit [31:0] obeying_aborts;
 
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
@@ -3271,6 +3300,7 @@ module bond_tb;
     // egress held until the cells run out
     t_full = now_ns();
     u_egress.ready_mode = 3;
+    ports[0].encoder[OBEYING_LINE].hold = 1'b1;
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
       xoff_lines -= ports[0].xoff_cycles[l];
@@ -3293,12 +3323,16 @@ module bond_tb;
              (t_xoff - t_full) / 1000.0);
 
     // Lines 0 and 4 send and ignore xoff. Line 0 sends frames of 16 bytes,
-    // which fill the descriptor FIFO rather than its buffer. The other lines
-    // start no packet meanwhile, because a start that meets the full FIFO is
-    // dropped, which neither document describes (review row T20).
+    // which fill the descriptor FIFO rather than its buffer. The obeying line
+    // sends short fragments beside them.
     source[0].line_choices[0] = '{16};
+    source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{OBEYING_BYTES};
+    u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), obeying_aborts);
+    if (dsp_xoff[0][OBEYING_LINE] || ports[0].encoder[OBEYING_LINE].open_fragment() != null) begin
+      tb_fail($sformatf("backpressure: port 0 line %0d has no room to obey dsp_xoff", OBEYING_LINE));
+    end
     for (int l = 0; l < LINES; l++) begin
-      ports[0].encoder[l].hold = !(l inside {0, 4});
+      ports[0].encoder[l].hold = !(l inside {0, 4, OBEYING_LINE});
     end
     foreach (overflow_lines[i]) begin
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b1;
@@ -3308,6 +3342,15 @@ module bond_tb;
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b0;
     end
     source[0].line_choices[0] = '{512};
+    ports[0].encoder[OBEYING_LINE].hold = 1'b1;
+    source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{512};
+    u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), value);
+    $display("backpressure: port 0 line %0d obeyed xoff, %0d fragments started, ABORTS %0d", OBEYING_LINE,
+             count_started(0, OBEYING_LINE, t_xoff, now_ns()), value - obeying_aborts);
+    if (value != obeying_aborts) begin
+      tb_fail($sformatf("backpressure: port 0 line %0d obeyed dsp_xoff and lost %0d fragments (ABORTS %0d to %0d)",
+                        OBEYING_LINE, value - obeying_aborts, obeying_aborts, value));
+    end
 
     // egress again, the other lines once the FIFO has drained
     u_egress.ready_mode    = 1;
