@@ -8,9 +8,14 @@ module release_latency_tb;
 
   localparam int LINES = bond_pkg::LINES;
 
-  // Requirement, in both runs. A release after an expiry reads its entry
-  // from the slot table and takes 7 cycles, so the run with losses fails.
+  // Requirement, in every run, contended releases included
   localparam int RELEASE_LIMIT = 6;
+
+  // Groups of the contended run: the one that expires, and one of those
+  // whose commits and release reads surround the prefetch of its expiry
+  localparam int EXPIRING_GROUP   = 4;
+  localparam int CONTENDING_GROUP = 5;
+  localparam int CONTENDED_TRIES  = 40;
 
   // A decision is measured when the egress was idle and no other event
   // reached the reader for this many cycles before it
@@ -210,7 +215,7 @@ module release_latency_tb;
       end
       // A fragment whose bytes end inside a word that the frame goes on to
       // fill can only leave with the next fragment, so it is not measured
-      if (dut.rel_read && !watching[dut.rel_group] &&
+      if (dut.rel_read && !watching[dut.rel_group] && !phase_contended &&
           cycle - last_word > QUIET_EGRESS && cycle - last_event > QUIET_EVENTS) begin
         if (fills_word[fragment_key(dut.rel_group, {dut.ev_seq_high, dut.rel_index})]) begin
           watching[dut.rel_group] = 1'b1;
@@ -221,6 +226,79 @@ module release_latency_tb;
       end
       if (dut.ev_valid) begin
         last_event = cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Contended prefetch
+  // ==========================================================================
+  // The prefetch of an expiry loses the slot table's port to a commit or to
+  // another group's release read in its cycle. Each expiry of the expiring
+  // group is measured from its release decision to its first word.
+  bit     phase_contended;
+  longint prefetch_cycle;
+  bit     prefetch_lost;
+  string  prefetch_taker;
+  longint burst_first;
+  longint burst_last;
+  longint expiry_decided;
+  bit     expiry_watching;
+  bit     expiry_contended;
+  string  expiry_taker;
+  int     contended_measured;
+  int     contended_worst;
+  int     uncontended_measured;
+  int     uncontended_worst;
+
+  initial begin
+    phase_contended      = 1'b0;
+    prefetch_lost        = 1'b0;
+    expiry_watching      = 1'b0;
+    contended_measured   = 0;
+    contended_worst      = 0;
+    uncontended_measured = 0;
+    uncontended_worst    = 0;
+  end
+
+  always @(posedge core_clk) begin
+    int latency;
+    if (checking && phase_contended) begin
+      if (dut.pf_read && dut.pf_group == 4'(EXPIRING_GROUP)) begin
+        prefetch_cycle = cycle;
+        prefetch_lost  = !dut.slot_prefetch;
+        prefetch_taker = dut.rel_read ? $sformatf("release read of group %0d", dut.rel_group) :
+                         dut.slot_write ? $sformatf("commit of group %0d", dut.slot_waddr[7:4]) : "none";
+      end
+      if (dut.slot_write && dut.slot_waddr[7:4] != 4'(EXPIRING_GROUP)) begin
+        burst_first = (burst_first == 0) ? cycle : burst_first;
+        burst_last  = cycle;
+      end
+      if (dut.rel_read && dut.ev_urgent && dut.rel_group == 4'(EXPIRING_GROUP)) begin
+        expiry_decided   = cycle;
+        expiry_watching  = 1'b1;
+        expiry_contended = prefetch_lost;
+        expiry_taker     = $sformatf("%0s %0d cycles before the decision", prefetch_taker, cycle - prefetch_cycle);
+        prefetch_lost    = 1'b0;
+      end
+      if (eg_valid && eg_ready && eg_group == 4'(EXPIRING_GROUP) && expiry_watching) begin
+        expiry_watching = 1'b0;
+        latency         = int'(cycle - expiry_decided);
+        if (expiry_contended) begin
+          contended_measured++;
+          contended_worst = (latency > contended_worst) ? latency : contended_worst;
+        end else begin
+          uncontended_measured++;
+          uncontended_worst = (latency > uncontended_worst) ? latency : uncontended_worst;
+        end
+        $display("group %0d: expiry release, prefetch %0s, first word %0d cycles after the decision",
+                 EXPIRING_GROUP, expiry_contended ? {"contended by the ", expiry_taker} : "uncontended", latency);
+        if (latency > RELEASE_LIMIT) begin
+          $error("group %0d: first word %0d cycles after its release decision after an expiry, prefetch %0s (limit %0d)",
+                 EXPIRING_GROUP, latency, expiry_contended ? {"contended by the ", expiry_taker} : "uncontended",
+                 RELEASE_LIMIT);
+          over++;
+        end
       end
     end
   end
@@ -424,6 +502,45 @@ module release_latency_tb;
     end
     phase_loss = 1'b0;
 
+    // Contended prefetch. The expiring group's timer starts with the commit
+    // of its later frame. Short frames of five other groups on every other
+    // mapped line then commit and release around its expiry, so that its
+    // prefetch meets a commit or a release read. The commits move in steps
+    // of a codeword on their lines, so the loss timeout is stepped by one
+    // cycle a try to move the prefetch across them.
+    phase_contended = 1'b1;
+    begin
+      int tries;
+      tries = 0;
+      while (tries < CONTENDED_TRIES && (contended_measured < 3 || tries < 6)) begin
+        prefetch_cycle = 0;
+        burst_first    = 0;
+        burst_last     = 0;
+        u_reg.write(REG_LOSS_TIMEOUT, SHORT_TIMEOUT + tries);
+        sizes = '{24};
+        send_frame(EXPIRING_GROUP, sizes, 1, 3, 1, 3, 1'b0);
+        sizes = '{40};
+        send_frame(EXPIRING_GROUP, sizes, 3, 4, 3, 4);
+        cycles(SHORT_TIMEOUT - 120);
+        sizes = '{5};
+        repeat (6) begin
+          send_frame(0, sizes, 0, 0, 0, 0);
+          send_frame(1, sizes, 0, 1, 0, 1);
+          send_frame(1, sizes, 1, 1, 1, 1);
+          send_frame(2, sizes, 0, 2, 0, 2);
+          send_frame(2, sizes, 1, 2, 1, 2);
+          send_frame(3, sizes, 2, 0, 2, 0);
+          send_frame(CONTENDING_GROUP, sizes, 3, 3, 3, 3);
+        end
+        wait_quiet(40000);
+        cycles(SHORT_TIMEOUT + 200);
+        $display("contended try %0d: prefetch at cycle %0d, other commits from %0d to %0d", tries, prefetch_cycle,
+                 burst_first, burst_last);
+        tries++;
+      end
+    end
+    phase_contended = 1'b0;
+
     // verdict
     $display("frames sent %0d, releases measured %0d, worst %0d cycles (limit %0d)",
              frames_sent, measured, worst, RELEASE_LIMIT);
@@ -432,7 +549,14 @@ module release_latency_tb;
     end
     $display("releases in the loss run measured %0d, worst %0d cycles (limit %0d)",
              loss_measured, loss_worst, RELEASE_LIMIT);
+    $display("expiry releases with a contended prefetch measured %0d, worst %0d cycles (limit %0d)",
+             contended_measured, contended_worst, RELEASE_LIMIT);
+    $display("expiry releases with an uncontended prefetch measured %0d, worst %0d cycles (limit %0d)",
+             uncontended_measured, uncontended_worst, RELEASE_LIMIT);
     $display("fragments too short to fill a word, not measured: %0d", short_fragments);
+    if (contended_measured == 0) begin
+      tb_fail("no expiry release with a contended prefetch was made");
+    end
     if (measured < 40) begin
       tb_fail($sformatf("only %0d releases could be measured", measured));
     end
