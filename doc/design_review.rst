@@ -289,13 +289,16 @@ testbench, and the two models are the Murphi models of the reorder protocol
        from then on. The bench expected those frames.
      - serious (design), open
      - The bench now allows a loss only where the admission rules of
-       section 3.5 could drop the fragment, and every run passes. Open: in
-       the same probe groups 10 and 11 waited 96 to 140 us for a frame while
-       the slot of their expected ID was valid and their timer stopped, for
-       57.7 to 176 us. The release reader's choice among ready groups is
-       suspected to favour low group numbers; this was not decided, and no
-       bench check bounds how long a ready group waits, so the case passes.
-     - ``backpressure`` (losses only)
+       section 3.5 could drop the fragment. Open: in the same probe groups
+       10 and 11 waited 96 to 140 us for a frame while the slot of their
+       expected ID was valid and their timer stopped, for 57.7 to 176 us.
+       Section 3.3 now bounds the wait of a group whose expected fragment is
+       committed, and the bench judges every fragment that leaves right
+       after its predecessor ID against that bound, from its last word at
+       the partition's link pins. The ``backpressure`` run fails it on seeds
+       1 to 4, with waits of up to 7119 cycles with ``eg_ready`` high against
+       limits of 1950 to 3111. RTL change, pending.
+     - ``backpressure`` (losses and release waits)
    * - T14
      - Between the cycle in which an eviction clears its victim's valid bit
        and the cycle in which it reads the victim's entry, a commit of the
@@ -370,9 +373,20 @@ testbench, and the two models are the Murphi models of the reorder protocol
        ``LINES`` + 1 descriptor entries are free, and neither document
        describes that drop.
      - minor
-     - Section 2.5 now states the rule and its effect. The design keeps it,
-       since the RTL is frozen and a stalled link already loses fragments by
-       the loss timer. ``backpressure`` starts no packet on port 0's other
-       lines while lines 0 and 4 overflow, so their ``ABORTS`` stays at 0;
-       the drop of an obeying line is not checked.
+     - Section 2.5 states the rule and its effect. A line that obeys
+       ``dsp_xoff`` must lose no fragment, so the rule is a design fault. In
+       ``backpressure`` port 0 line 1 now sends 16-byte fragments and obeys
+       ``dsp_xoff`` while lines 0 and 4 overflow, and its ``ABORTS``, read
+       through the register port, must not change. The run fails it on seeds
+       1 to 4, where the line loses 3 or 4 fragments. RTL change, pending.
      - ``backpressure``
+   * - T21
+     - The requirements ask for a released fragment's first word within 6
+       core cycles, with no exemption for contention. The release after an
+       expiry takes 7 when a commit or another group's release read takes
+       the slot table's port in the cycle of the prefetch, as section 5.2
+       states. The check's contended run met it 3 times in 34 expiries,
+       each time a release read of another group, and took 7 cycles.
+     - serious
+     - RTL change, pending.
+     - ``make check-release-latency`` (expiries with a contended prefetch)
