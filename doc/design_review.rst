@@ -294,10 +294,12 @@ testbench, and the two models are the Murphi models of the reorder protocol
        expected ID was valid and their timer stopped, for 57.7 to 176 us.
        Section 3.3 now bounds the wait of a group whose expected fragment is
        committed, and the bench judges every fragment that leaves right
-       after its predecessor ID against that bound, from its last word at
-       the partition's link pins. The ``backpressure`` run fails it on seeds
-       1 to 4, with waits of up to 7119 cycles with ``eg_ready`` high against
-       limits of 1950 to 3111. RTL change, pending.
+       after its predecessor ID against that bound. The wait starts once the
+       line's ``FRAGMENTS``, polled through the register port, counts the
+       fragment, so the bench sees only the top's ports. The ``backpressure``
+       run fails it on seeds 1 to 4, with 9 to 16 of 87 to 102 judged waits
+       over the limit and waits of up to 6862 cycles with ``eg_ready`` high
+       against limits of 1950 to 3111. RTL change, pending.
      - ``backpressure`` (losses and release waits)
    * - T14
      - Between the cycle in which an eviction clears its victim's valid bit

@@ -343,7 +343,9 @@ three residual octets of its frame. With e such exits from loss, the group's
 first word therefore leaves within 129 (15 + e) + 15 cycles in which
 ``eg_ready`` is 1. The wait is counted from the cycle in which the fragment's
 last word reaches the top, or from the group's previous egress word if that
-is later. The last 15 cycles are the commit (7), the choice a cycle ahead (1)
+is later. The last word has reached the top once the line's ``FRAGMENTS``
+counts the fragment, because the counter counts a fragment when the top takes
+its last word. The last 15 cycles are the commit (7), the choice a cycle ahead (1)
 and the release path (7) of section 5.2. Without losses the bound is 1950
 cycles (13.8 us).
 

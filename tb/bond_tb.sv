@@ -2987,21 +2987,25 @@ module bond_tb;
   // ==========================================================================
   // Specification, 3.3: a group whose expected fragment is committed has its
   // first word out within 129 (15 + e) + 15 cycles with eg_ready = 1, e
-  // being the times that other groups leave loss during the wait. The
-  // arrival of a fragment is its last word taken at the partition's link
-  // pins. A fragment is judged only when it leaves right after its
-  // predecessor ID, so the group's expected ID was its own from the later
-  // of the two times, and nothing could remove it. A group is taken to
-  // leave loss at every word that follows a gap in its IDs or an error
-  // word, which counts skips and new synchronizations too.
+  // being the times that other groups leave loss during the wait. A
+  // fragment has reached the top once its line's FRAGMENTS, polled through
+  // the register port, counts it. Every fragment that the encoder ended
+  // with a good TC-CRC is taken to count, so the count can only be reached
+  // late, and the poll's own delay makes the wait shorter too. A fragment is
+  // judged only when it leaves right after its predecessor ID, so the
+  // group's expected ID was its own from the later of the two times, and
+  // nothing could remove it. A group is taken to leave loss at every word
+  // that follows a gap in its IDs or an error word, which counts skips and
+  // new synchronizations too.
   localparam int RELEASE_FRAGMENT_WORDS = 129;
   localparam int RELEASE_PATH_CYCLES    = 15;
 
   bit      release_watch;
   longint  wall_cycles;
   longint  ready_cycles;
-  longint  link_arrival_ready[string];
-  longint  link_arrival_wall[string];
+  int      polled_count[4][LINES][$];
+  longint  polled_ready[4][LINES][$];
+  longint  polled_wall[4][LINES][$];
   int      word_frame[16][$];
   int      word_first[16][$];
   int      word_last[16][$];
@@ -3011,19 +3015,79 @@ module bond_tb;
   int      word_tag[16];
   int      word_octets[16];
 
-  logic [3:0]        taken_valid;
-  logic [3:0][3:0]   taken_line;
-  logic [3:0][13:0]  taken_seq;
+  bit      polling;
 
-  assign taken_valid[0] = dut.u_port0.link_valid & dut.u_port0.link_ready & dut.u_port0.link_last & dut.u_port0.link_good;
-  assign taken_valid[1] = dut.u_port1.link_valid & dut.u_port1.link_ready & dut.u_port1.link_last & dut.u_port1.link_good;
-  assign taken_valid[2] = dut.u_port2.link_valid & dut.u_port2.link_ready & dut.u_port2.link_last & dut.u_port2.link_good;
-  assign taken_valid[3] = dut.u_port3.link_valid & dut.u_port3.link_ready & dut.u_port3.link_last & dut.u_port3.link_good;
-  assign taken_line     = {dut.u_port3.link_line, dut.u_port2.link_line, dut.u_port1.link_line, dut.u_port0.link_line};
-  assign taken_seq      = {dut.u_port3.link_seq, dut.u_port2.link_seq, dut.u_port1.link_seq, dut.u_port0.link_seq};
+  // A line is read again while it has ended more fragments with a good
+  // TC-CRC since the reset than it counted
+  task automatic poll_fragment_counts();
+    bit [31:0] value;
+    int        last[4][LINES];
+    int        ended[4][LINES];
+    int        scanned[4][LINES];
+    bit        pending;
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        last[p][l]    = 0;
+        ended[p][l]   = 0;
+        scanned[p][l] = 0;
+      end
+    end
+    polling = 1'b1;
+    while (release_watch) begin
+      pending = 1'b0;
+      for (int p = 0; p < 4 && release_watch; p++) begin
+        for (int l = 0; l < LINES && release_watch; l++) begin
+          while (scanned[p][l] < ports[p].encoder[l].ends_sent.size()) begin
+            ended[p][l] += (ports[p].encoder[l].ends_sent[scanned[p][l]].t_end >= model.epoch);
+            scanned[p][l]++;
+          end
+          if (ended[p][l] <= last[p][l]) begin
+            continue;
+          end
+          pending = 1'b1;
+          u_reg.read(line_addr(p, l, LR_FRAGMENTS), value);
+          if (int'(value) > last[p][l]) begin
+            last[p][l] = int'(value);
+            polled_count[p][l].push_back(int'(value));
+            polled_ready[p][l].push_back(ready_cycles);
+            polled_wall[p][l].push_back(wall_cycles);
+          end
 
-  function automatic string arrival_key(int port, int line, int seq);
-    return $sformatf("%0d.%0d.%0d", port, line, seq);
+          // The register port goes to whoever waits next, so the other
+          // readers of this run are not starved.
+          cycles(2);
+        end
+      end
+      if (!pending) begin
+        cycles(8);
+      end
+    end
+    polling = 1'b0;
+  endtask
+
+  task automatic stop_fragment_polls();
+    release_watch = 1'b0;
+    while (polling) begin
+      cycles(1);
+    end
+  endtask
+
+  // First poll at which a fragment certainly counted, 0 if none
+  function automatic int polled_arrival(tb_fragment fragment);
+    int place;
+    place = 0;
+    foreach (ports[fragment.port].encoder[fragment.line].ends_sent[i]) begin
+      place += (ports[fragment.port].encoder[fragment.line].ends_sent[i].t_end >= model.epoch);
+      if (ports[fragment.port].encoder[fragment.line].ends_sent[i] == fragment) begin
+        foreach (polled_count[fragment.port][fragment.line][k]) begin
+          if (polled_count[fragment.port][fragment.line][k] >= place) begin
+            return k + 1;
+          end
+        end
+        return 0;
+      end
+    end
+    return 0;
   endfunction
 
   always @(posedge core_clk) begin
@@ -3032,12 +3096,6 @@ module bond_tb;
     if (checking && release_watch) begin
       wall_cycles++;
       ready_cycles += eg_ready;
-      for (int p = 0; p < 4; p++) begin
-        if (taken_valid[p]) begin
-          link_arrival_ready[arrival_key(p, taken_line[p], taken_seq[p])] = ready_cycles;
-          link_arrival_wall[arrival_key(p, taken_line[p], taken_seq[p])]  = wall_cycles;
-        end
-      end
       if (eg_valid && eg_ready) begin
         g = int'(eg_group);
         if (eg_sof) begin
@@ -3064,6 +3122,9 @@ module bond_tb;
       word_tag[g]    = -1;
       word_octets[g] = 0;
     end
+    fork
+      poll_fragment_counts();
+    join_none
   endtask
 
   // Fragment of a frame that holds a given octet
@@ -3110,7 +3171,9 @@ module bond_tb;
   function automatic void check_release_waits(string label);
     tb_fragment previous;
     tb_fragment following;
-    string      key;
+    int         poll;
+    longint     arrival_ready;
+    longint     arrival_wall;
     longint     start;
     longint     wall;
     longint     wait_cycles;
@@ -3137,13 +3200,14 @@ module bond_tb;
         if (previous == null || following == null || previous == following || following.seq != previous.seq + 14'd1) begin
           continue;
         end
-        key = arrival_key(following.port, following.line, following.seq);
-        if (!link_arrival_ready.exists(key) || link_arrival_wall[key] > word_wall[g][i]) begin
+        poll = polled_arrival(following);
+        if (poll == 0 || polled_wall[following.port][following.line][poll - 1] > word_wall[g][i]) begin
           continue;
         end
-        start       = (link_arrival_ready[key] > word_ready[g][i - 1]) ? link_arrival_ready[key] : word_ready[g][i - 1];
-        wall        = word_wall[g][i] - ((link_arrival_wall[key] > word_wall[g][i - 1]) ? link_arrival_wall[key] :
-                                                                                         word_wall[g][i - 1]);
+        arrival_ready = polled_ready[following.port][following.line][poll - 1];
+        arrival_wall  = polled_wall[following.port][following.line][poll - 1];
+        start       = (arrival_ready > word_ready[g][i - 1]) ? arrival_ready : word_ready[g][i - 1];
+        wall        = word_wall[g][i] - ((arrival_wall > word_wall[g][i - 1]) ? arrival_wall : word_wall[g][i - 1]);
         wait_cycles = word_ready[g][i] - start;
         others      = 0;
         for (int h = 0; h < 16; h++) begin
@@ -3160,7 +3224,7 @@ module bond_tb;
         if (wait_cycles > limit) begin
           over++;
           if (over <= 8) begin
-            tb_fail($sformatf("%0s: group %0d ID %0d waited %0d cycles with eg_ready high (%0d in all) after it reached the top, until %0.1f ns, limit %0d with %0d exits from loss",
+            tb_fail($sformatf("%0s: group %0d ID %0d waited %0d cycles with eg_ready high (%0d in all) after its line counted it, until %0.1f ns, limit %0d with %0d exits from loss",
                               label, g, following.seq, wait_cycles, wall, word_time[g][i] / 1ns, limit, others));
           end
         end
@@ -3391,6 +3455,7 @@ module bond_tb;
       u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
       $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
     end
+    stop_fragment_polls();
     check_release_waits("backpressure");
     report_traffic();
     check_all_counters();
