@@ -336,16 +336,20 @@ The reader serves the groups' contexts in rotation, one fragment a turn,
 starting after the group served last. A group whose next fragment is already
 in its context takes its place in the rotation like any other group, and a
 group that leaves loss takes one turn out of order. A 512-octet fragment needs
-at most 130 packer cycles (128 words, a residue flush and an error word). A
-group whose context holds a fragment therefore issues its first pair after at
-most 15 x 130 = 1950 cycles in which ``eg_ready`` is high, plus 130 for each
-group that leaves loss meanwhile, and its first word follows within 6 cycles.
-The release choice reaches every ready group within 16 cycles, and again
-within 16 after each expiry, skip or loss of synchronization that takes the
-group's turn. A group whose expected slot is valid can still have two earlier
-fragments in its contexts, each waiting a turn. Its expected fragment's first
-word therefore leaves within 3 x 1950 + 2 x 130 + 16 + 6 = 6132 core cycles
-(43.4 us) with ``eg_ready`` high, without losses in that time.
+at most 130 packer cycles (128 words, a residue flush and an error word), so a
+turn takes at most 130 cycles in which ``eg_ready`` is 1. The release choice
+reaches every ready group within 16 cycles.
+
+The wait of a group whose expected fragment has reached the top is bounded as
+follows. It is counted from the cycle in which the fragment's last word
+reaches the top, or from the group's previous egress word if that is later.
+The other 15 groups take at most one turn each ahead of it, and each of the e
+exits from loss of another group during the wait adds one turn. The commit
+(7 cycles), the choice (16) and the release path (7) add 30 cycles. The
+group's first word therefore leaves within 130 (15 + e) + 30 cycles in which
+``eg_ready`` is 1, 1980 cycles (14.0 us) without losses. The last word has
+reached the top once the line's ``FRAGMENTS`` counts the fragment, because the
+counter counts a fragment when the top takes its last word.
 
 3.4 Loss Timer and Expiry
 -------------------------

@@ -3097,6 +3097,261 @@ module bond_tb;
   endtask
 
   // ==========================================================================
+  // Release wait
+  // ==========================================================================
+  // Specification, 3.3: a group whose expected fragment has reached the top
+  // has its first word out within 130 (15 + e) + 30 cycles with eg_ready = 1, e
+  // being the times that other groups leave loss during the wait. A
+  // fragment has reached the top once its line's FRAGMENTS, polled through
+  // the register port, counts it. Every fragment that the encoder ended
+  // with a good TC-CRC is taken to count, so the count can only be reached
+  // late, and the poll's own delay makes the wait shorter too. A fragment is
+  // judged only when it leaves right after its predecessor ID, so the
+  // group's expected ID was its own from the later of the two times, and
+  // nothing could remove it. A group is taken to leave loss at every word
+  // that follows a gap in its IDs or an error word, which counts skips and
+  // new synchronizations too.
+  localparam int RELEASE_TURN_CYCLES    = 130;
+  localparam int RELEASE_PATH_CYCLES    = 30;
+
+  bit      release_watch;
+  longint  wall_cycles;
+  longint  ready_cycles;
+  int      polled_count[4][LINES][$];
+  longint  polled_ready[4][LINES][$];
+  longint  polled_wall[4][LINES][$];
+  int      word_frame[16][$];
+  int      word_first[16][$];
+  int      word_last[16][$];
+  longint  word_ready[16][$];
+  longint  word_wall[16][$];
+  realtime word_time[16][$];
+  int      word_tag[16];
+  int      word_octets[16];
+
+  bit      polling;
+
+  // A line is read again while it has ended more fragments with a good
+  // TC-CRC since the reset than it counted
+  task automatic poll_fragment_counts();
+    bit [31:0] value;
+    int        last[4][LINES];
+    int        ended[4][LINES];
+    int        scanned[4][LINES];
+    bit        pending;
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        last[p][l]    = 0;
+        ended[p][l]   = 0;
+        scanned[p][l] = 0;
+      end
+    end
+    polling = 1'b1;
+    while (release_watch) begin
+      pending = 1'b0;
+      for (int p = 0; p < 4 && release_watch; p++) begin
+        for (int l = 0; l < LINES && release_watch; l++) begin
+          while (scanned[p][l] < ports[p].encoder[l].ends_sent.size()) begin
+            ended[p][l] += (ports[p].encoder[l].ends_sent[scanned[p][l]].t_end >= model.epoch);
+            scanned[p][l]++;
+          end
+          if (ended[p][l] <= last[p][l]) begin
+            continue;
+          end
+          pending = 1'b1;
+          u_reg.read(line_addr(p, l, LR_FRAGMENTS), value);
+          if (int'(value) > last[p][l]) begin
+            last[p][l] = int'(value);
+            polled_count[p][l].push_back(int'(value));
+            polled_ready[p][l].push_back(ready_cycles);
+            polled_wall[p][l].push_back(wall_cycles);
+          end
+
+          // The register port goes to whoever waits next, so the other
+          // readers of this run are not starved.
+          cycles(2);
+        end
+      end
+      if (!pending) begin
+        cycles(8);
+      end
+    end
+    polling = 1'b0;
+  endtask
+
+  task automatic stop_fragment_polls();
+    release_watch = 1'b0;
+    while (polling) begin
+      cycles(1);
+    end
+  endtask
+
+  // First poll at which a fragment certainly counted, 0 if none
+  function automatic int polled_arrival(tb_fragment fragment);
+    int place;
+    place = 0;
+    foreach (ports[fragment.port].encoder[fragment.line].ends_sent[i]) begin
+      place += (ports[fragment.port].encoder[fragment.line].ends_sent[i].t_end >= model.epoch);
+      if (ports[fragment.port].encoder[fragment.line].ends_sent[i] == fragment) begin
+        foreach (polled_count[fragment.port][fragment.line][k]) begin
+          if (polled_count[fragment.port][fragment.line][k] >= place) begin
+            return k + 1;
+          end
+        end
+        return 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int g;
+    int octets;
+    if (checking && release_watch) begin
+      wall_cycles++;
+      ready_cycles += eg_ready;
+      if (eg_valid && eg_ready) begin
+        g = int'(eg_group);
+        if (eg_sof) begin
+          word_tag[g]    = (eg_bytes == 2'd3) ? int'(eg_data[15:0]) : -1;
+          word_octets[g] = 0;
+        end
+        octets = (eg_eof && eg_err && eg_bytes == 2'd0 && eg_data == 32'h0) ? 0 : int'(eg_bytes) + 1;
+        word_frame[g].push_back(octets == 0 ? -1 : word_tag[g]);
+        word_first[g].push_back(word_octets[g]);
+        word_octets[g] += octets;
+        word_last[g].push_back(word_octets[g]);
+        word_ready[g].push_back(ready_cycles);
+        word_wall[g].push_back(wall_cycles);
+        word_time[g].push_back($realtime);
+      end
+    end
+  end
+
+  task automatic watch_releases();
+    release_watch = 1'b1;
+    wall_cycles   = 0;
+    ready_cycles  = 0;
+    for (int g = 0; g < 16; g++) begin
+      word_tag[g]    = -1;
+      word_octets[g] = 0;
+    end
+    fork
+      poll_fragment_counts();
+    join_none
+  endtask
+
+  // Fragment of a frame that holds a given octet
+  function automatic tb_fragment fragment_at(int group, int tag, int octet);
+    int offset;
+    if (tag < 0 || tag >= model.frames[group].size()) begin
+      return null;
+    end
+    offset = 0;
+    foreach (model.frames[group][tag].fragments[i]) begin
+      offset += model.frames[group][tag].fragments[i].payload.size();
+      if (octet < offset) begin
+        return model.frames[group][tag].fragments[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Ready-cycle counts of the words that follow a gap in their group's IDs
+  longint  loss_exit_ready[16][$];
+
+  function automatic void loss_exits(int group);
+    tb_fragment previous;
+    tb_fragment following;
+    loss_exit_ready[group].delete();
+    for (int i = 1; i < word_frame[group].size(); i++) begin
+      if (word_frame[group][i] < 0) begin
+        continue;
+      end
+      if (word_frame[group][i - 1] < 0) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+        continue;
+      end
+      previous  = fragment_at(group, word_frame[group][i - 1], word_last[group][i - 1] - 1);
+      following = fragment_at(group, word_frame[group][i], word_first[group][i]);
+      if (previous == null || following == null) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+      end else if (previous != following && following.seq != previous.seq + 14'd1) begin
+        loss_exit_ready[group].push_back(word_ready[group][i]);
+      end
+    end
+  endfunction
+
+  function automatic void check_release_waits(string label);
+    tb_fragment previous;
+    tb_fragment following;
+    int         poll;
+    longint     arrival_ready;
+    longint     arrival_wall;
+    longint     start;
+    longint     wall;
+    longint     wait_cycles;
+    longint     limit;
+    int         others;
+    int         judged;
+    int         over;
+    longint     worst;
+    int         worst_group;
+    judged      = 0;
+    over        = 0;
+    worst       = 0;
+    worst_group = -1;
+    for (int g = 0; g < 16; g++) begin
+      loss_exits(g);
+    end
+    for (int g = 0; g < 16; g++) begin
+      for (int i = 1; i < word_frame[g].size(); i++) begin
+        if (word_frame[g][i - 1] < 0 || word_frame[g][i] < 0) begin
+          continue;
+        end
+        previous = fragment_at(g, word_frame[g][i - 1], word_last[g][i - 1] - 1);
+        following  = fragment_at(g, word_frame[g][i], word_first[g][i]);
+        if (previous == null || following == null || previous == following || following.seq != previous.seq + 14'd1) begin
+          continue;
+        end
+        poll = polled_arrival(following);
+        if (poll == 0 || polled_wall[following.port][following.line][poll - 1] > word_wall[g][i]) begin
+          continue;
+        end
+        arrival_ready = polled_ready[following.port][following.line][poll - 1];
+        arrival_wall  = polled_wall[following.port][following.line][poll - 1];
+        start       = (arrival_ready > word_ready[g][i - 1]) ? arrival_ready : word_ready[g][i - 1];
+        wall        = word_wall[g][i] - ((arrival_wall > word_wall[g][i - 1]) ? arrival_wall : word_wall[g][i - 1]);
+        wait_cycles = word_ready[g][i] - start;
+        others      = 0;
+        for (int h = 0; h < 16; h++) begin
+          foreach (loss_exit_ready[h][x]) begin
+            others += (h != g && loss_exit_ready[h][x] > start && loss_exit_ready[h][x] <= word_ready[g][i]);
+          end
+        end
+        limit       = RELEASE_TURN_CYCLES    * (15 + others) + RELEASE_PATH_CYCLES;
+        judged++;
+        if (wait_cycles > worst) begin
+          worst       = wait_cycles;
+          worst_group = g;
+        end
+        if (wait_cycles > limit) begin
+          over++;
+          if (over <= 8) begin
+            tb_fail($sformatf("%0s: group %0d ID %0d waited %0d cycles with eg_ready high (%0d in all) after its line counted it, until %0.1f ns, limit %0d with %0d exits from loss",
+                              label, g, following.seq, wait_cycles, wall, word_time[g][i] / 1ns, limit, others));
+          end
+        end
+      end
+    end
+    $display("%0s: release waits judged %0d, worst %0d cycles with eg_ready high (group %0d), %0d over the limit",
+             label, judged, worst, worst_group, over);
+    if (judged == 0) begin
+      tb_fail($sformatf("%0s: no release wait could be judged", label));
+    end
+  endfunction
+
+  // ==========================================================================
   // Test: backpressure
   // ==========================================================================
   // Egress is slowed with random and burst patterns while two ports run,
@@ -3117,6 +3372,34 @@ module bond_tb;
   // fragment, with the first one whole and unsent in front of it.
   localparam int OVERFLOW_BYTES = 208;
 
+  // Line 1 falls silent once the egress is held, so that its buffer is empty
+  // when the link stalls. It then sends short fragments and obeys dsp_xoff
+  // while lines 0 and 4 overflow, and must lose none of them.
+  localparam int OBEYING_LINE  = 1;
+  localparam int OBEYING_BYTES = 16;
+
+  // Group of a mapped line, -1 if none
+  function automatic int line_group(int port, int line);
+    for (int g = 0; g < 16; g++) begin
+      foreach (group_port[g][i]) begin
+        if (group_port[g][i] == port && group_line[g][i] == line) begin
+          return g;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_started(int port, int line, real from_ns, real to_ns);
+    int count;
+    count = 0;
+    foreach (model.fragments[f]) begin
+      count += (model.fragments[f].port == port && model.fragments[f].line == line && model.fragments[f].started &&
+                model.fragments[f].t_start / 1ns >= from_ns && model.fragments[f].t_start / 1ns <= to_ns);
+    end
+    return count;
+  endfunction
+
   task automatic test_backpressure();
     real       t_full;
     real       t_xoff;
@@ -3127,6 +3410,7 @@ module bond_tb;
     longint    xoff_lines;
     bit [31:0] value;
     int        overflow_lines[2] = '{0, 4};
+    bit [31:0] obeying_aborts;
 
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
@@ -3145,6 +3429,7 @@ module bond_tb;
     staggered_start(5);
     watch_free_cells(2);
     u_egress.track = 1'b1;
+    watch_releases();
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b1;
@@ -3193,6 +3478,7 @@ module bond_tb;
     // egress held until the cells run out
     t_full = now_ns();
     u_egress.ready_mode = 3;
+    ports[0].encoder[OBEYING_LINE].hold = 1'b1;
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
       xoff_lines -= ports[0].xoff_cycles[l];
@@ -3215,12 +3501,16 @@ module bond_tb;
              (t_xoff - t_full) / 1000.0);
 
     // Lines 0 and 4 send and ignore xoff. Line 0 sends frames of 16 bytes,
-    // which fill the descriptor FIFO rather than its buffer. The other lines
-    // start no packet meanwhile, because a start that meets the full FIFO is
-    // dropped, which neither document describes (review row T20).
+    // which fill the descriptor FIFO rather than its buffer. The obeying line
+    // sends short fragments beside them.
     source[0].line_choices[0] = '{16};
+    source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{OBEYING_BYTES};
+    u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), obeying_aborts);
+    if (dsp_xoff[0][OBEYING_LINE] || ports[0].encoder[OBEYING_LINE].open_fragment() != null) begin
+      tb_fail($sformatf("backpressure: port 0 line %0d has no room to obey dsp_xoff", OBEYING_LINE));
+    end
     for (int l = 0; l < LINES; l++) begin
-      ports[0].encoder[l].hold = !(l inside {0, 4});
+      ports[0].encoder[l].hold = !(l inside {0, 4, OBEYING_LINE});
     end
     foreach (overflow_lines[i]) begin
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b1;
@@ -3230,6 +3520,15 @@ module bond_tb;
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b0;
     end
     source[0].line_choices[0] = '{512};
+    ports[0].encoder[OBEYING_LINE].hold = 1'b1;
+    source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{512};
+    u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), value);
+    $display("backpressure: port 0 line %0d obeyed xoff, %0d fragments started, ABORTS %0d", OBEYING_LINE,
+             count_started(0, OBEYING_LINE, t_xoff, now_ns()), value - obeying_aborts);
+    if (value != obeying_aborts) begin
+      tb_fail($sformatf("backpressure: port 0 line %0d obeyed dsp_xoff and lost %0d fragments (ABORTS %0d to %0d)",
+                        OBEYING_LINE, value - obeying_aborts, obeying_aborts, value));
+    end
 
     // egress again, the other lines once the FIFO has drained
     u_egress.ready_mode    = 1;
@@ -3270,6 +3569,8 @@ module bond_tb;
       u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
       $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
     end
+    stop_fragment_polls();
+    check_release_waits("backpressure");
     report_traffic();
     check_all_counters();
     check_free_cells();
