@@ -3111,8 +3111,8 @@ module bond_tb;
   // nothing could remove it. A group is taken to leave loss at every word
   // that follows a gap in its IDs or an error word, which counts skips and
   // new synchronizations too.
-  localparam int RELEASE_TURN_CYCLES    = 130;
-  localparam int RELEASE_PATH_CYCLES    = 30;
+  localparam int RELEASE_TURN_CYCLES = 130;
+  localparam int RELEASE_PATH_CYCLES = 30;
 
   bit      release_watch;
   longint  wall_cycles;
@@ -3329,7 +3329,7 @@ module bond_tb;
             others += (h != g && loss_exit_ready[h][x] > start && loss_exit_ready[h][x] <= word_ready[g][i]);
           end
         end
-        limit       = RELEASE_TURN_CYCLES    * (15 + others) + RELEASE_PATH_CYCLES;
+        limit       = RELEASE_TURN_CYCLES * (15 + others) + RELEASE_PATH_CYCLES;
         judged++;
         if (wait_cycles > worst) begin
           worst       = wait_cycles;
