@@ -90,11 +90,20 @@ module link_rx import bond_pkg::*; (
       assign entry_in = push_data;
     end
 
+    // The last entry loads every push once two words are held, because an
+    // entry at or above count holds nothing. Its clock gate then does not
+    // wait for the pop, which reaches it late from the assembler.
+    logic enable;
+    if (e < DEPTH - 1) begin : g_enable_pop
+      assign enable = head_pop ? (load_pop | shift) : load_stay;
+    end else begin : g_enable_push
+      assign enable = push & count[1];
+    end
     gated_reg #(.WIDTH(WIDTH)) u_entry (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (head_pop ? (load_pop | shift) : load_stay),
+      .enable  (enable),
       .d       (entry_in),
       .q       (entry[e])
     );
