@@ -69,6 +69,7 @@ module reg_port import bond_pkg::*; (
   // ==========================================================================
   typedef enum logic [1:0] {
     RP_IDLE,
+    RP_READ,
     RP_PORT,
     RP_DONE
   } reg_state_t;
@@ -356,8 +357,11 @@ module reg_port import bond_pkg::*; (
   // ==========================================================================
   // Read data
   // ==========================================================================
-  // The group row is chosen first and the field second
+  // The group row is chosen first and the field second. The row is
+  // registered, since the group state lies across the die, so a local read
+  // is acknowledged a cycle after it is decoded.
   logic [31:0] group_rdata;
+  logic [31:0] group_rdata_q;
   logic [31:0] local_rdata;
 
   always_comb begin
@@ -373,6 +377,14 @@ module reg_port import bond_pkg::*; (
       4'd6:    group_rdata = counter[K_DROPPED][group_sel];
       default: group_rdata = '0;
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_rdata_q <= '0;
+    end else begin
+      group_rdata_q <= group_rdata;
+    end
   end
 
   always_comb begin
@@ -395,7 +407,7 @@ module reg_port import bond_pkg::*; (
                        map_group[map_port][map_line[LINE_BITS-1:0]]};
       end
     end else if (is_group) begin
-      local_rdata = group_rdata;
+      local_rdata = group_rdata_q;
       if ((group_reg >= 4'd2) && (group_reg <= 4'd6) && cleared[3'(group_reg - 4'd2)][group_sel]) begin
         local_rdata = '0;
       end
@@ -462,13 +474,16 @@ module reg_port import bond_pkg::*; (
       unique case (state)
         RP_IDLE: begin
           if (local_go) begin
-            reg_ack   <= 1'b1;
-            reg_rdata <= write_q ? 32'd0 : local_rdata;
-            state     <= RP_DONE;
+            state <= RP_READ;
           end else if (port_go) begin
             port_req[port_sel] <= 1'b1;
             state              <= RP_PORT;
           end
+        end
+        RP_READ: begin
+          reg_ack   <= 1'b1;
+          reg_rdata <= write_q ? 32'd0 : local_rdata;
+          state     <= RP_DONE;
         end
         RP_PORT: begin
           if (answer_ack[port_sel]) begin
