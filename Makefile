@@ -280,8 +280,10 @@ SIGNOFF   ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # RTL and bench of both levels, each run in a folder of its own. The two
-# levels build the bench side by side, so each takes a share of the cores.
-CI_CORES  ?= 4
+# levels build the bench side by side, so each takes a share of the cores;
+# the partition's placement beside them takes its own THREADS for a few
+# minutes only.
+CI_CORES  ?= 6
 
 ci-function: ci-function-bond_port ci-function-bond_engine
 
