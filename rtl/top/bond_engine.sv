@@ -493,14 +493,17 @@ module bond_engine import bond_pkg::*; (
   logic                    pf_read;
   logic [3:0]              pf_group;
   logic [3:0]              pf_index;
+  logic                    fetch_read;
+  logic [3:0]              fetch_group;
+  logic [3:0]              fetch_index;
   logic [31:0]             slot_rdata;
   logic                    slot_write;
   logic                    slot_expected;
-  logic                    slot_read;
   logic                    slot_prefetch;
+  logic                    slot_fetch;
   logic [7:0]              slot_addr;
   logic [7:0]              slot_waddr;
-  logic [18:0]             slot_wentry;
+  logic [28:0]             slot_wentry;
   logic [GROUPS-1:0][15:0] valid;
   logic                    cand_valid;
   logic [3:0]              cand_group;
@@ -548,12 +551,15 @@ module bond_engine import bond_pkg::*; (
     .pf_read       (pf_read),
     .pf_group      (pf_group),
     .pf_index      (pf_index),
+    .fetch_read    (fetch_read),
+    .fetch_group   (fetch_group),
+    .fetch_index   (fetch_index),
     .slot_rdata    (slot_rdata),
     .valid         (valid),
     .slot_write    (slot_write),
     .slot_expected (slot_expected),
-    .slot_read     (slot_read),
     .slot_prefetch (slot_prefetch),
+    .slot_fetch    (slot_fetch),
     .slot_addr     (slot_addr),
     .slot_waddr    (slot_waddr),
     .slot_wentry   (slot_wentry),
@@ -585,6 +591,9 @@ module bond_engine import bond_pkg::*; (
   );
 
   logic [GROUPS-1:0] next_free;
+  logic [GROUPS-1:0] entry_valid;
+  logic [GROUPS-1:0] entry_wait;
+  logic [GROUPS-1:0] choice_hot;
   logic              ev_release;
   logic              ev_lost;
   logic              ev_urgent;
@@ -626,12 +635,19 @@ module bond_engine import bond_pkg::*; (
     .chk_done       (chk_done),
     .chk_ok         (chk_ok),
     .next_free      (next_free),
+    .entry_valid    (entry_valid),
+    .entry_wait     (entry_wait),
+    .slot_fetch     (slot_fetch),
+    .choice_hot     (choice_hot),
     .rel_read       (rel_read),
     .rel_group      (rel_group),
     .rel_index      (rel_index),
     .pf_read        (pf_read),
     .pf_group       (pf_group),
     .pf_index       (pf_index),
+    .fetch_read     (fetch_read),
+    .fetch_group    (fetch_group),
+    .fetch_index    (fetch_index),
     .ev_valid       (ev_valid),
     .ev_group       (ev_group),
     .ev_release     (ev_release),
@@ -671,15 +687,18 @@ module bond_engine import bond_pkg::*; (
     .ev_urgent      (ev_urgent),
     .ev_seq_high    (ev_seq_high),
     .ev_index       (rel_index),
+    .choice_hot     (choice_hot),
     .slot_rdata     (slot_rdata),
     .slot_write     (slot_write),
     .slot_expected  (slot_expected),
-    .slot_read      (slot_read),
     .slot_prefetch  (slot_prefetch),
+    .slot_fetch     (slot_fetch),
     .slot_addr      (slot_addr),
     .slot_waddr     (slot_waddr),
     .slot_wentry    (slot_wentry),
     .next_free      (next_free),
+    .entry_valid    (entry_valid),
+    .entry_wait     (entry_wait),
     .taken_valid    (taken_valid),
     .taken_group    (taken_group),
     .taken_cells    (taken_cells),

@@ -43,12 +43,19 @@ module group_state import bond_pkg::*; (
 
   // Release events
   input  logic [GROUPS-1:0]                  next_free,
+  input  logic [GROUPS-1:0]                  entry_valid,
+  input  logic [GROUPS-1:0]                  entry_wait,
+  input  logic                               slot_fetch,
+  output logic [GROUPS-1:0]                  choice_hot,
   output logic                               rel_read,
   output logic [3:0]                         rel_group,
   output logic [3:0]                         rel_index,
   output logic                               pf_read,
   output logic [3:0]                         pf_group,
   output logic [3:0]                         pf_index,
+  output logic                               fetch_read,
+  output logic [3:0]                         fetch_group,
+  output logic [3:0]                         fetch_index,
   output logic                               ev_valid,
   output logic [3:0]                         ev_group,
   output logic                               ev_release,
@@ -231,7 +238,7 @@ module group_state import bond_pkg::*; (
   // the expected slot, and neither an expiry, a skip nor a loss of sync
   // acts on a group whose head slot is valid. The group chosen for the
   // current cycle is left out, so a release never meets a stale choice.
-  logic [GROUPS-1:0]       choice_hot;
+  // Only a group whose expected entry is held by the reader is ready.
   logic                    choice_valid;
   logic [13:0]             choice_seq;
   logic [GROUPS-1:0]       choice_after;
@@ -240,7 +247,8 @@ module group_state import bond_pkg::*; (
   always_comb begin
     choice_after = seen_low(choice_hot) << 1;
     for (int g = 0; g < GROUPS; g++) begin
-      ready[g] = synced[g] & head_valid[g] & next_free[g] & ~(choice_valid & choice_hot[g]);
+      ready[g] = synced[g] & head_valid[g] & entry_valid[g] & next_free[g] &
+                 ~(choice_valid & choice_hot[g]);
     end
     choice_seq = '0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -481,16 +489,57 @@ module group_state import bond_pkg::*; (
   // ==========================================================================
   // The slot that an expiry jumps to is read in the search cycle, so its
   // entry lands while the release of the next cycle is still at the slot
-  // table. The new head after a skip is read in the cycle of the skip. The
-  // slot table serves a prefetch only in a cycle that no release read or
-  // commit needs, and the reader checks the address, so a prefetch whose
-  // event does not follow is harmless.
+  // table. This read goes ahead of a commit, so every expiry finds it.
   logic                    pf_expiry;
 
   assign pf_expiry = p_valid & ~search_head;
-  assign pf_read   = pf_expiry | (sk_state == SK_FIRE);
-  assign pf_group  = pf_expiry ? encode(p_hot) : chk_group;
-  assign pf_index  = pf_expiry ? search_slot : chk_next[3:0];
+  assign pf_read   = pf_expiry;
+  assign pf_group  = encode(p_hot);
+  assign pf_index  = search_slot;
+
+  // ==========================================================================
+  // Entry fetch
+  // ==========================================================================
+  // A group whose expected slot is valid while the reader holds no entry for
+  // it has its slot read into the reader. The group is chosen a cycle ahead
+  // in rotation and held until the slot table grants the read, which it
+  // does in any cycle without an expiry read, a commit or an eviction read.
+  // A held group keeps its need: its expected ID moves only by its own
+  // release, which waits for the entry, or by an event on an empty head.
+  logic [GROUPS-1:0]       fetch_want;
+  logic [GROUPS-1:0]       fetch_hot;
+  logic                    fetch_valid;
+  logic                    fetch_hold;
+  logic [3:0]              fetch_slot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      fetch_want[g] = synced[g] & head_valid[g] & ~entry_valid[g] & ~entry_wait[g] &
+                      ~(fetch_valid & fetch_hot[g]);
+    end
+    fetch_slot = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      fetch_slot = fetch_slot | (expected[g][3:0] & {4{fetch_hot[g]}});
+    end
+  end
+
+  assign fetch_hold = fetch_valid & ~slot_fetch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_hot   <= '0;
+    end else if (!fetch_hold) begin
+      fetch_valid <= |fetch_want;
+      if (|fetch_want) begin
+        fetch_hot <= lowest_after(fetch_want, seen_low(fetch_hot) << 1);
+      end
+    end
+  end
+
+  assign fetch_read  = fetch_valid;
+  assign fetch_group = encode(fetch_hot);
+  assign fetch_index = fetch_slot;
 
   // ==========================================================================
   // Loss of sync choice
@@ -857,5 +906,18 @@ module group_state import bond_pkg::*; (
                       (down_armed[ev_group] || !group_enable[ev_group]);
   endproperty
   assert property (unsync_current);
+
+  // A held fetch is still needed, and an entry is held only for a valid head
+  property fetch_needed;
+    @(posedge clk) disable iff (!rst_n)
+      fetch_valid |-> |(fetch_hot & synced & head_valid & ~entry_valid & ~entry_wait);
+  endproperty
+  assert property (fetch_needed);
+
+  property entry_of_head;
+    @(posedge clk) disable iff (!rst_n)
+      ~|(entry_valid & ~(synced & head_valid));
+  endproperty
+  assert property (entry_of_head);
 
 endmodule

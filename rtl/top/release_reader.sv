@@ -15,15 +15,18 @@ module release_reader import bond_pkg::*; (
   input  logic                   ev_urgent,
   input  logic [9:0]             ev_seq_high,
   input  logic [3:0]             ev_index,
+  input  logic [GROUPS-1:0]      choice_hot,
   input  logic [31:0]            slot_rdata,
   input  logic                   slot_write,
   input  logic                   slot_expected,
-  input  logic                   slot_read,
   input  logic                   slot_prefetch,
+  input  logic                   slot_fetch,
   input  logic [7:0]             slot_addr,
   input  logic [7:0]             slot_waddr,
-  input  logic [18:0]            slot_wentry,
+  input  logic [28:0]            slot_wentry,
   output logic [GROUPS-1:0]      next_free,
+  output logic [GROUPS-1:0]      entry_valid,
+  output logic [GROUPS-1:0]      entry_wait,
   output logic                   taken_valid,
   output logic [3:0]             taken_group,
   output logic [3:0]             taken_cells,
@@ -57,53 +60,62 @@ module release_reader import bond_pkg::*; (
 );
 
   // ==========================================================================
-  // Last known slot entry
+  // Expected entries
   // ==========================================================================
-  // The copy holds the entry that is likely released next: the last one
-  // written for its group's expected ID, or the last one prefetched, whose
-  // entry is the table's read data. The output register at the macro holds
-  // that until the next read, so another read ends a prefetched copy, and a
-  // write of the copied address ends either kind. Other writes leave it,
-  // because the fragments that arrive around a skip are later IDs of the
-  // same group. A release read of the address lets the first pair issue a
-  // cycle before its own read lands.
-  logic        last_valid;
-  logic        last_fetched;
-  logic        last_load;
-  logic        last_write;
-  logic [7:0]  last_addr;
-  logic [18:0] last_entry;
+  // Each group holds the slot entry of its expected ID, so a release starts
+  // from a register and never waits on the slot table. A commit of the
+  // expected ID loads it with the write. An ID that becomes expected with
+  // its slot already valid is fetched by the group state, and the read data
+  // lands two cycles after the read. Any event of the group empties the
+  // register and drops a fetch in flight, because its expected ID moves.
+  logic [GROUPS-1:0]       event_hot;
+  logic [GROUPS-1:0]       write_hot;
+  logic [GROUPS-1:0]       fetch_hot;
+  logic [GROUPS-1:0]       f1_hot;
+  logic [GROUPS-1:0]       f2_hot;
+  logic [GROUPS-1:0]       fetch_land;
+  logic [GROUPS-1:0][18:0] entry;
+  logic [18:0]             chosen_entry;
 
-  assign last_write = slot_write & slot_expected;
-  assign last_load  = last_write | slot_prefetch;
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      event_hot[g]  = ev_valid & (ev_group == 4'(g));
+      write_hot[g]  = slot_write & slot_expected & (slot_waddr[7:4] == 4'(g));
+      fetch_hot[g]  = slot_fetch & (slot_addr[7:4] == 4'(g));
+      fetch_land[g] = f2_hot[g] & ~event_hot[g];
+    end
+  end
 
-  gated_reg #(.WIDTH(8)) u_last_addr (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (last_load),
-    .d       (slot_addr),
-    .q       (last_addr)
-  );
-
-  gated_reg #(.WIDTH(19)) u_last_entry (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (last_write),
-    .d       (slot_wentry),
-    .q       (last_entry)
-  );
+  for (genvar g = 0; g < GROUPS; g++) begin : g_entry
+    gated_reg #(.WIDTH(19)) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (write_hot[g] | fetch_land[g]),
+      .d       (write_hot[g] ? slot_wentry[18:0] : slot_rdata[18:0]),
+      .q       (entry[g])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid   <= 1'b0;
-      last_fetched <= 1'b0;
-    end else if (last_load) begin
-      last_valid   <= 1'b1;
-      last_fetched <= slot_prefetch;
-    end else if ((slot_read & last_fetched) | (slot_write & (slot_waddr == last_addr))) begin
-      last_valid   <= 1'b0;
+      entry_valid <= '0;
+      f1_hot      <= '0;
+      f2_hot      <= '0;
+    end else begin
+      entry_valid <= (entry_valid | write_hot | fetch_land) & ~event_hot;
+      f1_hot      <= fetch_hot & ~event_hot;
+      f2_hot      <= f1_hot & ~event_hot;
+    end
+  end
+
+  assign entry_wait = f1_hot | f2_hot;
+
+  // Entry of the group chosen for this cycle's release
+  always_comb begin
+    chosen_entry = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen_entry = chosen_entry | (entry[g] & {19{choice_hot[g]}});
     end
   end
 
@@ -115,23 +127,20 @@ module release_reader import bond_pkg::*; (
   logic        d1_release;
   logic        d1_lost;
   logic        d1_urgent;
+  logic [18:0] d1_entry;
   logic        d2_valid;
   logic [3:0]  d2_group;
   logic        d2_release;
-  logic        d2_lost;
-  logic        d2_urgent;
+  logic [2:0]  d2_cells;
   logic [9:0]  d1_seq;
-  logic [9:0]  d2_seq;
-  logic        hit;
-  logic        early;
-  logic        early_copy;
-  logic        d2_early;
-
-  assign hit = ev_valid & ev_release & last_valid & ({ev_group, ev_index} == last_addr);
+  logic [3:0]  d1_index;
 
   // One-hot copies of the group, so every group decodes its own bit
   logic [GROUPS-1:0] d1_hot;
   logic [GROUPS-1:0] d2_hot;
+
+  logic [7:0]  land_head;
+  logic [8:0]  land_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,46 +149,37 @@ module release_reader import bond_pkg::*; (
       d1_release <= 1'b0;
       d1_lost    <= 1'b0;
       d1_urgent  <= 1'b0;
+      d1_entry   <= '0;
       d2_valid   <= 1'b0;
       d2_group   <= '0;
       d2_release <= 1'b0;
-      d2_lost    <= 1'b0;
-      d2_urgent  <= 1'b0;
+      d2_cells   <= '0;
       d1_seq     <= '0;
-      d2_seq     <= '0;
+      d1_index   <= '0;
       d1_hot     <= '0;
       d2_hot     <= '0;
-      early      <= 1'b0;
-      early_copy <= 1'b0;
-      d2_early   <= 1'b0;
     end else begin
       d1_valid   <= ev_valid;
       d1_group   <= ev_group;
       d1_release <= ev_release;
       d1_lost    <= ev_lost;
       d1_urgent  <= ev_urgent;
+      d1_entry   <= chosen_entry;
       d2_valid   <= d1_valid;
       d2_group   <= d1_group;
       d2_release <= d1_release;
-      d2_lost    <= d1_lost;
-      d2_urgent  <= d1_urgent;
+      d2_cells   <= land_bytes[8:6];
       d1_seq     <= ev_seq_high;
-      d2_seq     <= d1_seq;
-      d1_hot     <= ev_valid ? GROUPS'(1) << ev_group : '0;
+      d1_index   <= ev_index;
+      d1_hot     <= event_hot;
       d2_hot     <= d1_hot;
-      d2_early   <= early;
-
-      // A hit lands early unless the event ahead of it lands its read data
-      // in the same cycle
-      early      <= hit & ~(d1_valid & ~early);
-      early_copy <= hit & ~(d1_valid & ~early) & ~last_fetched;
     end
   end
 
-  // Cells of a released fragment, from the slot entry
+  // Cells of a released fragment, from its landed entry
   assign taken_valid = d2_valid & d2_release;
   assign taken_group = d2_group;
-  assign taken_cells = 4'(slot_rdata[16:14]) + 4'd1;
+  assign taken_cells = 4'(d2_cells) + 4'd1;
 
   // ==========================================================================
   // Group contexts
@@ -218,26 +218,24 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Landing
   // ==========================================================================
-  // An early entry lands from the copy, or from the read data of its
-  // prefetch, a cycle ahead of its own read data. Its own read still
-  // returns, and only the cell count is taken from it.
+  // Every event lands in the cycle after it. A release takes the entry
+  // register of its group, and an expiry takes the read of the slot that it
+  // jumps to, which the slot table made in the cycle before the expiry.
   logic [GROUPS-1:0]       land_event;
-  logic [7:0]              land_head;
-  logic [8:0]              land_bytes;
   logic                    land_sop;
   logic                    land_eop;
   logic                    land_release;
   logic                    land_lost;
   logic                    land_urgent;
 
-  assign land_event   = early ? d1_hot : (d2_hot & {GROUPS{~d2_early}});
-  assign land_head    = early_copy ? last_entry[7:0] : slot_rdata[7:0];
-  assign land_bytes   = early_copy ? last_entry[16:8] : slot_rdata[16:8];
-  assign land_sop     = early_copy ? last_entry[17] : slot_rdata[17];
-  assign land_eop     = early_copy ? last_entry[18] : slot_rdata[18];
-  assign land_release = early | d2_release;
-  assign land_lost    = early ? d1_lost : d2_lost;
-  assign land_urgent  = early ? d1_urgent : d2_urgent;
+  assign land_event   = d1_hot;
+  assign land_head    = d1_urgent ? slot_rdata[7:0] : d1_entry[7:0];
+  assign land_bytes   = d1_urgent ? slot_rdata[16:8] : d1_entry[16:8];
+  assign land_sop     = d1_urgent ? slot_rdata[17] : d1_entry[17];
+  assign land_eop     = d1_urgent ? slot_rdata[18] : d1_entry[18];
+  assign land_release = d1_release;
+  assign land_lost    = d1_lost;
+  assign land_urgent  = d1_urgent;
 
   // ==========================================================================
   // Issue candidates
@@ -1050,13 +1048,6 @@ module release_reader import bond_pkg::*; (
   endproperty
   assert property (queue_room);
 
-  // The entry read for a release belongs to the released ID
-  property entry_matches;
-    @(posedge clk) disable iff (!rst_n)
-      d2_valid & d2_release |-> slot_rdata[31:19] == {3'd0, d2_seq};
-  endproperty
-  assert property (entry_matches);
-
   // A rotation pick passes over no candidate between the group last served
   // and the one picked
   function automatic logic passed_over(input logic [GROUPS-1:0] bits,
@@ -1096,18 +1087,54 @@ module release_reader import bond_pkg::*; (
   endproperty
   assert property (landing_slot_free);
 
-  // The read of an early entry returns the entry that landed. The register
-  // is for this check only.
-  logic [18:0] d2_landed;
+  // ID held by each entry register, for the checks only
+  logic [GROUPS-1:0][13:0] entry_id;
+  logic [GROUPS-1:0][3:0]  f1_index;
+  logic [GROUPS-1:0][3:0]  f2_index;
+  logic [7:0]              read_addr_1;
+  logic [7:0]              read_addr_2;
+  logic                    prefetch_1;
+  logic                    prefetch_2;
 
   always_ff @(posedge clk) begin
-    d2_landed <= {land_eop, land_sop, land_bytes, land_head};
+    prefetch_1  <= slot_prefetch;
+    prefetch_2  <= prefetch_1;
+    read_addr_1 <= slot_addr;
+    read_addr_2 <= read_addr_1;
+    for (int g = 0; g < GROUPS; g++) begin
+      f1_index[g] <= slot_addr[3:0];
+      f2_index[g] <= f1_index[g];
+      if (write_hot[g]) begin
+        entry_id[g] <= {slot_wentry[28:19], slot_waddr[3:0]};
+      end else if (fetch_land[g]) begin
+        entry_id[g] <= {slot_rdata[28:19], f2_index[g]};
+      end
+    end
   end
 
-  property early_matches;
+  // A release issues its first pair from its group's entry register, which
+  // holds the released ID, never from a read of its own
+  property release_from_entry;
     @(posedge clk) disable iff (!rst_n)
-      d2_early |-> slot_rdata[18:0] == d2_landed;
+      ev_valid & ev_release & ~ev_urgent |->
+        entry_valid[ev_group] && choice_hot[ev_group] &&
+        entry_id[ev_group] == {ev_seq_high, ev_index};
   endproperty
-  assert property (early_matches);
+  assert property (release_from_entry);
+
+  // An expiry lands the read made in the cycle before it, of its own slot
+  property expiry_prefetched;
+    @(posedge clk) disable iff (!rst_n)
+      d1_valid & d1_release & d1_urgent |->
+        prefetch_2 && read_addr_2 == {d1_group, d1_index} && slot_rdata[28:19] == d1_seq;
+  endproperty
+  assert property (expiry_prefetched);
+
+  // A fetch lands only for a group whose register is empty
+  property fetch_into_empty;
+    @(posedge clk) disable iff (!rst_n)
+      ~|(fetch_hot & (entry_valid | entry_wait));
+  endproperty
+  assert property (fetch_into_empty);
 
 endmodule

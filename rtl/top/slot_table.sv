@@ -38,17 +38,20 @@ module slot_table import bond_pkg::*; (
   input  logic                        pf_read,
   input  logic [3:0]                  pf_group,
   input  logic [3:0]                  pf_index,
+  input  logic                        fetch_read,
+  input  logic [3:0]                  fetch_group,
+  input  logic [3:0]                  fetch_index,
   output logic [31:0]                 slot_rdata,
   output logic [GROUPS-1:0][15:0]     valid,
 
-  // Port use, for the reader's copy of a slot entry
+  // Port use, for the reader's entry registers
   output logic                        slot_write,
   output logic                        slot_expected,
-  output logic                        slot_read,
   output logic                        slot_prefetch,
+  output logic                        slot_fetch,
   output logic [7:0]                  slot_addr,
   output logic [7:0]                  slot_waddr,
-  output logic [18:0]                 slot_wentry,
+  output logic [28:0]                 slot_wentry,
 
   // Commit results
   output logic                        cand_valid,
@@ -187,7 +190,7 @@ module slot_table import bond_pkg::*; (
   endfunction
 
   // The check, the valid bit and the slot write share one cycle in which no
-  // release read uses the memory port, so the check always sees the expected
+  // expiry read uses the memory port, so the check always sees the expected
   // ID of the cycle that sets the bit. The distance from the expected ID is
   // measured a cycle ahead for the candidate of the next cycle. An expected
   // ID moves only with an event of its group or a commit that synchronizes
@@ -279,13 +282,13 @@ module slot_table import bond_pkg::*; (
   end
 
   assign needs_free  = (cand_cells != 4'd0);
-  assign commit_now  = cand_valid & fresh & take & ~rel_read;
+  assign commit_now  = cand_valid & fresh & take & ~pf_read;
   assign discard_now = cand_valid & fresh & ~take & (~needs_free | df_accept);
   assign cand_done   = commit_now | discard_now;
 
   // The group state takes only commits that synchronize a group, which pass
   // no check.
-  assign sync_valid   = cand_valid & fresh & ~rel_read & cand_commit & group_enable[cand_group] &
+  assign sync_valid   = cand_valid & fresh & ~pf_read & cand_commit & group_enable[cand_group] &
                         ~synced[cand_group];
   assign sync_group   = cand_group;
   assign sync_seq     = cand_seq;
@@ -366,7 +369,7 @@ module slot_table import bond_pkg::*; (
                        ~(cand_valid & cand_group == ev_group);
   assign evict_group = ev_group;
   assign evict_slot  = (ev_state == EV_READ) & (ev_group == cand_group) & (ev_index == cand_seq[3:0]);
-  assign ev_read     = (ev_state == EV_READ) & ~rel_read & ~commit_now & ~pf_read;
+  assign ev_read     = (ev_state == EV_READ) & ~commit_now & ~pf_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,8 +438,9 @@ module slot_table import bond_pkg::*; (
   // Slot memory
   // ==========================================================================
   // Entry: [7:0] head cell, [16:8] bytes-1, [17] sop, [18] eop, [28:19] seq[13:4]
-  // A prefetch takes the port only in a cycle that no release read or
-  // commit needs, so it never delays a commit.
+  // A release needs no read, since the reader holds its entry. The read of
+  // the slot that an expiry jumps to goes first and can delay a commit by a
+  // cycle. An entry fetch takes the port only when nothing else needs it.
   logic         mem_en;
   logic         mem_write;
   logic [7:0]   mem_addr;
@@ -447,30 +451,30 @@ module slot_table import bond_pkg::*; (
     mem_write = 1'b0;
     mem_addr  = '0;
     mem_wdata = '0;
-    if (rel_read) begin
+    if (pf_read) begin
       mem_en   = 1'b1;
-      mem_addr = {rel_group, rel_index};
+      mem_addr = {pf_group, pf_index};
     end else if (commit_now) begin
       mem_en    = 1'b1;
       mem_write = 1'b1;
       mem_addr  = {cand_group, cand_seq[3:0]};
       mem_wdata = {3'd0, cand_seq[13:4], cand_eop, cand_sop, cand_bytes, cand_head};
-    end else if (pf_read) begin
-      mem_en   = 1'b1;
-      mem_addr = {pf_group, pf_index};
     end else if (ev_read) begin
       mem_en   = 1'b1;
       mem_addr = {ev_group, ev_index};
+    end else if (fetch_read) begin
+      mem_en   = 1'b1;
+      mem_addr = {fetch_group, fetch_index};
     end
   end
 
   assign slot_write    = mem_en & mem_write;
   assign slot_expected = is_expected | ~synced[cand_group];
-  assign slot_read     = mem_en & ~mem_write;
-  assign slot_prefetch = pf_read & ~rel_read & ~commit_now;
+  assign slot_prefetch = pf_read;
+  assign slot_fetch    = fetch_read & ~pf_read & ~commit_now & ~ev_read;
   assign slot_addr     = mem_addr;
   assign slot_waddr    = {cand_group, cand_seq[3:0]};
-  assign slot_wentry   = mem_wdata[18:0];
+  assign slot_wentry   = mem_wdata[28:0];
 
   sram_1p_256x32 u_slots (
     .clk     (clk),
