@@ -302,23 +302,29 @@ release clears its head and that group is left out of the next choice.
 Expiries, skips and losses of synchronization are chosen the same way and
 take priority over a release, one event a cycle. A group whose head has
 just become valid is therefore released one cycle later than the loop alone
-would allow. The released fragment goes to the release reader, which reads its
-slot entry, walks its cell chain, reads the banks and frees each cell after
-its last word is read. The next fragment's slot read overlaps the current
-fragment, so fragments leave back to back without an idle cycle.
+would allow. The released fragment goes to the release reader, which takes its
+slot entry from a register, walks its cell chain, reads the banks and frees
+each cell after its last word is read. The next fragment's release overlaps
+the current fragment, so fragments leave back to back without an idle cycle.
 
-The reader keeps a copy of the slot entry that is likely to be released
-next, so that it can start a fragment before the release's own slot read
-returns. The copy is either the entry last written for its group's expected
-ID or the entry last prefetched. The slot that an expiry jumps to is
-prefetched in the cycle in which the expiry engine finds it, one cycle before
-the jump, and the new expected slot after a skip is prefetched in the cycle
-of the skip. A prefetch is a read of the slot table that takes the port only
-in a cycle in which no release read and no commit needs it, so it never
-delays a commit. The SRAM holds the prefetched entry at its output until the
-next read, which therefore ends a prefetched copy. A write of the copied slot
-ends either kind of copy. Other writes leave it, because the fragments that
-arrive around a skip are later IDs of the same group.
+The reader holds the slot entry of every group's expected ID in a register
+of its own (16 x 19 bits, each with a valid bit), so a release never reads
+the slot table. A commit of the expected ID loads the register in the cycle
+of its write. When the expected ID moves to a slot that is already valid,
+after a release, an expiry or a skip, the group state reads that slot into
+the register. The group for this fetch is chosen in rotation a cycle ahead
+and held until the slot table grants the read, and its entry lands two
+cycles after the read. Any event of the group empties its register and
+drops a fetch in flight. The release choice takes only groups whose register
+is valid. The slot that an expiry jumps to is read in the cycle before the
+jump, and this read goes ahead of a commit, so the expiry's release lands
+that read. An entry fetch takes the port in any cycle without an expiry
+read, a commit or an eviction read. Commits come at most every other cycle,
+so a fetch waits at most 2 cycles for each group ahead of it in the
+rotation, and at most 32 cycles in all while expiries and evictions are
+rare. Neither a write nor an eviction can change a register's slot while it
+is valid, because a commit never writes a valid slot and an eviction never
+takes the expected slot.
 
 The reader packs each group's fragments into contiguous frame bytes and keeps
 up to three residual bytes per group. When a fragment's last word and the
@@ -596,40 +602,32 @@ of the slot table. A port's request register is busy for 5 cycles of each
 fragment, about one fragment every 5 cycles for each port.
 
 The requirements ask for a released fragment's first word within 6 core
-cycles. When the released entry is in the reader's copy (section 3.3), the
-first pair is issued from the copy and the path takes 6 cycles. Otherwise the
-entry comes from the release's own slot table read and the path takes 7,
-because the SRAM outputs and the bank requests are registered at the macros
-to meet the clock. An in-order release finds the entry that was written last
-for its group's expected ID, and the release after an expiry or a skip finds
-the prefetched entry. A release takes 7 cycles when the slot table's port is
-contended, that is when a commit or another group's release read takes the
-port in the cycle of the prefetch, or when an access that ends the copy comes
-between the copy and the release. The copy holds one entry, so a write for
-another group's expected ID ends it too, and an entry written before its ID
-became expected is never in it. With several groups running this is the common
-case of a 7-cycle release, and the requirement is not met there. Each step
-loads the register named at the end of its cycle.
+cycles of the release decision. Every release issues its first pair from its
+group's entry register (section 3.3), or for an expiry from the read of the
+slot it jumps to, which is made in the cycle before the decision. The path
+takes 6 cycles in both cases, as listed below. Each step loads the register
+named at the end of its cycle.
 
-=====  ===========================================  ===========================
-Cycle  Step, entry in the copy                      Step, entry from the table
-=====  ===========================================  ===========================
-1      release decision, slot table address          the same
-2      head pair issued from the copy into the       slot table read into the
-       bank request register                         register at the macro pins
-3      bank read                                     head pair issued into the
-                                                     bank request register
-4      bank data into the register at the pins       bank read
-5      packing with the group's residual bytes       bank data into the register
-6      FCS check and egress output register          packing
-7      (none)                                        FCS check and egress output
-                                                     register
-=====  ===========================================  ===========================
+=====  =========================================================
+Cycle  Step
+=====  =========================================================
+1      release decision, entry register selected
+2      head pair issued into the bank request register
+3      bank read
+4      bank data into the register at the pins
+5      packing with the group's residual bytes
+6      FCS check and egress output register
+=====  =========================================================
 
-A written copy equals the table at its address until the next write of that
-address, because a read never shares a cycle with a write. A prefetched copy
-is the SRAM's read data, which the macro and the register at its pins hold
-until the next read.
+A commit of the expected ID makes its group eligible in the cycle after the
+commit, as the valid bit alone did before. A fragment committed before its
+ID becomes expected is eligible at the earliest 5 cycles after the move,
+one for the fetch choice, one for the read, two for the read data and one
+for the landing, plus the wait for the port. A release of such a fragment
+can therefore start 4 cycles later than the slot's valid bit would allow,
+and a group whose fragments are all committed ahead releases one fragment
+every 6 cycles at most. Fragments longer than 20 octets take longer than
+this on egress, so the group keeps its place in the rotation.
 
 The reader keeps up to four pairs between issue and packing, which covers the
 three cycles from issue to bank data, so the words of a fragment leave without
@@ -639,16 +637,19 @@ A group affected by a stop or a loss must have the first word of its next
 fragment out within ``LOSS_TIMEOUT`` + 8 core cycles of its timer's start. The
 expiry decision is taken ``LOSS_TIMEOUT`` - 15 cycles after the timer's start
 and moves the expected ID. The timer's start is the cycle in which it loads
-its deadline. The release path then takes up to 7 cycles with its decision,
-because the prefetch of the slot that the expiry jumps to can lose the port
-to a commit or to another group's release read.
+its deadline. The release path then takes 6 cycles with its decision,
+because the read of the slot that the expiry jumps to goes ahead of any
+commit. A group that leaves loss by a commit of its expected ID is loaded in
+the commit's cycle and has no added delay, and the fragment that an expiry
+releases needs no fetch.
 The expiry engine decides one group a cycle, and each group that leaves loss
 takes the reader with a suspended context of its own, but groups that leave
 loss within a few cycles of each other queue at the packer, two words for each
-group's first pair. With six groups' deadlines in one cycle, the most that a
-stop of one port can affect, the last first word leaves 20 cycles after an
-exact expiry, so the decision is moved 15 cycles early to keep every group
-within ``LOSS_TIMEOUT`` + 8. A group can therefore be declared lost up to 15
+group's first pair. With six groups' deadlines in one cycle, the most that
+a stop of one port can affect, the last first word leaves 19 cycles after an
+exact expiry, the 6-cycle path included, one cycle less than with a
+release that reads the slot table. The decision is moved 15 cycles
+early, so that word leaves at ``LOSS_TIMEOUT`` + 4, within ``LOSS_TIMEOUT`` + 8. A group can therefore be declared lost up to 15
 cycles (0.11 us) before its timeout. With ``LOSS_TIMEOUT`` below 18 the
 decision comes 3 cycles after the timer's start. ``LOSS_TIMEOUT`` is reset to
 2826 cycles, 20 us at 141.312 MHz.
