@@ -1117,7 +1117,9 @@ candidate whose group has moved in the previous cycle waits one cycle. The
 release choice is made a cycle ahead, an expiry goes ahead of it, and one
 event is taken a cycle. The reader lands an entry one cycle after its event
 from the copy of the last slot write when the addresses match, and otherwise
-two cycles after it from the table read. Bad fragments, admission drops and
+two cycles after it from the table read. This is the reader before the entry
+registers of section 3.3, so the entry fetch, its place on the table port and
+the expiry read's priority over a commit are not checked by the model. Bad fragments, admission drops and
 the aborts of a port reset are discarded through the same request register.
 An expected chunk that finds no cell starts an eviction, which clears the
 valid bit of a committed fragment that is not expected next and reads its
