@@ -163,19 +163,39 @@ FLOW_CONTROL_SEEDS := 1 2
 FLOW_CONTROL_WALL  := 1800
 FLOW_CONTROL_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) $(shell cat tb/bench.f)
 
-check-flow-control:
+check-flow-control-build:
 	@rm -rf $(CHECKS)/flow_control
 	@mkdir -p $(CHECKS)/flow_control
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
 	  --top-module bond_tb --Mdir $(CHECKS)/flow_control/obj -o bond_tb \
 	  $(FLOW_CONTROL_BENCH) > $(CHECKS)/flow_control/build.log 2>&1 \
 	  || { tail -20 $(CHECKS)/flow_control/build.log; exit 1; }
+
+check-flow-control: check-flow-control-build
 	@status=0; for seed in $(FLOW_CONTROL_SEEDS); do \
 	  log=$(CHECKS)/flow_control/backpressure_$$seed.log; \
 	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_RUN) +seed=$$seed \
 	    > $$log 2>&1 || status=1; \
 	  echo "seed $$seed"; \
 	  grep -hE 'BENCH|^backpressure: port 0 line|%Error' $$log || tail -5 $$log; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Release wait on the RTL
+# ----------------------------------------------------------------------------
+# backpressure with the bound of a ready group's wait, on four seeds, with
+# the flow-control check's bench build and pass rule
+RELEASE_WAIT_RUN   := +test=backpressure +release_wait +period_ns=7.0765
+RELEASE_WAIT_SEEDS := 1 2 3 4
+
+check-release-wait: check-flow-control-build
+	@status=0; for seed in $(RELEASE_WAIT_SEEDS); do \
+	  log=$(CHECKS)/flow_control/release_wait_$$seed.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(RELEASE_WAIT_RUN) +seed=$$seed \
+	    > $$log 2>&1 || status=1; \
+	  echo "seed $$seed"; \
+	  grep -hE 'BENCH|release waits judged|%Error' $$log | head -12 || tail -5 $$log; \
 	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
@@ -279,9 +299,10 @@ checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case ch
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency check-flow-control check-stop-restart-netlist $(CHECK_VIEWS)
+        check-release-latency check-flow-control check-release-wait check-stop-restart-netlist $(CHECK_VIEWS)
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
-        check-scan-flush-bond_engine check-release-latency check-flow-control check-stop-restart-netlist \
+        check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
+        check-release-wait check-stop-restart-netlist \
         check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks

@@ -3414,8 +3414,10 @@ module bond_tb;
     int        overflow_lines[2] = '{0, 4};
     bit [31:0] obeying_aborts;
     bit        obeying;
+    bit        waits;
 
     obeying = $test$plusargs("obeying_line");
+    waits   = $test$plusargs("release_wait");
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
       add_line(12 + i, group_port[SPLIT_GROUPS[i]][1], group_line[SPLIT_GROUPS[i]][1]);
@@ -3433,7 +3435,11 @@ module bond_tb;
     staggered_start(5);
     watch_free_cells(2);
     u_egress.track = 1'b1;
-    watch_releases();
+    // The release-wait bound of review row T13 runs only with +release_wait,
+    // since its polls of FRAGMENTS change the register traffic
+    if (waits) begin
+      watch_releases();
+    end
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b1;
@@ -3580,8 +3586,10 @@ module bond_tb;
       u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
       $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
     end
-    stop_fragment_polls();
-    check_release_waits("backpressure");
+    if (waits) begin
+      stop_fragment_polls();
+      check_release_waits("backpressure");
+    end
     report_traffic();
     check_all_counters();
     check_free_cells();
