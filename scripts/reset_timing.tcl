@@ -38,7 +38,10 @@ if {![llength $async_pins]} {
 # Worst path to each pin, grouped by its start point
 # ----------------------------------------------------------------------------
 # A start point (a synchronizer's last stage, or a raw reset port) is one
-# reset tree.
+# reset tree. A path's first point is the tree's root (the synchronizer's Q
+# or the port), so the insertion delay of a pin is its arrival less the
+# root's. The bound is the insertion that would leave zero slack: an upper
+# bound for recovery, a lower bound for removal.
 proc start_of {path} {
   set start [get_property $path startpoint]
   set name  [get_full_name $start]
@@ -48,7 +51,17 @@ proc start_of {path} {
   return $name
 }
 
-puts [format "%-4s  %-8s %-9s %-5s %-5s %6s %9s  %s" "" check clock mode corner pins slack "reset tree from"]
+proc root_arrival {path} {
+  set points [get_property $path points]
+  if {![llength $points]} {
+    error "path to [get_full_name [get_property $path endpoint]] has no points"
+  }
+  return [get_property [lindex $points 0] arrival]
+}
+
+set reached [dict create]
+puts [format "%-4s  %-8s %-9s %-5s %-5s %6s %9s %7s %7s %7s %7s %7s  %s" "" check clock mode corner \
+  pins slack root "ins min" "ins max" spread bound "reset tree from"]
 foreach {check delay} {recovery max removal min} {
   set paths [find_timing_paths -to $async_pins -path_delay $delay \
     -group_path_count [llength $async_pins] -endpoint_path_count 1 -sort_by_slack]
@@ -63,27 +76,36 @@ foreach {check delay} {recovery max removal min} {
     dict set timed $endpoint 1
     set clock [get_property $path endpoint_clock]
     set key [list [expr {$clock eq "" ? "none" : [get_name $clock]}] [start_of $path]]
-    set slack [get_property $path slack]
+    set slack   [get_property $path slack]
+    set root    [root_arrival $path]
+    set inserted [expr {[get_property $path arrival] - $root}]
+    set bound   [expr {[get_property $path required] - $root}]
     if {![dict exists $trees $key]} {
-      dict set trees $key [list 0 $slack $endpoint]
+      dict set trees $key [list 0 $slack $endpoint $root $inserted $inserted $bound]
     }
-    lassign [dict get $trees $key] count worst worst_pin
+    lassign [dict get $trees $key] count worst worst_pin worst_root low high limit
     if {$slack < $worst} {
-      set worst $slack
+      set worst     $slack
       set worst_pin $endpoint
+      set worst_root $root
     }
-    dict set trees $key [list [incr count] $worst $worst_pin]
+    set low  [expr {min($low, $inserted)}]
+    set high [expr {max($high, $inserted)}]
+    set limit [expr {$check eq "recovery" ? min($limit, $bound) : max($limit, $bound)}]
+    dict set trees $key [list [incr count] $worst $worst_pin $worst_root $low $high $limit]
   }
 
   foreach key [lsort [dict keys $trees]] {
     lassign $key clock start
-    lassign [dict get $trees $key] count worst worst_pin
+    lassign [dict get $trees $key] count worst worst_pin root low high limit
+    dict incr reached "$start $check" $count
     set passed [expr {$worst >= 0.0}]
     if {!$passed} {
       incr failures
     }
-    puts [format "%-4s  %-8s %-9s %-5s %-5s %6d %9.3f  %s" [expr {$passed ? "PASS" : "FAIL"}] \
-      $check $clock $mode $corner $count $worst $start]
+    puts [format "%-4s  %-8s %-9s %-5s %-5s %6d %9.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s" \
+      [expr {$passed ? "PASS" : "FAIL"}] $check $clock $mode $corner $count $worst \
+      $root $low $high [expr {$high - $low}] $limit $start]
     if {!$passed} {
       puts "      worst at $worst_pin"
     }
@@ -99,6 +121,21 @@ foreach {check delay} {recovery max removal min} {
   }
   puts [format "%-4s  %-8s %-9s %-5s %-5s %6d %9s  %s" "" $check "untimed" $mode $corner \
     [llength $untimed] "-" [join [lrange $untimed 0 2] ", "][expr {[llength $untimed] > 3 ? ", ..." : ""}]]
+}
+
+# ----------------------------------------------------------------------------
+# Reset ports
+# ----------------------------------------------------------------------------
+# A port that starts no reset tree feeds synchronizer D pins only
+puts [format "%-4s  %-8s %-9s %-5s %-5s %6s %6s %9s  %s" "" port "" mode corner recovery removal \
+  endpoints "reset pin"]
+foreach port [get_ports *rst_n] {
+  set name [get_full_name $port]
+  set endpoints [llength [get_fanout -from $port -endpoints_only]]
+  puts [format "%-4s  %-8s %-9s %-5s %-5s %6d %6d %9d  %s" "" port "" $mode $corner \
+    [expr {[dict exists $reached "$name recovery"] ? [dict get $reached "$name recovery"] : 0}] \
+    [expr {[dict exists $reached "$name removal"] ? [dict get $reached "$name removal"] : 0}] \
+    $endpoints $name]
 }
 
 puts "$block_name $mode $corner: [llength $async_pins] reset and set pins, $tied held constant, $failures failed"
