@@ -212,6 +212,34 @@ check-stop-restart-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
 	@grep -q 'BENCH FAIL' $(CHECKS)/cases/stop_restart/stop_restart.log
 
 # ----------------------------------------------------------------------------
+# Partition abstract against the flat partition
+# ----------------------------------------------------------------------------
+# A report, with no pass or fail: each boundary pin's setup, hold, clock to
+# output and load, timed on the routed netlist and again on the abstract, at
+# ideal inputs and behind the partition's driving cell. Only a run that
+# cannot finish fails.
+ABSTRACT_DRIVES := ideal driven
+
+# $(call abstract_run,CORNER,DRIVE,SOURCE,LOG)
+abstract_run = CORNER=$(1) DRIVEN=$$([ $(2) = driven ] && echo 1 || echo 0) SOURCE=$(3) \
+  TABLE=$(CHECKS)/bond_port/abstract_flat_$(1)_$(2).txt NETLIST=$(OUT)/bond_port/6_final.v \
+  SPEF=$(OUT)/bond_port/6_final_$(1).spef ABSTRACT=$(OUT)/bond_port/abstract/bond_port_$(1).lib \
+  $(CHECK_RUN) scripts/abstract_check.tcl > $(4) 2>&1
+
+report-abstract: $(OUT)/bond_port/6_final.spef \
+    $(foreach corner,$(CHECK_CORNERS),$(OUT)/bond_port/abstract/bond_port_$(corner).lib)
+	@mkdir -p $(CHECKS)/bond_port
+	@status=0; for corner in $(CHECK_CORNERS); do for drive in $(ABSTRACT_DRIVES); do \
+	  log=$(CHECKS)/bond_port/abstract_$${corner}_$$drive; \
+	  if $(call abstract_run,$$corner,$$drive,flat,$$log.flat.log) \
+	    && $(call abstract_run,$$corner,$$drive,abstract,$$log.log); then \
+	    sed -n '/^class /,$$p' $$log.log; \
+	  else \
+	    status=1; tail -5 $$log.flat.log $$log.log 2>/dev/null; \
+	  fi; \
+	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Hand-off views read back
 # ----------------------------------------------------------------------------
 # Each mode's views of a level are timed in a fresh session against the
@@ -257,4 +285,4 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-release-latency check-stop-restart-netlist \
-        check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks
+        check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract

@@ -42,6 +42,9 @@ if {![llength $async_pins]} {
 # or the port), so the insertion delay of a pin is its arrival less the
 # root's. The bound is the insertion that would leave zero slack: an upper
 # bound for recovery, a lower bound for removal.
+# The timer drops the points of some long paths of the top once many paths
+# are held, so the root's arrival is taken from the first path of a tree
+# that still has them; every path of a tree leaves the root on one edge.
 proc start_of {path} {
   set start [get_property $path startpoint]
   set name  [get_full_name $start]
@@ -53,10 +56,10 @@ proc start_of {path} {
 
 proc root_arrival {path} {
   set points [get_property $path points]
-  if {![llength $points]} {
-    error "path to [get_full_name [get_property $path endpoint]] has no points"
+  if {![llength $points] || [catch {get_property [lindex $points 0] arrival} arrival]} {
+    return ""
   }
-  return [get_property [lindex $points 0] arrival]
+  return $arrival
 }
 
 set reached [dict create]
@@ -68,6 +71,16 @@ foreach {check delay} {recovery max removal min} {
 
   set timed [dict create]
   set trees [dict create]
+  set roots [dict create]
+  foreach path $paths {
+    set key [list [get_property $path endpoint_clock] [start_of $path]]
+    if {![dict exists $roots $key]} {
+      set root [root_arrival $path]
+      if {$root ne ""} {
+        dict set roots $key $root
+      }
+    }
+  }
   foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[dict exists $timed $endpoint]} {
@@ -75,9 +88,13 @@ foreach {check delay} {recovery max removal min} {
     }
     dict set timed $endpoint 1
     set clock [get_property $path endpoint_clock]
+    set root_key [list $clock [start_of $path]]
+    if {![dict exists $roots $root_key]} {
+      error "no path to [get_full_name [get_property $path endpoint]] holds its root's arrival"
+    }
+    set root    [dict get $roots $root_key]
     set key [list [expr {$clock eq "" ? "none" : [get_name $clock]}] [start_of $path]]
     set slack   [get_property $path slack]
-    set root    [root_arrival $path]
     set inserted [expr {[get_property $path arrival] - $root}]
     set bound   [expr {[get_property $path required] - $root}]
     if {![dict exists $trees $key]} {
@@ -126,12 +143,18 @@ foreach {check delay} {recovery max removal min} {
 # ----------------------------------------------------------------------------
 # Reset ports
 # ----------------------------------------------------------------------------
-# A port that starts no reset tree feeds synchronizer D pins only
+# Every endpoint a port's late paths reach, reset pins and D pins alike. A
+# port that starts no reset tree feeds synchronizer D pins only.
 puts [format "%-4s  %-8s %-9s %-5s %-5s %6s %6s %9s  %s" "" port "" mode corner recovery removal \
   endpoints "reset pin"]
 foreach port [get_ports *rst_n] {
   set name [get_full_name $port]
-  set endpoints [llength [get_fanout -from $port -endpoints_only]]
+  set ends [dict create]
+  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  set endpoints [dict size $ends]
   puts [format "%-4s  %-8s %-9s %-5s %-5s %6d %6d %9d  %s" "" port "" $mode $corner \
     [expr {[dict exists $reached "$name recovery"] ? [dict get $reached "$name recovery"] : 0}] \
     [expr {[dict exists $reached "$name removal"] ? [dict get $reached "$name removal"] : 0}] \
