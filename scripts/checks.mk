@@ -231,8 +231,8 @@ report-abstract: $(OUT)/bond_port/6_final.spef \
 	@mkdir -p $(CHECKS)/bond_port
 	@status=0; for corner in $(CHECK_CORNERS); do for drive in $(ABSTRACT_DRIVES); do \
 	  log=$(CHECKS)/bond_port/abstract_$${corner}_$$drive; \
-	  if $(call abstract_run,$$corner,$$drive,flat,$$log.flat.log) \
-	    && $(call abstract_run,$$corner,$$drive,abstract,$$log.log); then \
+	  if $(call abstract_run,$${corner},$${drive},flat,$$log.flat.log) \
+	    && $(call abstract_run,$${corner},$${drive},abstract,$$log.log); then \
 	    sed -n '/^class /,$$p' $$log.log; \
 	  else \
 	    status=1; tail -5 $$log.flat.log $$log.log 2>/dev/null; \
