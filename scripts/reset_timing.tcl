@@ -42,9 +42,10 @@ if {![llength $async_pins]} {
 # or the port), so the insertion delay of a pin is its arrival less the
 # root's. The bound is the insertion that would leave zero slack: an upper
 # bound for recovery, a lower bound for removal.
-# The timer drops the points of some long paths of the top once many paths
-# are held, so the root's arrival is taken from the first path of a tree
-# that still has them; every path of a tree leaves the root on one edge.
+# The timer keeps the points of all but 1024 of the top's paths, so the
+# root's arrival is taken from the first path of a tree that still has
+# them. On layouts r20 every path of a tree that kept them gave the one
+# arrival.
 proc start_of {path} {
   set start [get_property $path startpoint]
   set name  [get_full_name $start]
@@ -100,16 +101,15 @@ foreach {check delay} {recovery max removal min} {
     if {![dict exists $trees $key]} {
       dict set trees $key [list 0 $slack $endpoint $root $inserted $inserted $bound]
     }
-    lassign [dict get $trees $key] count worst worst_pin worst_root low high limit
+    lassign [dict get $trees $key] count worst worst_pin root low high limit
     if {$slack < $worst} {
       set worst     $slack
       set worst_pin $endpoint
-      set worst_root $root
     }
     set low  [expr {min($low, $inserted)}]
     set high [expr {max($high, $inserted)}]
     set limit [expr {$check eq "recovery" ? min($limit, $bound) : max($limit, $bound)}]
-    dict set trees $key [list [incr count] $worst $worst_pin $worst_root $low $high $limit]
+    dict set trees $key [list [incr count] $worst $worst_pin $root $low $high $limit]
   }
 
   foreach key [lsort [dict keys $trees]] {
