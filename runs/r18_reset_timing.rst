@@ -23,7 +23,7 @@ raw pin is the root of its domain's whole tree and is timed against
 ``scan_clk``.
 
 The figures come from ``make check-reset-timing-bond_port
-check-reset-timing-bond_engine`` (scripts of commit bab821f) on partition
+check-reset-timing-bond_engine`` (scripts of commit a981ed0) on partition
 layout r20 and top layout r20, both built from the sources of commit
 e482a1c. The top is timed flat with the four partitions' netlists and
 extraction. The full result lines are in ``reset_timing_r20.txt``. Every
