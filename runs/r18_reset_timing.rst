@@ -178,6 +178,6 @@ here. On layouts r20 the same check passes with 0.302 ns (``u_port0``) to
 * The reset timing check has no failing case of its own in
   ``make checks-cases``. Its pass and fail rule is unchanged here.
 * The insertion columns take the root's arrival from the first path of
-  each tree whose points the timer keeps. At the top it drops the points of
-  some long paths, and every path of a tree leaves its root on the same
-  edge, so one arrival serves the tree.
+  each tree whose points the timer keeps. At the top it keeps them for all
+  but 1024 paths in each run. Every path of a tree that kept them gave the
+  same root arrival, so the rest are assumed to share it.

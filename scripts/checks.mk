@@ -280,7 +280,7 @@ checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case ch
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency check-stop-restart-netlist $(CHECK_VIEWS)
+        check-release-latency check-stop-restart-netlist $(CHECK_VIEWS) report-abstract
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
