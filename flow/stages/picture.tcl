@@ -13,5 +13,5 @@ read_physical_views
 read_def $results/$stage.def
 
 # Supply nets hidden, so that the cells show
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $pictures/$stage.png
