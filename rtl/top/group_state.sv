@@ -279,6 +279,16 @@ module group_state import bond_pkg::*; (
   // dropped from the pipe when a commit candidate, an eviction or an event
   // touches it in the pick or search cycle, and it is picked again while it
   // stays expired. Evictions are held off the group in the fire stage.
+  //
+  // The touch of a cycle is registered per group and masks the stage in the
+  // next cycle, because the event select settles too late to drop the stage
+  // through a wide OR in its own cycle. The stage registers load as before,
+  // and p_live and the masked hot vectors give the same view as a drop.
+  logic [GROUPS-1:0]       touch_q;
+  logic [GROUPS-1:0]       p_hot_live;
+  logic [GROUPS-1:0]       a_hot_live;
+  logic                    p_live;
+
   logic                    p_valid;
   logic [GROUPS-1:0]       p_hot;
   logic [15:0]             p_bits;
@@ -297,9 +307,20 @@ module group_state import bond_pkg::*; (
   logic [15:0]             pick_bits;
   logic [13:0]             pick_expected;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touch_q <= '0;
+    end else begin
+      touch_q <= touch;
+    end
+  end
+
+  assign p_hot_live = {GROUPS{p_valid}} & p_hot & ~touch_q;
+  assign a_hot_live = {GROUPS{a_valid}} & a_hot & ~touch_q;
+  assign p_live     = |p_hot_live;
+
   always_comb begin
-    pick_want     = (expired | due) & next_free & ~({GROUPS{p_valid}} & p_hot) &
-                    ~({GROUPS{a_valid}} & a_hot);
+    pick_want     = (expired | due) & next_free & ~p_hot_live & ~a_hot_live;
     pick_hot      = lowest(pick_want);
     pick_any      = |pick_want;
     pick_bits     = '0;
@@ -317,7 +338,7 @@ module group_state import bond_pkg::*; (
       p_bits     <= '0;
       p_expected <= '0;
     end else begin
-      p_valid <= pick_any & ~|(pick_hot & touch);
+      p_valid <= pick_any;
       if (pick_any) begin
         p_hot      <= pick_hot;
         p_bits     <= pick_bits;
@@ -365,8 +386,8 @@ module group_state import bond_pkg::*; (
       a_lo    <= '0;
       a_any   <= 1'b0;
     end else begin
-      a_valid <= p_valid & ~search_head & ~|(p_hot & touch);
-      if (p_valid) begin
+      a_valid <= p_live & ~search_head;
+      if (p_live) begin
         a_hot  <= p_hot;
         a_seq  <= {search_high, search_slot};
         a_next <= {search_high_next, search_slot_next};
@@ -381,7 +402,7 @@ module group_state import bond_pkg::*; (
   logic [GROUPS-1:0]       engine_go;
   logic                    engine_ok;
 
-  assign engine_go = {GROUPS{a_valid}} & a_hot & expired & next_free & ~cand_hit;
+  assign engine_go = a_hot_live & expired & next_free & ~cand_hit;
   assign engine_ok = |engine_go;
 
   // ==========================================================================
@@ -492,7 +513,7 @@ module group_state import bond_pkg::*; (
   // table. This read goes ahead of a commit, so every expiry finds it.
   logic                    pf_expiry;
 
-  assign pf_expiry = p_valid & ~search_head;
+  assign pf_expiry = p_live & ~search_head;
   assign pf_read   = pf_expiry;
   assign pf_group  = encode(p_hot);
   assign pf_index  = search_slot;
@@ -632,7 +653,7 @@ module group_state import bond_pkg::*; (
   assign lost_group     = ev_group;
   assign lost_amount    = (engine_fire & a_any) ? a_lo : 4'd1;
 
-  assign evict_hold = ({GROUPS{a_valid}} & a_hot) |
+  assign evict_hold = a_hot_live |
                       ({GROUPS{(sk_state == SK_RESULT) | (sk_state == SK_FIRE)}} & chk_hot);
 
   // ==========================================================================
