@@ -91,22 +91,25 @@ module link_rx import bond_pkg::*; (
     end
 
     // The last entry loads every push once two words are held, because an
-    // entry at or above count holds nothing. Its clock gate then does not
-    // wait for the pop, which reaches it late from the assembler.
+    // entry at or above count holds nothing, so its enable does not wait for
+    // the pop.
     logic enable;
     if (e < DEPTH - 1) begin : g_enable_pop
       assign enable = head_pop ? (load_pop | shift) : load_stay;
     end else begin : g_enable_push
       assign enable = push & count[1];
     end
-    gated_reg #(.WIDTH(WIDTH)) u_entry (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .enable  (enable),
-      .d       (entry_in),
-      .q       (entry[e])
-    );
+
+    // The entries hold their value through a data enable and not a clock
+    // gate. The pop and the abort reach the enable late from the assembler,
+    // and a gate would take them a full gate insertion delay earlier.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[e] <= '0;
+      end else if (enable) begin
+        entry[e] <= entry_in;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
