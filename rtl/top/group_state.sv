@@ -835,14 +835,16 @@ module group_state import bond_pkg::*; (
       .q       ({expected_q, synced_q, timer_run_q, expired_q, beyond_q, no_skip_q, recheck_q})
     );
 
-    gated_reg #(.WIDTH(24)) u_deadline (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .enable  (timer_load[g]),
-      .d       (deadline_load),
-      .q       (deadline[g])
-    );
+    // The timer load waits for the event select, so the deadline holds
+    // through a data enable. A clock gate would need the load a gate
+    // insertion delay earlier.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deadline[g] <= '0;
+      end else if (timer_load[g]) begin
+        deadline[g] <= deadline_load;
+      end
+    end
 
     assign expected[g]    = expected_q;
     assign synced[g]      = synced_q;
