@@ -670,6 +670,7 @@ module bond_engine import bond_pkg::*; (
   logic        out_ready;
   logic        pk_valid;
   logic [3:0]  pk_group;
+  logic [15:0] pk_group_hot;
   logic [31:0] pk_data;
   logic        pk_sof;
   logic        pk_eof;
@@ -718,6 +719,7 @@ module bond_engine import bond_pkg::*; (
     .out_ready      (out_ready),
     .pk_valid       (pk_valid),
     .pk_group       (pk_group),
+    .pk_group_hot   (pk_group_hot),
     .pk_data        (pk_data),
     .pk_sof         (pk_sof),
     .pk_eof         (pk_eof),
@@ -742,6 +744,7 @@ module bond_engine import bond_pkg::*; (
     .scan_en     (scan_en),
     .pk_valid    (pk_valid),
     .pk_group    (pk_group),
+    .pk_group_hot (pk_group_hot),
     .pk_data     (pk_data),
     .pk_sof      (pk_sof),
     .pk_eof      (pk_eof),

@@ -10,6 +10,7 @@ module fcs_check import bond_pkg::*; (
   // Packed words
   input  logic        pk_valid,
   input  logic [3:0]  pk_group,
+  input  logic [15:0] pk_group_hot,
   input  logic [31:0] pk_data,
   input  logic        pk_sof,
   input  logic        pk_eof,
@@ -51,6 +52,7 @@ module fcs_check import bond_pkg::*; (
 
   logic [GROUPS-1:0][31:0] crc;
   logic [31:0]             crc_in;
+  logic [31:0]             crc_held;
   logic [31:0]             crc_1;
   logic [31:0]             crc_2;
   logic [31:0]             crc_3;
@@ -58,8 +60,17 @@ module fcs_check import bond_pkg::*; (
   logic [31:0]             crc_out;
   logic                    take;
 
+  // The group arrives one-hot from the packer as well, so the running CRC
+  // is selected without a decode ahead of the byte chain.
+  always_comb begin
+    crc_held = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      crc_held = crc_held | (crc[g] & {32{pk_group_hot[g]}});
+    end
+  end
+
   assign take   = pk_valid & out_ready;
-  assign crc_in = pk_sof ? 32'hFFFF_FFFF : crc[pk_group];
+  assign crc_in = pk_sof ? 32'hFFFF_FFFF : crc_held;
   assign crc_1  = crc_byte(crc_in, pk_data[31:24]);
   assign crc_2  = crc_byte(crc_1,  pk_data[23:16]);
   assign crc_3  = crc_byte(crc_2,  pk_data[15:8]);
@@ -79,7 +90,7 @@ module fcs_check import bond_pkg::*; (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (take & (pk_group == 4'(g))),
+      .enable  (take & pk_group_hot[g]),
       .d       (crc_out),
       .q       (crc[g])
     );
@@ -99,5 +110,14 @@ module fcs_check import bond_pkg::*; (
   assign frame_valid = take & pk_eof;
   assign frame_group = pk_group;
   assign frame_error = in_err;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  property group_hot_matches;
+    @(posedge clk) disable iff (!rst_n)
+      pk_group_hot == (16'(1) << pk_group);
+  endproperty
+  assert property (group_hot_matches);
 
 endmodule

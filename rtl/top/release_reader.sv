@@ -52,6 +52,7 @@ module release_reader import bond_pkg::*; (
   input  logic                   out_ready,
   output logic                   pk_valid,
   output logic [3:0]             pk_group,
+  output logic [15:0]            pk_group_hot,
   output logic [31:0]            pk_data,
   output logic                   pk_sof,
   output logic                   pk_eof,
@@ -917,6 +918,7 @@ module release_reader import bond_pkg::*; (
       sof_pending <= '0;
       pk_valid    <= 1'b0;
       pk_group    <= '0;
+      pk_group_hot <= GROUPS'(1);
       pk_data     <= '0;
       pk_sof      <= 1'b0;
       pk_eof      <= 1'b0;
@@ -939,6 +941,7 @@ module release_reader import bond_pkg::*; (
             sof_pending[h_group] <= 1'b0;
             pk_valid <= ~r_sof;
             pk_group <= h_group;
+            pk_group_hot <= GROUPS'(1) << h_group;
             pk_data  <= '0;
             pk_sof   <= r_sof;
             pk_eof   <= 1'b1;
@@ -953,6 +956,7 @@ module release_reader import bond_pkg::*; (
           res_count[h_group]   <= '0;
           pk_valid <= ~r_sof;
           pk_group <= h_group;
+          pk_group_hot <= GROUPS'(1) << h_group;
           pk_data  <= '0;
           pk_sof   <= r_sof;
           pk_eof   <= 1'b1;
@@ -968,6 +972,7 @@ module release_reader import bond_pkg::*; (
           sof_pending[h_group] <= 1'b0;
           pk_valid <= 1'b1;
           pk_group <= h_group;
+          pk_group_hot <= GROUPS'(1) << h_group;
           pk_data  <= {r_data, 8'd0};
           pk_sof   <= r_sof;
           pk_eof   <= 1'b1;
@@ -993,6 +998,7 @@ module release_reader import bond_pkg::*; (
           if (emit_word) begin
             pk_valid <= 1'b1;
             pk_group <= h_group;
+            pk_group_hot <= GROUPS'(1) << h_group;
             pk_sof   <= sof_now;
             pk_lost  <= 1'b0;
             sof_pending[h_group] <= 1'b0;
