@@ -21,6 +21,7 @@ class bond_ref;
   int          good_frames_seen[16];
   int          error_words_seen[16];
   int          octets_seen[16];
+  int          corrupt_frames;
 
   // ==========================================================================
   // Counter expectations
@@ -50,6 +51,7 @@ class bond_ref;
       error_words_seen[g]  = 0;
       octets_seen[g]       = 0;
     end
+    corrupt_frames = 0;
   endfunction
 
   function void add_frame(tb_frame frame);
@@ -225,6 +227,7 @@ class bond_ref;
       if (must_arrive(frame)) begin
         later = find_later(group, index + 1, got, error, data_length);
         if (later < 0) begin
+          corrupt_frames++;
           bond_tb_pkg::tb_fail($sformatf("group %0d: egress frame (error %0b, first word at %0.1f ns) does not match the next frame due: %s",
                                          group, error, first_word / 1ns, difference(got, frame)));
           next_match[group] = index + 1;
@@ -244,6 +247,7 @@ class bond_ref;
       index++;
     end
     if (index >= frames[group].size()) begin
+      corrupt_frames++;
       bond_tb_pkg::tb_fail($sformatf("group %0d: egress frame (error %0b, %0d octets, first word at %0.1f ns, octets 0-3 %02h %02h %02h %02h) matches no frame sent after frame %0d",
                                      group, error, got.size(), first_word / 1ns, got.size() > 0 ? got[0] : 8'h0,
                                      got.size() > 1 ? got[1] : 8'h0, got.size() > 2 ? got[2] : 8'h0,

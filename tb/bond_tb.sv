@@ -628,7 +628,8 @@ module bond_tb;
     wait_ns(stop_ns);
 
     // stop seen by the core side
-    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h4, 32'h5,
+    // A stopped port holds its DSP side in reset, so bit 1 reads 1 as well
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h6, 32'h7,
                       $sformatf("port %0d PORT_STATUS while its DSP clock is stopped", port));
     u_reg.read(REG_PORT_STATUS, value);
     if (value[port]) begin
@@ -1338,9 +1339,17 @@ module bond_tb;
   // release path (5 cycles) for a commit or less commit and release (8) for
   // a chunk. The margin is what is left of LOSS_TIMEOUT + 8 cycles when the
   // group's first word after the stall leaves.
-  int  resume_measured;
-  int  resume_skipped;
-  real resume_worst;
+  int    resume_measured;
+  int    resume_skipped;
+  int    resume_covered;
+  int    resume_exempt;
+  real   resume_worst;
+  string result_key;
+
+  // One machine-readable line of a run's results
+  function automatic void result(string fields);
+    $display("result %0s %0s", result_key, fields);
+  endfunction
 
   // The spec times a group's first word after a loss from the start of its
   // timer: at most LOSS_TIMEOUT + 8 cycles. Where the probe saw the timer
@@ -1354,6 +1363,8 @@ module bond_tb;
     real        late_high;
     real        margin;
     real        after_start;
+    real        since_low;
+    real        since_high;
     bit         at_once;
     string      reason;
     waited = first_missing(group);
@@ -1370,6 +1381,7 @@ module bond_tb;
     if (reason != "") begin
       resume_skipped++;
       $display("resume %0s group %0d: not measured (%0s)", label, group, reason);
+      result($sformatf("group=%0d class=unmeasured reason=\"%0s\"", group, reason));
       return;
     end
     first_ns = u_egress.first_word_after(group, expiry_low[group]) / 1ns;
@@ -1383,6 +1395,8 @@ module bond_tb;
     at_once   = passed_by_all(group, probe_id[group], expiry_low[group], expiry_high[group]);
     if (start_seen[group]) begin
       margin = (start_high[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
+      since_low  = (first_ns - start_high[group] / 1ns) / core_period;
+      since_high = (first_ns - start_low[group] / 1ns) / core_period;
       $display("resume %0s group %0d: ID %0d lost, timer start %0.1f..%0.1f ns, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry, margin to timeout + 8 at least %0.1f cycles",
                label, group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, expiry_low[group] / 1ns,
                expiry_high[group] / 1ns, first_ns, late_low, late_high,
@@ -1405,8 +1419,29 @@ module bond_tb;
       $display("resume %0s group %0d: ID %0d lost, timer already running, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry",
                label, group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high);
     end
-    if (margin < resume_worst) begin
-      resume_worst = margin;
+
+    // Rule 3 of the loss timer moves the expected ID before any expiry, to
+    // an ID that a running line has only started. That fragment restarts the
+    // timer with each chunk and is never declared lost, so its first word
+    // waits for its last chunk and the timeout bound does not apply.
+    if (at_once) begin
+      resume_exempt++;
+      result($sformatf("group=%0d class=exempt id=%0d moved_ns=%0.1f..%0.1f first_word_ns=%0.1f reason=\"declared lost at once under rule 3, next fragment still arriving\"",
+                       group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns));
+    end else begin
+      resume_covered++;
+      if (margin < resume_worst) begin
+        resume_worst = margin;
+      end
+      if (start_seen[group]) begin
+        result($sformatf("group=%0d class=covered id=%0d basis=start start_ns=%0.1f..%0.1f first_word_ns=%0.1f after_start_cycles=%0.1f..%0.1f bound_cycles=%0d margin_cycles=%0.1f",
+                         group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, first_ns, since_low, since_high,
+                         loss_timeout + 8, margin));
+      end else begin
+        result($sformatf("group=%0d class=covered id=%0d basis=expiry expiry_ns=%0.1f..%0.1f first_word_ns=%0.1f after_expiry_cycles=%0.1f..%0.1f bound_cycles=8 margin_cycles=%0.1f",
+                         group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high,
+                         margin));
+      end
     end
 
     // After an immediate loss the next ID may still be on its way, so only
@@ -1418,9 +1453,14 @@ module bond_tb;
     end
   endfunction
 
+  // The worst margin counts only groups that left loss by an expiry
   function automatic void report_resume(string label);
-    $display("resume %0s: %0d groups measured, %0d not measured, worst margin %0.1f cycles",
-             label, resume_measured, resume_skipped, resume_worst);
+    $display("resume %0s: %0d groups measured, %0d not measured, %0d judged by the timeout, %0d freed under rule 3, worst margin %0s",
+             label, resume_measured, resume_skipped, resume_covered, resume_exempt,
+             resume_covered > 0 ? $sformatf("%0.1f cycles", resume_worst) : "none");
+    result($sformatf("resume covered=%0d exempt=%0d unmeasured=%0d worst_margin_cycles=%0s",
+                     resume_covered, resume_exempt, resume_skipped,
+                     resume_covered > 0 ? $sformatf("%0.1f", resume_worst) : "none"));
   endfunction
 
   // ==========================================================================
@@ -2584,11 +2624,12 @@ module bond_tb;
   // ==========================================================================
   // Test: stop_restart
   // ==========================================================================
-  // Two-line groups over different ports. The lines of port 0 send 64-byte
-  // fragments, their partners mix 64 and 384 bytes, the other groups stay
-  // within 384 bytes, which the stop budget and the transit limit cover.
-  // Port 0's clock stops while group 0's partner has just started a
-  // 384-byte fragment, so its group loses several IDs in a row.
+  // Two-line groups over different ports. The lines of the stopped port
+  // (port 0 unless +stop_port=N) send 64-byte fragments, their partners mix
+  // 64 and 384 bytes, the other groups stay within 384 bytes, which the stop
+  // budget and the transit limit cover. The clock stops while the partner of
+  // group N, on port N + 1, has just started a 384-byte fragment, so its
+  // group loses several IDs in a row.
   task automatic test_stop_restart();
     real        t_stop;
     real        t_restart;
@@ -2596,14 +2637,26 @@ module bond_tb;
     int         longest;
     bit         found;
     int         affected[$];
+    int         stopped;
+    int         partner_port;
+
+    if (!$value$plusargs("stop_port=%d", stopped)) begin
+      stopped = 0;
+    end
+    if (stopped < 0 || stopped > 3) begin
+      tb_fail($sformatf("stop_restart: +stop_port=%0d is not a port", stopped));
+      return;
+    end
+    partner_port = (stopped + 1) % 4;
+    result_key   = $sformatf("stop_restart stopped=%0d", stopped);
 
     layout_pairs();
-    groups_on_port(0, affected);
+    groups_on_port(stopped, affected);
     make_sources(256, 1518, 64, 384);
     for (int g = 0; g < 16; g++) begin
       foreach (group_port[g][i]) begin
-        if (group_port[g][i] == 0) begin
-          source[g].line_choices[16 * 0 + group_line[g][i]] = '{64};
+        if (group_port[g][i] == stopped) begin
+          source[g].line_choices[16 * stopped + group_line[g][i]] = '{64};
           source[g].line_choices[16 * group_port[g][1 - i] + group_line[g][1 - i]] = '{64, 384};
         end
       end
@@ -2615,23 +2668,25 @@ module bond_tb;
     watch_free_cells();
     wait_ns(25000.0);
 
-    // stop while a partner of group 0 starts a 384-byte fragment
+    // stop while the partner of group N starts a 384-byte fragment
     found = 1'b0;
     while (!found) begin
-      @(posedge dsp_tick[1]);
-      partner = ports[1].encoder[LINES / 2].open_fragment();
+      @(posedge dsp_tick[partner_port]);
+      partner = ports[partner_port].encoder[LINES / 2].open_fragment();
       if (partner != null) begin
-        found = partner.group == 0 && partner.payload.size() == 384 &&
-                ports[1].encoder[LINES / 2].octets_to_end() > 370;
+        found = partner.group == stopped && partner.payload.size() == 384 &&
+                ports[partner_port].encoder[LINES / 2].octets_to_end() > 370;
       end
     end
-    for (int p = 1; p < 4; p++) begin
-      ports[p].start_measure();
+    for (int p = 0; p < 4; p++) begin
+      if (p != stopped) begin
+        ports[p].start_measure();
+      end
     end
     forks_left[2] = 2;
     fork
       begin
-        stop_and_restart(0, 10000.0, 1000.0, t_stop, t_restart);
+        stop_and_restart(stopped, 10000.0, 1000.0, t_stop, t_restart);
         forks_left[2]--;
       end
       begin
@@ -2640,7 +2695,13 @@ module bond_tb;
       end
     join_none
     wait (forks_left[2] == 0);
-    check_rates(0, "stop_restart");
+    check_rates(stopped, "stop_restart");
+    for (int p = 0; p < 4; p++) begin
+      if (p != stopped) begin
+        result($sformatf("port=%0d rate_mbps=%0.1f floor_mbps=1130 throttled=%0b", p, ports[p].measured_mbps(),
+                         ports[p].throttled));
+      end
+    end
     watch_cells = 1'b0;
 
     quiesce(80000.0);
@@ -2651,7 +2712,7 @@ module bond_tb;
         longest = longest_lost_run(g);
       end
       foreach (group_port[g][i]) begin
-        if (group_port[g][i] == 0) begin
+        if (group_port[g][i] == stopped) begin
           measure_resume(g, "stop_restart");
         end
       end
@@ -2661,8 +2722,63 @@ module bond_tb;
       tb_fail("stop_restart: no group lost three IDs in a row");
     end
     report_resume("stop_restart");
+    report_other_losses(stopped);
     check_all_counters();
     check_free_cells();
+    model.match_pending();
+    result($sformatf("corrupt_frames=%0d", model.corrupt_frames));
+  endtask
+
+  // Fragments of the running ports that the engine did not release. Every
+  // ID of a group is released, skipped or dropped, and the bench knows each
+  // fragment's port but not which IDs went out, so RELEASED bounds the loss:
+  // the fragments certain to arrive plus those of the stopped port that may
+  // have left, less RELEASED. The bound is exact where no fragment of the
+  // stopped port was uncertain.
+  task automatic report_other_losses(int stopped);
+    bit [31:0]  value;
+    int         running;
+    int         stopped_good;
+    int         stopped_maybe;
+    int         bound;
+    int         total;
+    tb_fragment fragment;
+    total = 0;
+    for (int g = 0; g < 16; g++) begin
+      if (!group_used[g]) begin
+        continue;
+      end
+      running       = 0;
+      stopped_good  = 0;
+      stopped_maybe = 0;
+      foreach (model.fragments[i]) begin
+        fragment = model.fragments[i];
+        if (fragment.group != g || !fragment.started || fragment.extra || fragment.t_start < model.epoch) begin
+          continue;
+        end
+        if (fragment.port != stopped) begin
+          running += fragment.fate == FATE_GOOD;
+        end else if (fragment.fate == FATE_GOOD) begin
+          stopped_good++;
+        end else if (fragment.fate == FATE_MAYBE) begin
+          stopped_maybe++;
+        end
+      end
+      u_reg.read(group_addr(g, GR_RELEASED), value);
+      bound = running + stopped_good + stopped_maybe - int'(value);
+      if (bound < 0) begin
+        bound = 0;
+      end
+      if (bound > 0) begin
+        $display("stop_restart: group %0d released %0d of %0d fragments of running ports, %0d good and %0d uncertain of port %0d, so up to %0d of the running ports' may be lost",
+                 g, int'(value), running, stopped_good, stopped_maybe, stopped, bound);
+      end
+      total += bound;
+    end
+    result($sformatf("lost_other_ports_at_most=%0d", total));
+    if (total > 0) begin
+      tb_fail($sformatf("stop_restart: up to %0d fragments of the running ports were not released", total));
+    end
   endtask
 
   // ==========================================================================
@@ -4424,7 +4540,10 @@ module bond_tb;
     core_reset_cycles = 0;
     resume_measured   = 0;
     resume_skipped    = 0;
+    resume_covered    = 0;
+    resume_exempt     = 0;
     resume_worst      = 1.0e9;
+    result_key        = "";
     for (int g = 0; g < 16; g++) begin
       probe_phase[g] = PROBE_IDLE;
       expiry_high[g] = 0;
@@ -4434,6 +4553,7 @@ module bond_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    result_key = test_name;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
