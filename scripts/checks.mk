@@ -229,22 +229,33 @@ netlist_bench = rm -rf $(1)/obj; \
   $(1)/cells.v $(NETLIST_BENCH) $(2) $(shell cat tb/bench.f) > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; exit 1; }
 
-# $(call stop_restart_run,FOLDER)
+# $(call stop_restart_run,BUILD FOLDER,LOG FOLDER,STOPPED PORT)
 # From a random start. Only the bench's own BENCH PASS line, with no failure
 # and a clean exit within the wall time, passes.
 stop_restart_run = { \
-  timeout $(STOP_RESTART_WALL) $(1)/obj/bond_tb $(STOP_RESTART_RUN) +verilator+rand+reset+2 \
-    +verilator+seed+$(STOP_RESTART_SEED) > $(1)/stop_restart.log 2>&1; status=$$?; \
-  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^traffic:|%Error|walltime' $(1)/stop_restart.log \
-    || tail -5 $(1)/stop_restart.log; \
+  mkdir -p $(2); start=$$(date +%s); \
+  timeout $(STOP_RESTART_WALL) $(1)/obj/bond_tb $(STOP_RESTART_RUN) +stop_port=$(3) +verilator+rand+reset+2 \
+    +verilator+seed+$(STOP_RESTART_SEED) > $(2)/stop_restart.log 2>&1; status=$$?; \
+  echo "stop_restart port $(3): wall time $$(( $$(date +%s) - start )) s"; \
+  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^result |^traffic:|%Error|walltime' $(2)/stop_restart.log \
+    || tail -5 $(2)/stop_restart.log; \
   if [ $$status -eq 124 ]; then echo "stop_restart: no verdict within $(STOP_RESTART_WALL) s"; fi; \
-  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1)/stop_restart.log && ! grep -q 'BENCH FAIL' $(1)/stop_restart.log; }
+  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/stop_restart.log && ! grep -q 'BENCH FAIL' $(2)/stop_restart.log; }
 
-check-stop-restart-netlist: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
+# One run for each stopped port on one bench build, each in a folder of its
+# own, so that make -j runs them side by side
+STOP_RESTART_PORTS    := 0 1 2 3
+CHECK_STOP_RESTART    := $(addprefix check-stop-restart-netlist-,$(STOP_RESTART_PORTS))
+
+check-stop-restart-netlist-build: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
 	@mkdir -p $(CHECKS)/stop_restart
 	@$(call cell_functions,$(CHECKS)/stop_restart)
 	@$(call netlist_bench,$(CHECKS)/stop_restart,$^)
-	@$(call stop_restart_run,$(CHECKS)/stop_restart)
+
+$(CHECK_STOP_RESTART): check-stop-restart-netlist-%: check-stop-restart-netlist-build
+	@$(call stop_restart_run,$(CHECKS)/stop_restart,$(CHECKS)/stop_restart/port_$*,$*)
+
+check-stop-restart-netlist: $(CHECK_STOP_RESTART)
 
 # The run must fail on a copy of the partition whose line 0 keeps its open
 # packet through a port reset, its flag taking the core reset in place of
@@ -255,7 +266,7 @@ check-stop-restart-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
 	@! cmp -s $< $(CHECKS)/cases/stop_restart/bond_port.v
 	@$(call cell_functions,$(CHECKS)/cases/stop_restart)
 	@$(call netlist_bench,$(CHECKS)/cases/stop_restart,$(CHECKS)/cases/stop_restart/bond_port.v $(OUT)/bond_engine/6_final.v)
-	@! $(call stop_restart_run,$(CHECKS)/cases/stop_restart)
+	@! $(call stop_restart_run,$(CHECKS)/cases/stop_restart,$(CHECKS)/cases/stop_restart,0)
 	@grep -q 'BENCH FAIL' $(CHECKS)/cases/stop_restart/stop_restart.log
 
 # ----------------------------------------------------------------------------
@@ -333,5 +344,5 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
-        check-release-wait check-stop-restart-netlist \
+        check-release-wait check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract
