@@ -162,6 +162,10 @@ Port  RTL      Netlists
   within 2.2 us of its ID's move.
 * PORT_STATUS is read during the stop only (6 under mask 7). It is not
   read during the following port reset or after the restart.
-* The failing case ``check-stop-restart-case`` was not run after the
-  change. Its commands were checked with ``make -n`` only.
+* The failing case ``make check-stop-restart-case`` (port 0 stopped, line 0
+  of the partition keeping its open packet through the port reset) fails
+  as it must, in 700 s with its own bench build. It is caught by line 0's
+  CODING_ERRORS, which reads 1 against 0. Its result lines show no lost
+  fragment and no corrupt frame, so those two figures alone would not
+  catch it.
 * One seed (1) was run, as the check defines it.
