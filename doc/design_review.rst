@@ -284,23 +284,26 @@ testbench, and the two models are the Murphi models of the reorder protocol
        egress rate, so the buffer drains slowly once the egress opens again.
        Fragments of backlogged groups are then dropped by the cap check at
        their commit, and their groups declare the IDs lost or wait on them,
-       as section 3.4 allows. A probe of seed 1 found the losses ending
-       about 83 us after the egress opened, with more than 40 cells free
-       from then on. The bench expected those frames.
-     - serious (design), open
-     - The bench now allows a loss only where the admission rules of
-       section 3.5 could drop the fragment. Open: in the same probe groups
-       10 and 11 waited 96 to 140 us for a frame while the slot of their
-       expected ID was valid and their timer stopped, for 57.7 to 176 us.
-       Section 3.3 now bounds the wait of a group whose expected fragment is
-       committed, and the bench judges every fragment that leaves right
-       after its predecessor ID against that bound. The wait starts once the
-       line's ``FRAGMENTS``, polled through the register port, counts the
-       fragment, so the bench sees only the top's ports. The ``backpressure``
-       run fails it on seeds 1 to 4, with 9 to 16 of 87 to 102 judged waits
-       over the limit and waits of up to 6862 cycles with ``eg_ready`` high
-       against limits of 1950 to 3111. RTL change, pending.
-     - ``backpressure`` (losses and release waits)
+       as section 3.4 allows. In the same run groups 10 and 11 waited 96 to
+       140 us for a frame while the slot of their expected ID was valid and
+       their timer stopped. The reader's rotation pointer marked the groups
+       below the one served rather than above it, so every pick by rotation
+       went to the lowest candidate, and a group kept the reader across
+       fragments while it had a backlog.
+     - serious
+     - Fixed. The rotation resumes after the group last served, one
+       fragment a turn (commit c776f7d), and an assertion holds that a pick
+       passes over no candidate. Section 3.3 bounds the wait of a group
+       whose expected fragment has reached the top at 130 (15 + e) + 30
+       cycles with ``eg_ready`` high, counted from the later of its arrival,
+       which the line's ``FRAGMENTS`` shows, and the group's previous egress
+       word. The ``backpressure`` run judges every fragment that leaves
+       right after its predecessor ID against it. On four seeds the worst
+       waits are 1721, 1705, 1721 and 1557 cycles against 1980. The first
+       version of the check failed because the simulator put the polls of
+       every line into one shared history (see T19); the polls now go
+       through local copies.
+     - ``backpressure``; ``make check-release-wait`` (seeds 1 to 4)
    * - T14
      - Between the cycle in which an eviction clears its victim's valid bit
        and the cycle in which it reads the victim's entry, a commit of the

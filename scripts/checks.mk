@@ -184,9 +184,9 @@ check-flow-control: check-flow-control-build
 # ----------------------------------------------------------------------------
 # Release wait on the RTL
 # ----------------------------------------------------------------------------
-# backpressure with the bound of a ready group's wait, on four seeds, with
-# the flow-control check's bench build and pass rule
-RELEASE_WAIT_RUN   := +test=backpressure +release_wait +period_ns=7.0765
+# backpressure, which holds the bound of a ready group's wait, on four seeds,
+# with the flow-control check's bench build and pass rule
+RELEASE_WAIT_RUN   := +test=backpressure +period_ns=7.0765
 RELEASE_WAIT_SEEDS := 1 2 3 4
 
 check-release-wait: check-flow-control-build

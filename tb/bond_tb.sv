@@ -3251,6 +3251,9 @@ module bond_tb;
   // TC-CRC since the reset than it counted
   task automatic poll_fragment_counts();
     bit [31:0] value;
+    int        count_history[$];
+    longint    ready_history[$];
+    longint    wall_history[$];
     int        last[4][LINES];
     int        ended[4][LINES];
     int        scanned[4][LINES];
@@ -3278,9 +3281,17 @@ module bond_tb;
           u_reg.read(line_addr(p, l, LR_FRAGMENTS), value);
           if (int'(value) > last[p][l]) begin
             last[p][l] = int'(value);
-            polled_count[p][l].push_back(int'(value));
-            polled_ready[p][l].push_back(ready_cycles);
-            polled_wall[p][l].push_back(wall_cycles);
+            // Through local copies: the simulator puts a push to an array
+            // of queues inside two loops into one shared history
+            count_history = polled_count[p][l];
+            ready_history = polled_ready[p][l];
+            wall_history  = polled_wall[p][l];
+            count_history.push_back(int'(value));
+            ready_history.push_back(ready_cycles);
+            wall_history.push_back(wall_cycles);
+            polled_count[p][l] = count_history;
+            polled_ready[p][l] = ready_history;
+            polled_wall[p][l]  = wall_history;
           end
 
           // The register port goes to whoever waits next, so the other
@@ -3530,10 +3541,8 @@ module bond_tb;
     int        overflow_lines[2] = '{0, 4};
     bit [31:0] obeying_aborts;
     bit        obeying;
-    bit        waits;
 
     obeying = $test$plusargs("obeying_line");
-    waits   = $test$plusargs("release_wait");
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
       add_line(12 + i, group_port[SPLIT_GROUPS[i]][1], group_line[SPLIT_GROUPS[i]][1]);
@@ -3551,11 +3560,8 @@ module bond_tb;
     staggered_start(5);
     watch_free_cells(2);
     u_egress.track = 1'b1;
-    // The release-wait bound of review row T13 runs only with +release_wait,
-    // since its polls of FRAGMENTS change the register traffic
-    if (waits) begin
-      watch_releases();
-    end
+    // Release-wait bound of review row T13
+    watch_releases();
     for (int p = 2; p < 4; p++) begin
       for (int l = 0; l < LINES; l++) begin
         ports[p].encoder[l].hold = 1'b1;
@@ -3702,10 +3708,8 @@ module bond_tb;
       u_reg.read(line_addr(0, overflow_lines[i], LR_ABORTS), value);
       $display("backpressure: port 0 line %0d ignored xoff, ABORTS %0d", overflow_lines[i], value);
     end
-    if (waits) begin
-      stop_fragment_polls();
-      check_release_waits("backpressure");
-    end
+    stop_fragment_polls();
+    check_release_waits("backpressure");
     report_traffic();
     check_all_counters();
     check_free_cells();
