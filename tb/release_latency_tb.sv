@@ -22,6 +22,9 @@ module release_latency_tb;
   localparam int QUIET_EGRESS = 8;
   localparam int QUIET_EVENTS = 12;
 
+  // Shortest frame that send_frame builds: one octet and the FCS
+  localparam int FRAME_MINIMUM = 5;
+
   // Loss timeout of the reorder runs, and the short one of the loss run
   localparam int LONG_TIMEOUT  = 40000;
   localparam int SHORT_TIMEOUT = 300;
@@ -332,6 +335,9 @@ module release_latency_tb;
     foreach (sizes[i]) begin
       length += sizes[i];
     end
+    if (length < FRAME_MINIMUM) begin
+      tb_fail($sformatf("group %0d: frame of %0d octets asked for, shorter than its FCS and one octet", group, length));
+    end
     for (int i = 0; i < length - 4; i++) begin
       octets.push_back(8'($urandom));
     end
@@ -363,12 +369,14 @@ module release_latency_tb;
     frames_sent++;
   endtask
 
-  // Fragment sizes of a frame of at least 5 octets, small ones included so
-  // that first words also end frames
+  // Fragment sizes of a frame, small ones included so that first words also
+  // end frames
   function automatic void cut(int pieces, ref int sizes[$]);
     int size;
     int kind;
+    int length;
     sizes.delete();
+    length = 0;
     for (int i = 0; i < pieces; i++) begin
       kind = urange(0, 3);
       unique case (kind)
@@ -378,9 +386,13 @@ module release_latency_tb;
         default: size = urange(64, 200);
       endcase
       sizes.push_back(size);
+      length += size;
     end
-    if (pieces == 1 && sizes[0] < 5) begin
-      sizes[0] = 5;
+
+    // A frame holds its FCS and at least one octet before it, so a frame of
+    // small pieces is made up to that length in its last piece
+    if (length < FRAME_MINIMUM) begin
+      sizes[pieces - 1] += FRAME_MINIMUM - length;
     end
   endfunction
 
