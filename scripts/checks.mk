@@ -149,7 +149,7 @@ check-release-latency:
 	  $(LATENCY_BENCH) > $(CHECKS)/release_latency/build.log 2>&1 \
 	  || { tail -20 $(CHECKS)/release_latency/build.log; exit 1; }
 	@$(CHECKS)/release_latency/obj/release_latency_tb +verilator+error+limit+1000 > $(CHECKS)/release_latency/run.log 2>&1; status=$$?; \
-	  grep -hE 'releases|cycles:|contended by|LATENCY' $(CHECKS)/release_latency/run.log; \
+	  grep -hE 'releases|cycles:|not measured|LATENCY|BENCH FAIL' $(CHECKS)/release_latency/run.log; \
 	  grep -q 'LATENCY PASS' $(CHECKS)/release_latency/run.log && exit $$status; exit 1
 
 # ----------------------------------------------------------------------------

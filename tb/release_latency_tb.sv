@@ -2,6 +2,13 @@
 // release_latency_tb.sv
 // Release decision to first egress word, in core cycles
 // ============================================================================
+// The bench reads these signals inside the design, only to place each
+// release in its case: rel_read, rel_group, rel_index, ev_seq_high, ev_urgent
+// and ev_valid of the group state (the decision, its fragment and whether it
+// is an expiry), slot_write of the slot table (a commit in the decision
+// cycle), and issue, sel and sel_first of the release reader (the fragment's
+// first pair, and pairs of other groups issued after the landing). All else
+// is seen at the pins.
 module release_latency_tb;
 
   import bond_tb_pkg::*;
@@ -11,16 +18,13 @@ module release_latency_tb;
   // Requirement, in every run, contended releases included
   localparam int RELEASE_LIMIT = 6;
 
-  // Groups of the contended run: the one that expires, and one of those
-  // whose commits and release reads surround the prefetch of its expiry
-  localparam int EXPIRING_GROUP   = 4;
-  localparam int CONTENDING_GROUP = 5;
-  localparam int CONTENDED_TRIES  = 40;
-
-  // A decision is measured when the egress was idle and no other event
-  // reached the reader for this many cycles before it
-  localparam int QUIET_EGRESS = 8;
-  localparam int QUIET_EVENTS = 12;
+  // Groups of the expiry runs: the one that expires, and the one whose long
+  // fragment is on the egress at its expiry
+  localparam int EXPIRING_GROUP  = 4;
+  localparam int STREAMING_GROUP = 5;
+  localparam int COMMIT_TRIES    = 40;
+  localparam int STREAM_TRIES    = 12;
+  localparam int STREAM_OCTETS   = 400;
 
   // Shortest frame that send_frame builds: one octet and the FCS
   localparam int FRAME_MINIMUM = 5;
@@ -146,67 +150,177 @@ module release_latency_tb;
   // ==========================================================================
   // Latency measurement
   // ==========================================================================
-  // The decision is the cycle in which the release loop reads the slot. After
-  // a quiet spell the fragment's first word is the next egress word of its
-  // group, since the words of one group leave in order.
+  // The decision is the cycle of the release or expiry event. The first pair
+  // that its group then issues with the first-pair flag starts the fragment,
+  // and the next egress word of the group is its first word, since the words
+  // of one group leave in order.
+  //
+  // Each measured release falls in one case, for releases and expiries
+  // alike. It is behind pairs when words of another group left between its
+  // decision and its first word, because their pairs were then ahead of it at
+  // the packer. Otherwise it is a commit case when a commit was made in the
+  // decision cycle, and uncontended when neither holds.
+  // A release whose first pair waited while another group issued pairs after
+  // the landing waited for that group's turn, which the specification bounds
+  // apart from this path, so it is counted but not held to the limit.
+  typedef enum int {
+    RELEASE_UNCONTENDED,
+    RELEASE_AHEAD,
+    RELEASE_COMMIT,
+    EXPIRY_UNCONTENDED,
+    EXPIRY_AHEAD,
+    EXPIRY_COMMIT,
+    CASES
+  } latency_case_t;
+
+  localparam string CASE_NAME[CASES] = '{
+    "release, uncontended",
+    "release behind another group's pairs",
+    "release with a commit in its cycle",
+    "expiry, uncontended",
+    "expiry behind another group's pairs",
+    "expiry with a commit in its cycle"
+  };
+
+  // A group's earlier pairs have left the egress this long after their issue
+  localparam int OWN_DRAIN = 24;
+
+  // Misses printed for each case
+  localparam int MISSES_SHOWN = 5;
+
   longint cycle;
   longint last_word;
   longint last_event;
+  longint last_issue[16];
   longint decided[16];
   bit     watching[16];
+  bit     urgent[16];
+  bit     committed[16];
+  bit     issued[16];
+  bit     turn_wait[16];
+  int     ahead[16];
   bit     fills_word[int];
   int     short_fragments;
-  bit     phase_loss;
-  int     measured;
-  int     histogram[int];
-  int     worst;
+  int     backlog;
+  int     measured[CASES];
+  int     worst[CASES];
+  int     missed[CASES];
+  int     histogram[CASES][int];
+  int     waits[2];
+  int     wait_worst[2];
   int     over;
-  int     loss_measured;
-  int     loss_worst;
 
   initial begin
     cycle           = 0;
     last_word       = -100;
     last_event      = -100;
-    measured        = 0;
-    worst           = 0;
     over            = 0;
-    loss_measured   = 0;
-    loss_worst      = 0;
-    phase_loss      = 1'b0;
     short_fragments = 0;
+    backlog         = 0;
     for (int g = 0; g < 16; g++) begin
-      watching[g] = 1'b0;
+      watching[g]   = 1'b0;
+      last_issue[g] = -100;
     end
+    for (int c = 0; c < CASES; c++) begin
+      measured[c] = 0;
+      worst[c]    = 0;
+      missed[c]   = 0;
+    end
+    waits      = '{0, 0};
+    wait_worst = '{0, 0};
   end
 
+  // Internal signals
+  logic       decision;
+  logic [3:0] decision_group;
+  logic       decision_expiry;
+  logic [9:0] decision_seq_high;
+  logic [3:0] decision_index;
+  logic       event_any;
+  logic       commit_write;
+  logic       pair_issue;
+  logic [3:0] pair_group;
+  logic       pair_first;
+
+  assign decision          = dut.rel_read;
+  assign decision_group    = dut.rel_group;
+  assign decision_expiry   = dut.ev_urgent;
+  assign decision_seq_high = dut.ev_seq_high;
+  assign decision_index    = dut.rel_index;
+  assign event_any         = dut.ev_valid;
+  assign commit_write      = dut.slot_write;
+  assign pair_issue        = dut.u_release_reader.issue;
+  assign pair_group        = dut.u_release_reader.sel;
+  assign pair_first        = dut.u_release_reader.sel_first;
+
+  function automatic latency_case_t case_of(int group);
+    int base;
+    base = urgent[group] ? EXPIRY_UNCONTENDED : RELEASE_UNCONTENDED;
+    if (ahead[group] > 0) begin
+      return latency_case_t'(base + 1);
+    end
+    if (committed[group]) begin
+      return latency_case_t'(base + 2);
+    end
+    return latency_case_t'(base);
+  endfunction
+
   always @(posedge core_clk) begin
-    int latency;
+    int            latency;
+    latency_case_t kind;
     cycle++;
     if (checking) begin
+
+      // pair issue
+      if (pair_issue) begin
+        for (int g = 0; g < 16; g++) begin
+          if (watching[g] && !issued[g] && cycle > decided[g]) begin
+            if (pair_group == 4'(g)) begin
+              if (pair_first) begin
+                issued[g] = 1'b1;
+              end else begin
+                // Its own earlier fragment was still being read
+                watching[g] = 1'b0;
+                backlog++;
+              end
+            end else begin
+              turn_wait[g] = 1'b1;
+            end
+          end
+        end
+        last_issue[pair_group] = cycle;
+      end
+
+      // egress words
       if (eg_valid && eg_ready) begin
+        for (int g = 0; g < 16; g++) begin
+          if (watching[g] && eg_group != 4'(g)) begin
+            ahead[g]++;
+          end
+        end
         if (watching[eg_group]) begin
           watching[eg_group] = 1'b0;
           latency = int'(cycle - decided[eg_group]);
-          if (phase_loss) begin
-            loss_measured++;
-            if (latency > loss_worst) begin
-              loss_worst = latency;
-            end
-            if (latency > RELEASE_LIMIT) begin
-              $error("group %0d: first word %0d cycles after its release decision in the loss run (limit %0d)",
-                     eg_group, latency, RELEASE_LIMIT);
-              over++;
+          if (!issued[eg_group]) begin
+            backlog++;
+          end else if (turn_wait[eg_group]) begin
+            waits[urgent[eg_group]]++;
+            if (latency > wait_worst[urgent[eg_group]]) begin
+              wait_worst[urgent[eg_group]] = latency;
             end
           end else begin
-            measured++;
-            histogram[latency] = histogram.exists(latency) ? histogram[latency] + 1 : 1;
-            if (latency > worst) begin
-              worst = latency;
+            kind = case_of(eg_group);
+            measured[kind]++;
+            histogram[kind][latency] = histogram[kind].exists(latency) ? histogram[kind][latency] + 1 : 1;
+            if (latency > worst[kind]) begin
+              worst[kind] = latency;
             end
             if (latency > RELEASE_LIMIT) begin
-              $error("group %0d: first word %0d cycles after its release decision (limit %0d)",
-                     eg_group, latency, RELEASE_LIMIT);
+              if (missed[kind] < MISSES_SHOWN || $test$plusargs("all_misses")) begin
+                $display("LATENCY MISS group %0d: %0s, first word %0d cycles after the decision at cycle %0d, %0d words of other groups ahead (limit %0d)",
+                         eg_group, CASE_NAME[kind], latency, decided[eg_group], ahead[eg_group], RELEASE_LIMIT);
+              end
+              missed[kind]++;
               over++;
             end
           end
@@ -216,92 +330,49 @@ module release_latency_tb;
         end
         last_word = cycle;
       end
-      // A fragment whose bytes end inside a word that the frame goes on to
-      // fill can only leave with the next fragment, so it is not measured
-      if (dut.rel_read && !watching[dut.rel_group] && !phase_contended &&
-          cycle - last_word > QUIET_EGRESS && cycle - last_event > QUIET_EVENTS) begin
-        if (fills_word[fragment_key(dut.rel_group, {dut.ev_seq_high, dut.rel_index})]) begin
-          watching[dut.rel_group] = 1'b1;
-          decided[dut.rel_group]  = cycle;
-        end else begin
+
+      // release decisions
+      if (decision) begin
+        // A fragment whose bytes end inside a word that the frame goes on
+        // to fill can only leave with the next fragment, so it is not measured
+        if (!fills_word[fragment_key(decision_group, {decision_seq_high, decision_index})]) begin
           short_fragments++;
+        end else if (watching[decision_group] || cycle - last_issue[decision_group] <= OWN_DRAIN) begin
+          backlog++;
+        end else begin
+          watching[decision_group]  = 1'b1;
+          decided[decision_group]   = cycle;
+          urgent[decision_group]    = decision_expiry;
+          committed[decision_group] = commit_write;
+          issued[decision_group]    = 1'b0;
+          turn_wait[decision_group] = 1'b0;
+          ahead[decision_group]     = 0;
         end
       end
-      if (dut.ev_valid) begin
+      if (event_any) begin
         last_event = cycle;
       end
     end
   end
 
   // ==========================================================================
-  // Contended prefetch
+  // Expiry timing
   // ==========================================================================
-  // The prefetch of an expiry loses the slot table's port to a commit or to
-  // another group's release read in its cycle. Each expiry of the expiring
-  // group is measured from its release decision to its first word.
-  bit     phase_contended;
-  longint prefetch_cycle;
-  bit     prefetch_lost;
-  string  prefetch_taker;
-  longint burst_first;
-  longint burst_last;
-  longint expiry_decided;
-  bit     expiry_watching;
-  bit     expiry_contended;
-  string  expiry_taker;
-  int     contended_measured;
-  int     contended_worst;
-  int     uncontended_measured;
-  int     uncontended_worst;
-
-  initial begin
-    phase_contended      = 1'b0;
-    prefetch_lost        = 1'b0;
-    expiry_watching      = 1'b0;
-    contended_measured   = 0;
-    contended_worst      = 0;
-    uncontended_measured = 0;
-    uncontended_worst    = 0;
-  end
+  // The streaming run places the expiring group's decision inside another
+  // group's long fragment on the egress. Each try records where both fell,
+  // so that the next try can move its expiry.
+  longint expiry_cycle;
+  longint stream_first;
+  longint stream_last;
 
   always @(posedge core_clk) begin
-    int latency;
-    if (checking && phase_contended) begin
-      if (dut.pf_read && dut.pf_group == 4'(EXPIRING_GROUP)) begin
-        prefetch_cycle = cycle;
-        prefetch_lost  = !dut.slot_prefetch;
-        prefetch_taker = dut.rel_read ? $sformatf("release read of group %0d", dut.rel_group) :
-                         dut.slot_write ? $sformatf("commit of group %0d", dut.slot_waddr[7:4]) : "none";
+    if (checking) begin
+      if (decision && decision_expiry && decision_group == 4'(EXPIRING_GROUP)) begin
+        expiry_cycle = cycle;
       end
-      if (dut.slot_write && dut.slot_waddr[7:4] != 4'(EXPIRING_GROUP)) begin
-        burst_first = (burst_first == 0) ? cycle : burst_first;
-        burst_last  = cycle;
-      end
-      if (dut.rel_read && dut.ev_urgent && dut.rel_group == 4'(EXPIRING_GROUP)) begin
-        expiry_decided   = cycle;
-        expiry_watching  = 1'b1;
-        expiry_contended = prefetch_lost;
-        expiry_taker     = $sformatf("%0s %0d cycles before the decision", prefetch_taker, cycle - prefetch_cycle);
-        prefetch_lost    = 1'b0;
-      end
-      if (eg_valid && eg_ready && eg_group == 4'(EXPIRING_GROUP) && expiry_watching) begin
-        expiry_watching = 1'b0;
-        latency         = int'(cycle - expiry_decided);
-        if (expiry_contended) begin
-          contended_measured++;
-          contended_worst = (latency > contended_worst) ? latency : contended_worst;
-        end else begin
-          uncontended_measured++;
-          uncontended_worst = (latency > uncontended_worst) ? latency : uncontended_worst;
-        end
-        $display("group %0d: expiry release, prefetch %0s, first word %0d cycles after the decision",
-                 EXPIRING_GROUP, expiry_contended ? {"contended by the ", expiry_taker} : "uncontended", latency);
-        if (latency > RELEASE_LIMIT) begin
-          $error("group %0d: first word %0d cycles after its release decision after an expiry, prefetch %0s (limit %0d)",
-                 EXPIRING_GROUP, latency, expiry_contended ? {"contended by the ", expiry_taker} : "uncontended",
-                 RELEASE_LIMIT);
-          over++;
-        end
+      if (eg_valid && eg_ready && eg_group == 4'(STREAMING_GROUP)) begin
+        stream_first = (stream_first == 0) ? cycle : stream_first;
+        stream_last  = cycle;
       end
     end
   end
@@ -501,7 +572,6 @@ module release_latency_tb;
     sizes = '{40};
     send_frame(4, sizes, 1, 3, 1, 3);
     wait_quiet(40000);
-    phase_loss = 1'b1;
     for (int f = 0; f < 6; f++) begin
       cut(urange(1, 2), sizes);
       send_frame(4, sizes, 1, 3, 1, 3, 1'b0);
@@ -512,68 +582,108 @@ module release_latency_tb;
       wait_quiet(40000);
       cycles(SHORT_TIMEOUT + 200);
     end
-    phase_loss = 1'b0;
 
-    // Contended prefetch. The expiring group's timer starts with the commit
-    // of its later frame. Short frames of five other groups on every other
-    // mapped line then commit and release around its expiry, so that its
-    // prefetch meets a commit or a release read. The commits move in steps
-    // of a codeword on their lines, so the loss timeout is stepped by one
-    // cycle a try to move the prefetch across them.
-    phase_contended = 1'b1;
+    // Expiries beside commits. The expiring group's timer starts with the
+    // commit of its later frame. Short frames of five other groups on every
+    // other mapped line then commit and release around its expiry. The
+    // commits move in steps of a codeword on their lines, so the loss
+    // timeout is stepped by one cycle a try to move the expiry across them.
+    for (int tries = 0; tries < COMMIT_TRIES && (measured[EXPIRY_COMMIT] < 3 || tries < 6); tries++) begin
+      expiry_cycle = 0;
+      u_reg.write(REG_LOSS_TIMEOUT, SHORT_TIMEOUT + tries);
+      sizes = '{24};
+      send_frame(EXPIRING_GROUP, sizes, 1, 3, 1, 3, 1'b0);
+      sizes = '{40};
+      send_frame(EXPIRING_GROUP, sizes, 3, 4, 3, 4);
+      cycles(SHORT_TIMEOUT - 120);
+      sizes = '{5};
+      repeat (6) begin
+        send_frame(0, sizes, 0, 0, 0, 0);
+        send_frame(1, sizes, 0, 1, 0, 1);
+        send_frame(1, sizes, 1, 1, 1, 1);
+        send_frame(2, sizes, 0, 2, 0, 2);
+        send_frame(2, sizes, 1, 2, 1, 2);
+        send_frame(3, sizes, 2, 0, 2, 0);
+        send_frame(STREAMING_GROUP, sizes, 3, 3, 3, 3);
+      end
+      wait_quiet(40000);
+      cycles(SHORT_TIMEOUT + 200);
+      $display("commit try %0d: expiry at cycle %0d", tries, expiry_cycle);
+    end
+
+    // Expiries while another group streams. A long fragment of the
+    // streaming group and the expiring group's frames start together, the
+    // latter after a delay. The first try sets the delay, which moves the
+    // expiry only in steps of a codeword on its line, and the later tries
+    // step the loss timeout so that the expiry falls a little further into
+    // the long fragment on the egress each time.
     begin
-      int tries;
-      tries = 0;
-      while (tries < CONTENDED_TRIES && (contended_measured < 3 || tries < 6)) begin
-        prefetch_cycle = 0;
-        burst_first    = 0;
-        burst_last     = 0;
-        u_reg.write(REG_LOSS_TIMEOUT, SHORT_TIMEOUT + tries);
+      longint start;
+      longint delay;
+      longint timeout;
+      longint target;
+      delay   = 0;
+      timeout = SHORT_TIMEOUT;
+      for (int tries = 0; tries < STREAM_TRIES; tries++) begin
+        expiry_cycle = 0;
+        stream_first = 0;
+        stream_last  = 0;
+        u_reg.write(REG_LOSS_TIMEOUT, 32'(timeout));
+        start = cycle;
+        sizes = '{STREAM_OCTETS};
+        send_frame(STREAMING_GROUP, sizes, 3, 3, 3, 3);
+        cycles(int'(delay));
         sizes = '{24};
         send_frame(EXPIRING_GROUP, sizes, 1, 3, 1, 3, 1'b0);
         sizes = '{40};
         send_frame(EXPIRING_GROUP, sizes, 3, 4, 3, 4);
-        cycles(SHORT_TIMEOUT - 120);
-        sizes = '{5};
-        repeat (6) begin
-          send_frame(0, sizes, 0, 0, 0, 0);
-          send_frame(1, sizes, 0, 1, 0, 1);
-          send_frame(1, sizes, 1, 1, 1, 1);
-          send_frame(2, sizes, 0, 2, 0, 2);
-          send_frame(2, sizes, 1, 2, 1, 2);
-          send_frame(3, sizes, 2, 0, 2, 0);
-          send_frame(CONTENDING_GROUP, sizes, 3, 3, 3, 3);
-        end
         wait_quiet(40000);
-        cycles(SHORT_TIMEOUT + 200);
-        $display("contended try %0d: prefetch at cycle %0d, other commits from %0d to %0d", tries, prefetch_cycle,
-                 burst_first, burst_last);
-        tries++;
+        cycles(int'(timeout) + 200);
+        $display("streaming try %0d: delay %0d, timeout %0d, expiry at %0d, group %0d on the egress from %0d to %0d (cycles from the start)",
+                 tries, delay, timeout, expiry_cycle - start, STREAMING_GROUP, stream_first - start,
+                 stream_last - start);
+        if (expiry_cycle > 0 && stream_first > 0) begin
+          target = stream_first + 4 + (tries * 9) % (STREAM_OCTETS / 5);
+          if (tries == 0) begin
+            delay = (target > expiry_cycle) ? target - expiry_cycle : 0;
+          end else begin
+            timeout = timeout + target - expiry_cycle;
+            timeout = (timeout < 20) ? 20 : timeout;
+          end
+        end
       end
     end
-    phase_contended = 1'b0;
 
     // verdict
-    $display("frames sent %0d, releases measured %0d, worst %0d cycles (limit %0d)",
-             frames_sent, measured, worst, RELEASE_LIMIT);
-    foreach (histogram[latency]) begin
-      $display("  %0d cycles: %0d releases", latency, histogram[latency]);
+    $display("frames sent %0d", frames_sent);
+    for (int c = 0; c < CASES; c++) begin
+      $display("%0s: releases measured %0d, worst %0d cycles, over the limit %0d (limit %0d)",
+               CASE_NAME[c], measured[c], worst[c], missed[c], RELEASE_LIMIT);
+      foreach (histogram[c][latency]) begin
+        $display("  %0d cycles: %0d releases", latency, histogram[c][latency]);
+      end
     end
-    $display("releases in the loss run measured %0d, worst %0d cycles (limit %0d)",
-             loss_measured, loss_worst, RELEASE_LIMIT);
-    $display("expiry releases with a contended prefetch measured %0d, worst %0d cycles (limit %0d)",
-             contended_measured, contended_worst, RELEASE_LIMIT);
-    $display("expiry releases with an uncontended prefetch measured %0d, worst %0d cycles (limit %0d)",
-             uncontended_measured, uncontended_worst, RELEASE_LIMIT);
-    $display("fragments too short to fill a word, not measured: %0d", short_fragments);
-    if (contended_measured == 0) begin
-      tb_fail("no expiry release with a contended prefetch was made");
+    $display("releases that waited for another group's turn, not held to the limit: %0d releases, worst %0d cycles; %0d expiries, worst %0d cycles",
+             waits[0], wait_worst[0], waits[1], wait_worst[1]);
+    $display("not measured: %0d fragments too short to fill a word, %0d behind their group's own words",
+             short_fragments, backlog);
+    if (measured[RELEASE_UNCONTENDED] < 40) begin
+      tb_fail($sformatf("only %0d uncontended releases could be measured", measured[RELEASE_UNCONTENDED]));
     end
-    if (measured < 40) begin
-      tb_fail($sformatf("only %0d releases could be measured", measured));
+    for (int c = 0; c < CASES; c++) begin
+      if (c != RELEASE_UNCONTENDED && measured[c] == 0) begin
+        tb_fail($sformatf("no release of the case %0s was made", CASE_NAME[c]));
+      end
     end
     if (over > 0 || fail_count > 0) begin
-      $fatal(1, "LATENCY FAIL: %0d releases over the limit, %0d other failures", over, fail_count);
+      string cases;
+      cases = "";
+      for (int c = 0; c < CASES; c++) begin
+        if (missed[c] > 0) begin
+          cases = {cases, (cases == "") ? "" : ", ", $sformatf("%0s %0d", CASE_NAME[c], missed[c])};
+        end
+      end
+      $fatal(1, "LATENCY FAIL: %0d releases over the limit (%0s), %0d other failures", over, cases, fail_count);
     end
     $display("LATENCY PASS");
     $finish;
