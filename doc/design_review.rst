@@ -393,11 +393,19 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - ``make check-flow-control``
    * - T21
      - The requirements ask for a released fragment's first word within 6
-       core cycles, with no exemption for contention. The release after an
-       expiry takes 7 when a commit or another group's release read takes
-       the slot table's port in the cycle of the prefetch, as section 5.2
-       states. The check's contended run met it 3 times in 34 expiries,
-       each time a release read of another group, and took 7 cycles.
-     - serious
-     - RTL change, pending.
-     - ``make check-release-latency`` (expiries with a contended prefetch)
+       core cycles, with no exemption for contention. With one copy of the
+       last slot entry in the reader, a release whose entry was not in the
+       copy read it from the slot table and took 7 cycles (46 of 151
+       releases in ``workload``), and so did a release after an expiry
+       whose prefetch lost the slot table's port.
+     - serious, open
+     - Partly fixed. Every group holds its expected slot entry in registers,
+       so a release never reads the slot table and an expiry's read always
+       takes the port (commit b7c13cc). Uncontended releases and expiries
+       take 6 cycles (485 and 40 measured). A release or expiry decided
+       while pairs of another group are ahead of it at the packer still
+       takes up to 9 and 10 cycles (246 of 548 and 10 of 16 over 6),
+       because the egress carries one word a cycle. Meeting 6 there needs
+       the decision paced to the packer, which was not made.
+     - ``make check-release-latency`` (cases by what is ahead of the
+       release)
