@@ -13,13 +13,38 @@ Upstream PTM Bonding Engine: Integration Notes
 
 The engine is delivered as one hard block, ``bond_engine``, which contains
 four placed copies of the partition ``bond_port``. The chip sees only the
-ports of ``bond_engine``. Its outline is a rectangle of about 2.2:1, at the
-time of writing 4442.88 x 1999.62 um (layout r18 in the run records), with
-the four partitions along the south edge.
+ports of ``bond_engine``. The hand-off layouts are partition layout r13 and
+top layout r18, both on the frozen RTL. Every figure in this document comes
+from one of the runs listed below, and names its run by the short name in
+the first column.
+
+==============  ===============  ============================================================
+Run             Layout           Content and result
+==============  ===============  ============================================================
+partition run   bond_port r13    Full sign-off run, sources of commit 1b68a23. Signed off,
+                                 29 checks passed.
+top run         bond_engine r18  Full sign-off run, sources of commit 1b68a23. 27 checks
+                                 passed, timing, IR, power and clocks among them. DRC found
+                                 0 violations, but its check failed on a stale pending row.
+                                 Mutants, levels and record are open.
+top rerun       bond_engine r18  Full sign-off run at commit fad3b49, still running when this
+                                 was written. Its timing and IR items so far give the same
+                                 figures as the top run.
+checks run      r13 and r18      The project's floorplan, clock, reset, flat timing and scan
+                                 flush checks at commit b254a01 (run record r15).
+==============  ===============  ============================================================
+
+The repository's current RTL is newer than the frozen one. It carries the
+changes of review rows T13 (the release reader's rotation) and T21 (the
+per-group entry registers of the release path) and the timing fixes of
+run records r17 and r19. Those changes are all in the top, and the
+partition's RTL is unchanged. The current RTL is not signed off, so the
+figures handed over here are those of layouts r13 and r18.
 
 The views below are built by ``make views`` from the routed databases into
 ``build/views/bond_engine/`` and, for the partition, ``build/views/bond_port/``.
-None of them is kept in the repository.
+None of them is kept in the repository, and they must be built from the
+databases of layouts r13 and r18.
 
 =====================  ======================================================
 View                   File in ``build/views/bond_engine/``
@@ -37,9 +62,11 @@ SDC                    ``bond_engine_{func,shift}.sdc``
 Each SDC is written from ``constraints/bond_engine.sdc`` on the extracted
 layout with its mode set, so it stands alone. Its port budgets name the
 register that was nearest the mean clock arrival at the slow and fast
-corners, and it must be written again after any change to the layout. The
-Liberty views are written one corner at a time from the functional SDC
-without its input drivers, and hold the functional mode only. The SPEF files differ from
+corners, and it must be written again after any change to the layout. Note
+that an SDC written from the current constraints carries the reset bounds
+of section 7.2, not those that r18 was signed off with. The Liberty views
+are written one corner at a time from the functional SDC without its input
+drivers, and hold the functional mode only. The SPEF files differ from
 nominal in capacitance alone (12%), as the flow's timing reads them.
 
 ``make check-views-bond_engine`` reads the views back into a timing session
@@ -48,66 +75,366 @@ layout r18 the 116 DSP pins on the south edge reach 0.5 um below the die,
 since their Metal4 shapes are centred on the edge. The GDS and the LEF
 therefore extend to y = -0.5 um, and that check fails on it.
 
-2 Pins and Floorplan
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The outlines are listed below, as the top run and the partition run
+measured them. The four partitions sit in a row along the south edge of the
+top, at y = 45.36 um and x = 30.24, 1133.28, 2236.32 and 3339.36 um, with
+channels of 29.76 um between them.
+
+===========  ======  ==========================  ==========================  ===========
+Block        Layout  Die (um)                    Core (um)                   Die area
+===========  ======  ==========================  ==========================  ===========
+bond_engine  r18     4442.88 x 1999.62           4382.40 x 1939.14           8.884 mm2
+bond_port    r13     1073.28 x 1081.08           1065.60 x 1073.52           1.160 mm2
+===========  ======  ==========================  ==========================  ===========
+
+2.2 Pin Map
+-----------
+
+Every signal pin of the top is on Metal4, 0.2 um wide, at a pitch of at
+least 0.96 um. The north pins lie inside the die, and the south pins are
+centred on the edge (section 1). The pin groups of layout r18 are listed
+below, taken from the PINS section of its final DEF. The x range is that of
+the pin centres.
+
+======================  =====  =====  ============================  =============
+Group                   Side   Pins   Ports                         x (um)
+======================  =====  =====  ============================  =============
+Egress                  north  43     ``eg_*``                      2120.6-2161.0
+Clock, reset and mode   north  5      ``core_clk``, ``core_rst_n``  2193.6-2258.9
+                                      ``scan_clk``, ``scan_en``
+                                      ``test_mode``
+Scan                    north  20     ``scan_in``, ``scan_out``     2171.5-2271.4
+Register port           north  79     ``reg_*``                     2281.9-2402.9
+DSP port 0              south  29     ``dsp0_*``                    507.4-626.4
+DSP port 1              south  29     ``dsp1_*``                    1610.4-1729.4
+DSP port 2              south  29     ``dsp2_*``                    2713.4-2832.5
+DSP port 3              south  29     ``dsp3_*``                    3816.5-3935.5
+======================  =====  =====  ============================  =============
+
+The north edge holds 147 signal pins and the south edge 116. Each DSP
+group holds the clock, the reset, 16 data, 4 line, the valid and 6
+``dspN_xoff`` pins, in line with its partition's own DSP pins, so that
+each DSP chip's bus runs straight from its pads into its partition. The
+checks run confirms these sides (147 north, 116 south, and 144 north and
+29 south on the partition). The ports and their timing are in
+*Upstream PTM Bonding Engine: Ports and Registers*, sections 1 and 4.
+
+Signal routing inside the block uses Metal1 to TopMetal1 in the top and
+Metal1 to Metal5 in the partitions. TopMetal2 carries the block's supply
+straps over the whole die and must not be used for chip signals over it.
+
+3 Clocks
+========
+
+``core_clk`` (141.312 MHz) enters at the middle of the north edge and must
+come from the card's synthesizer with its own low-skew source. Each
+``dspN_clk`` (70.656 MHz) is the forwarded clock of DSP chip N, enters in
+its port's south group and may stop at any time. The block detects a stop
+within 16 core cycles. ``scan_clk`` (25 MHz) is used only in scan shift.
+
+The measured trees are listed below. The flat figures come from the clock
+report of the checks run, which times the top with the partitions'
+netlists and the flow's extraction. The limits are those of
+*Upstream PTM Bonding Engine: Design Specification*, sections 6.3 and 6.4.
+
+============  ======  ======  ================  =========  =========================
+Clock         Corner  Sinks   Insertion (ns)    Skew (ns)  Limits (skew, insertion)
+============  ======  ======  ================  =========  =========================
+core_clk      slow    19946   3.128-3.440       0.312      0.6, 5.1
+core_clk      typ     19946   1.996-2.214       0.218      0.6, 5.1
+core_clk      fast    19946   1.363-1.541       0.178      0.6, 5.1
+dspN_clk      slow    1854    2.394-2.492       0.097      0.6, 3.5
+dspN_clk      typ     1854    1.517-1.594       0.076      0.6, 3.5
+dspN_clk      fast    1854    1.033-1.097       0.063      0.6, 3.5
+============  ======  ======  ================  =========  =========================
+
+The ``core_clk`` sinks are those of all five blocks, the SRAM clock pins
+included. The four DSP trees agree within 1 ps. In the top run, the top's
+own 11364 registers see ``core_clk`` at 2.943 to 3.259 ns (mean 3.060 ns)
+at the slow corner and 1.278 to 1.447 ns (mean 1.341 ns) at the fast
+corner. The partition run gives 1.213 to 1.273 ns for the partition's core
+side and 2.169 to 2.254 ns for its DSP side at the slow corner, counted
+from the partition's pins. The egress and register budgets of section 7
+are taken at the top's mean arrival. The chip's registers on those ports
+must be clocked at that arrival, or the difference comes out of the
+budgets of section 8.
+
+4 Resets
+========
+
+All resets are asynchronous and active low. Their effects are given in
+*Upstream PTM Bonding Engine: Design Specification*, section 4, and the
+behaviour at the ports in *Upstream PTM Bonding Engine: Ports and
+Registers*, section 6. Each reset alone does the following.
+
+* ``core_rst_n`` resets the whole block, every partition's core and DSP
+  sides included. No line is mapped and no group is enabled afterwards.
+* ``dspN_rst_n`` resets port N's datapath on both clocks, and the top drops
+  port N's open assemblies. The port's counters and line enables are kept,
+  and the other ports carry on. It may be
+  asserted while ``dspN_clk`` is stopped.
+* A stop of ``dspN_clk`` acts as ``dspN_rst_n`` from its detection, and the
+  DSP side stays in reset until the clock runs again.
+
+Each block synchronizes its own resets with two stages. ``dspN_rst_n`` is
+synchronized to ``core_clk`` and has no asynchronous assertion, so
+``core_clk`` must run for a port reset to take effect. The core side is
+cleared first, and only then is the DSP side reset asynchronously. The DSP
+side is released through a two-stage ``dspN_clk`` synchronizer once the pin
+is high again and the clock runs. In ``test_mode`` every synchronizer is
+bypassed by its raw pin.
+
+The timing of the raw resets is given in section 7.2. The chip's own route
+to the reset pins is outside the block's timing.
+
+5 Scan and Test Mode
 ====================
 
-The DSP pins of each partition lie on the south edge of the block, in line
-with that partition, so that each DSP chip's bus runs straight from its pads
-into its partition. Egress, the register port, the core clock and reset and
-the test pins lie on the north edge. The pin list and every port's timing are
-in the interface description, sections 2 and 3.
+The block has full scan with muxed scan flops in ten chains, each with its
+own ``scan_in`` and ``scan_out`` port. No chain mixes clock domains. The
+chains of layouts r13 and r18 are listed below, as the checks run traced
+them from each ``scan_in`` to its ``scan_out``. Their lengths add up to the
+register counts of the partition run (3993) and the top run (11364).
 
-Signal routing inside the block uses Metal1 to TopMetal1. TopMetal2 carries
-the chip's power over the whole block and must not be used for chip signals
-over it.
+==============  ============  ============  ==============
+Chain           Block         Clock         Scan flops
+==============  ============  ============  ==============
+2N              partition N   ``core_clk``  2141
+2N + 1          partition N   ``dspN_clk``  1852
+8               top           ``core_clk``  5682
+9               top           ``core_clk``  5682
+==============  ============  ============  ==============
 
-3 Clocks and Resets
-===================
+Chains 0 to 7 reach the partitions through buffers in the top. The block
+holds 27,336 scan flops in all. ``scan_en`` high selects shift and switches
+every clock root to ``scan_clk``, and ``test_mode`` high bypasses the reset
+synchronizers. Shift is timed at 40 ns with both pins high, and the checks
+run's scan flush passes on all ten chains of the final netlists. Capture
+uses the functional clocks and is not a signed-off mode.
 
-``core_clk`` (141.312 MHz) enters mid-north and must come from the card's
-synthesizer with its own low-skew source; the block's tree balances all five
-blocks within 0.6 ns, with an insertion delay from the pin within 5.1 ns.
-Each ``dspN_clk`` (70.656 MHz) is the forwarded clock of DSP chip N and may
-stop at any time; the block detects a stop within 16 core cycles. ``scan_clk``
-is used only in scan shift.
-
-All resets are asynchronous and active low. ``core_rst_n`` resets the whole
-block. Each ``dspN_rst_n`` resets port N's datapath on both clocks and may be
-asserted while the other ports carry traffic, also with ``dspN_clk`` stopped.
-The specification, section 4, gives what each reset does.
-
-An assertion reaches every synchronizer within 7.0765 ns of the block's
-reset pin. The chip adds its own route to the pin, and the block's timing
-does not cover it. In scan shift the resets reach every register directly
-and are timed like the other pins, changing from 0 to 10 ns after a
-``scan_clk`` edge at the block's pins (specification, section 6.5).
-
-4 Test
-======
-
-The block has full scan with muxed scan flops in ten chains, two per
-partition (core clock and DSP clock) and two in the top, each with its own
-``scan_in`` and ``scan_out`` port. ``scan_en`` selects shift and switches
-every clock root to ``scan_clk``; ``test_mode`` bypasses the reset
-synchronizers. Shift is timed at 40 ns. Capture uses the functional clocks
-and is not a signed-off mode.
-
-5 Power
+6 Power
 =======
 
-There is one 1.2 V supply, ``VDD`` and ``VSS``; the SRAM arrays take ``VDD``.
-The block's grid ends in TopMetal2 straps, which the chip grid must join. The
-static IR-drop budget of 3% per rail is shared: 1.5% inside each partition and
-1.5% in the top's own grid.
+6.1 Grid and Pins
+-----------------
 
-6 Limits
+There is one 1.2 V supply, ``VDD`` and ``VSS``, and the SRAM arrays take
+``VDD``. A partition has Metal1 rails, Metal5 straps across its SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are its supply pins. The
+top adds Metal1 rails, Metal5 straps over its SRAMs, TopMetal1 straps, a
+TopMetal1 and TopMetal2 ring, and TopMetal2 straps over the whole die that
+join the partitions' TopMetal1 pins. The supply pins are listed below, from
+the final DEFs.
+
+===========  ======  =========  ======================================================
+Block        Rail    Layer      Pin shapes
+===========  ======  =========  ======================================================
+bond_engine  VDD     TopMetal2  25 horizontal straps of 4.0 um at 75.6 um pitch,
+                                2 ring sides of 5.0 um, 27 shapes
+bond_engine  VSS     TopMetal2  26 straps of 4.0 um, 2 ring sides of 5.0 um, 28 shapes
+bond_port    VDD     TopMetal1  14 vertical straps of 2.2 um at 75.6 um pitch over
+                                the full height, 42 shapes
+bond_port    VSS     TopMetal1  14 straps as VDD, offset by 37.8 um, 42 shapes
+===========  ======  =========  ======================================================
+
+The chip's grid must join the top's TopMetal2 straps. The drop in the
+chip's grid and package up to those pins is outside the block's budget.
+
+6.2 IR Drop and Power
+---------------------
+
+Static IR drop is limited to 3% per rail, split as 1.5% in each partition
+and 1.5% in the top (*Upstream PTM Bonding Engine: Design Specification*,
+section 9). The measured drops are listed below. They are static figures
+with ideal supplies at the block's own supply pins, and the power behind
+them is the estimate given after the table.
+
+===========  ======  ==============  ====  ==================  ============  ===========
+Block        Layout  Run             Rail  Drop                Of the 1.5%   Of the 3%
+                                                               share         limit
+===========  ======  ==============  ====  ==================  ============  ===========
+bond_engine  r18     top run         VDD   0.199% (2.38 mV)    13%           6.6%
+bond_engine  r18     top run         VSS   0.120% (1.44 mV)    8.0%          4.0%
+bond_port    r13     partition run   VDD   0.111% (1.33 mV)    7.4%          3.7%
+bond_port    r13     partition run   VSS   0.112% (1.35 mV)    7.5%          3.7%
+===========  ======  ==============  ====  ==================  ============  ===========
+
+The drops of the two levels add, to 0.31% on VDD and 0.23% on VSS, about a
+tenth of the 3% limit. The top rerun's IR step gives the same 0.20% and
+0.12%.
+
+Power is estimated at the typical corner (1.20 V, 25 C) from the activity
+of the workload run (105 us), which runs without cell delays and so leaves
+out glitch power. The partition takes 28.08 mW (partition run), of which
+10.36 mW is clock power. The block takes 170.6 mW (top run), which counts
+each partition at its own 28.08 mW, so the top's own logic and SRAMs take
+about 58.3 mW. At 1.2 V the block draws about 142 mA.
+
+7 Timing Constraints
+====================
+
+7.1 Modes and Port Budgets
+--------------------------
+
+Each level's constraints define two modes, set by ``BOND_MODE``. Both set
+derates of 0.95 and 1.05 on cells and nets, drive every input from
+``sg13g2_buf_4``, load every output with 10 fF and limit fanout to 8. The
+functional mode defines ``core_clk`` at 7.0765 ns and each ``dspN_clk`` at
+14.153 ns with 3% setup and 50 ps hold uncertainty, and holds ``scan_en``
+and ``test_mode`` at 0. The shift mode defines ``scan_clk`` at 40 ns with
+1.2 ns setup uncertainty, holds ``scan_en`` and ``test_mode`` at 1 and the
+DSP clocks at 0, and times every port on ``scan_clk``. The port budgets of
+the top's functional mode are listed below, with the worst slack at the
+pins in the top run over the slow and fast corners.
+
+====================================  ================  ===========  ============  ==========  ==========
+Ports                                 Reference         Input delay  Output delay  Setup       Hold
+                                                        max / min    max / min     slack (ns)  slack (ns)
+====================================  ================  ===========  ============  ==========  ==========
+``dspN_data``, ``_line``, ``_valid``  ``dspN_clk`` at   9.2 / 2.0                  +3.577      +1.184
+                                      the pin
+``dspN_xoff``                         as above                       9.2 / 0.0     +1.324      +1.139
+``eg_ready``                          ``core_clk`` at   3.2 / 0.0                  +0.565      n/a
+                                      mean arrival
+``eg_*`` outputs                      as above                       3.2 / 0.0     +1.686      +0.400
+``reg_*`` inputs                      as above          3.5 / 0.0                  +0.792      +0.171
+``reg_ack``, ``reg_rdata``            as above                       3.5 / 0.0     +1.107      +0.401
+``scan_in``, ``scan_out`` in func     chain's clock at  2.0 / 0.0    2.0 / 0.0     +1.097      +0.299
+                                      mean arrival      or 5.5 / 0   or 5.5 / 0
+====================================  ================  ===========  ============  ==========  ==========
+
+The scan ports take 2.0 ns on the core chains and 5.5 ns on the DSP
+chains. In shift every scan and functional port of the top has 10 ns at
+each end, and 14 ns at a partition pin. The partition's own functional budgets are
+3.5 ns on its link and configuration ports and 9.4 ns on ``dsp_xoff``,
+which keeps 0.2 ns for the top's clock and data wires between the die edge
+and the partition. The partition run counts 12 timing exceptions and the
+top run 9.
+
+The worst slacks of each level are listed below, from the partition run
+and the top run. The top is timed on the partitions' Liberty views.
+
+===========  ======  =====  ===================  =================
+Block        Layout  Mode   Setup, slow (ns)     Hold, fast (ns)
+===========  ======  =====  ===================  =================
+bond_engine  r18     func   +0.072               +0.101
+bond_engine  r18     shift  +1.352               +0.102
+bond_port    r13     func   +0.822               +0.103
+bond_port    r13     shift  +1.907               +0.117
+===========  ======  =====  ===================  =================
+
+7.2 Reset Timing
+----------------
+
+The constraints that r13 and r18 were signed off with (commit 1b68a23)
+bound every raw reset at each level to one core period from that level's
+own pins, in both modes, and cut hold from them. The current constraints
+split the functional bound at the partition pin, 4.0 ns for the top's
+route and 3.0 ns behind the partition pin, and time the resets in shift as
+inputs on ``scan_clk`` (0 to 10 ns at the top's pins, 0 to 14 ns at a
+partition pin). *Upstream PTM Bonding Engine: Design Specification*,
+section 6.5, derives both. The paths of the signed-off layouts are listed
+below at the slow corner, as the top run and the partition run time them.
+The time used is the arrival at the partition pin for the top's route, and
+the arrival plus the recovery or setup time for a synchronizer.
+
+=========  ======  ===============================================  ==========  =======
+Share      Layout  Path                                             Used (ns)   Bound
+=========  ======  ===============================================  ==========  =======
+Top        r18     ``core_rst_n`` to ``u_port0/core_rst_n``         2.846       4.0 ns
+Top        r18     ``core_rst_n`` to the top's synchronizer         3.291       7.0765
+Partition  r13     ``core_rst_n`` to its synchronizers, recovery    0.665       3.0 ns
+Partition  r13     ``dsp_rst_n`` to its ``core_clk`` synchronizer,  1.394       3.0 ns
+                   setup
+=========  ======  ===============================================  ==========  =======
+
+The top's ``dspN_rst_n`` routes keep at least 6.605 ns of the one-period
+bound at the partition pins. ``core_rst_n`` therefore reaches the last
+synchronizer within 2.846 + 0.665 = 3.51 ns, inside one core period and
+inside both shares. In shift the checks run's flat timing misses the old
+one-period bound by 1.129 ns, so the longest reset tree with its recovery
+takes about 8.2 ns. The tester window of the current constraints leaves
+28.8 ns for it. In functional mode, recovery and removal of every
+synchronized reset pass at both corners in the reset timing results of
+layouts r13 and r18.
+
+8 Budgets at the Pads
+=====================
+
+The chip's pads, board and neighbours must fit into the budgets below,
+given at the block's pins. They are those that the block was signed off
+with, apart from the shift-mode window of the resets, which comes from the
+current constraints (section 7.2).
+
+``dspN_data``, ``dspN_line``, ``dspN_valid``
+   Valid no later than 9.2 ns after the ``dspN_clk`` edge at the block's
+   pin and held at least 2.0 ns after it. Clock and data both cross the
+   chip's pads, so a difference between their pad delays comes out of
+   these budgets.
+
+``dspN_xoff``
+   The block drives it within 14.153 - 0.4246 - 9.2 = 4.53 ns of the
+   ``dspN_clk`` edge at its pin, with 1.32 ns to spare in the top run. That
+   leaves 9.2 ns for the pads, the board and the DSP's setup on its own
+   clock.
+
+``eg_*``
+   3.2 ns of each core period for the chip's side, in both directions,
+   counted from the block's mean register clock (3.060 ns after the
+   ``core_clk`` pin at the slow corner, 1.341 ns at the fast corner). The
+   minimum delays are 0 ns, so the chip's inputs to the block must not
+   change before that edge, and the chip's capturing registers may need no
+   hold time beyond it.
+
+``reg_*``
+   3.5 ns of each core period, in both directions, on the same reference.
+
+``core_rst_n``, ``dspN_rst_n``
+   Asynchronous in the functional mode. In shift the tester must change
+   them within 0 to 10 ns after a ``scan_clk`` edge at the block's pins, as
+   every other pin.
+
+``scan_*``, ``test_mode``
+   10 ns at each end of the 40 ns shift period. ``scan_en`` and
+   ``test_mode`` are held constant within each mode.
+
+9 Limits
 ========
 
 The engine serves six lines per DSP chip, 24 lines in all, because six lines
-bring a partition nearest its planned size; the two line-buffer SRAMs would
+bring a partition nearest its planned size. The two line-buffer SRAMs would
 hold eight. A fragment whose transit time on its line exceeds the loss
-timeout can be declared lost when the group's timer expires elsewhere; at the
-reset timeout of 20 us this sets a payload limit of 457 octets for lossless
-operation during a DSP stop (specification, section 3.4). The release path
-takes at most 6 core cycles from decision to first word, in order and after
-a loss (specification, section 5.2).
+timeout can be declared lost when the group's timer expires elsewhere. At
+the reset timeout of 20 us this sets a payload limit of 457 octets for
+lossless operation during a DSP stop (*Upstream PTM Bonding Engine: Design
+Specification*, section 3.4).
+
+Two limits of the frozen RTL, and so of layouts r13 and r18, are fixed only
+in the current RTL. A release whose slot entry was not in the reader's
+single copy took 7 core cycles from decision to first word instead of 6
+(46 of 151 releases in the workload run, review row T21). The release
+reader's rotation went to the lowest candidate group, so under a backlog a
+group kept the reader across fragments. In the backpressure run other
+groups waited up to 140 us for a frame whose slot was valid (review row
+T13).
+
+10 Not Covered
+==============
+
+The following items are not covered by the runs above.
+
+* The top's DRC, mutation, levels and record items of the top run are not
+  passed, and the top rerun had not finished when this was written.
+* DRC density was not checked at either level.
+* IR drop is static, with ideal supplies at the block's pins. No dynamic
+  drop was computed, and power leaves out glitches.
+* The view check fails on the south pins (section 1).
+* The signed-off layouts were not timed with the current reset constraints
+  by the sign-off command. Section 7.2 gives their paths against both.
+* The reset timing results cover the slow and fast corners only.
