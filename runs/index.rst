@@ -170,3 +170,39 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - 0
      - 81.0% of the core, 4442.88 x 1999.62 um die
+   * - r17
+     - both
+     - layouts r20: fixed outlines, reset shares, reader rotation
+     - +0.560 (partition, flow), -0.249 (top, flow)
+     - -0.87 (top, flow)
+     - +0.068 (partition), +0.104 (top)
+     - n/a
+     - 0
+     - 51.4% at placement (partition); 81.2% of the top's core
+   * - r18
+     - both
+     - reset timing reports of layouts r20, flat and per level
+     - n/a
+     - n/a
+     - removal +0.104 (top flat, shift, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - r19
+     - bond_engine
+     - layout r22: entry registers of the release path; ECO open net
+     - -0.451 (flow), -0.291 (rerun of the final stage)
+     - -13.0 (flow, before round 5)
+     - +0.102 (rerun)
+     - n/a
+     - stage stopped on an open net
+     - 81.5% of the core
+   * - r20
+     - bond_engine
+     - layout r23: restructured group state and link entries
+     - -1.074 (flow)
+     - -123.4 (flow)
+     - +0.103 (flow)
+     - 3394 in one incremental global route, repaired
+     - 0
+     - 81.7% of the core
