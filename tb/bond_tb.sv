@@ -1806,6 +1806,8 @@ module bond_tb;
     check_all_counters();
     check_free_cells();
     fall_twice();
+    skip_at_boundary();
+    evict_from_even_groups();
   endtask
 
   // ==========================================================================
@@ -1852,6 +1854,221 @@ module bond_tb;
     model.fix_group(2, GR_DROPPED, 0, 40);
 
     quiesce(40000.0);
+    report_traffic();
+    check_all_counters();
+    check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Early loss across an ID block boundary
+  // ==========================================================================
+  // Group 3 has lines 0 and 1 of port 2, one-fragment frames of 64 octets
+  // sent one at a time. Line 0 sends a bad 0x04FF and line 1 then 0x0500,
+  // so the early check fails while line 0 still stands at 0x04FF. Line 0's
+  // start of 0x0501 must repeat the check, which now passes, and 0x04FF is
+  // declared lost long before the expiry. The IDs cross a 256 boundary with
+  // lower bits below the expected ID's, which a compare that skipped a
+  // block would take as behind.
+  task automatic wait_fragment_end(tb_fragment fragment, real limit_ns);
+    real start;
+    start = now_ns();
+    while (!fragment.ended && now_ns() - start < limit_ns) begin
+      cycles(16);
+    end
+    if (!fragment.ended) begin
+      tb_fail($sformatf("one_line: %0s did not end within %0.0f ns", fragment.describe(), limit_ns));
+    end
+  endtask
+
+  task automatic skip_at_boundary();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    real        start;
+    real        waited;
+
+    for (int l = 0; l < 2; l++) begin
+      add_line(3, 2, l);
+      u_reg.write(line_map_addr(2, l), {27'h0, 1'b1, 4'd3});
+      source[3].line_choices[32 + l] = '{64};
+      ports[2].encoder[l].source     = null;
+      ports[2].active[l]             = 1'b1;
+    end
+    u_reg.write(group_addr(3, GR_CFG), {23'h0, 5'(group_window[3]), 3'h0, 1'b1});
+    source[3].one_fragment_frames = 1'b1;
+    source[3].running             = 1'b1;
+    source[3].next_seq            = 14'h04FE;
+
+    // synchronize on 0x04FE
+    fragment = source[3].next_fragment(2, 1);
+    ports[2].encoder[1].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    wait_ns(2000.0);
+    u_reg.read(group_addr(3, GR_STATE), value);
+    if (!value[16] || value[13:0] != 14'h04FF) begin
+      tb_fail($sformatf("one_line: group 3 state 0x%08h after ID 0x04FE, expected 0x04FF synchronized", value));
+    end
+
+    // bad 0x04FF on line 0, then 0x0500 on line 1
+    source[3].corrupt_count = 1;
+    fragment = source[3].next_fragment(2, 0);
+    ports[2].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    fragment = source[3].next_fragment(2, 1);
+    ports[2].encoder[1].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    wait_ns(1500.0);
+    u_reg.read(group_addr(3, GR_STATE), value);
+    if (value[13:0] != 14'h04FF) begin
+      tb_fail($sformatf("one_line: group 3 left 0x04FF (state 0x%08h) while line 0 still stood at it", value));
+    end
+
+    // 0x0501 on line 0 repeats the check
+    fragment = source[3].next_fragment(2, 0);
+    ports[2].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    start = now_ns();
+    do begin
+      cycles(32);
+      u_reg.read(group_addr(3, GR_STATE), value);
+    end while (value[13:0] != 14'h0502 && now_ns() - start < 3000.0);
+    waited = now_ns() - start;
+    $display("one_line: group 3 expects 0x%04h %0.1f us after 0x0501 ended on port 2 line 0", value[13:0],
+             waited / 1000.0);
+    if (value[13:0] != 14'h0502) begin
+      tb_fail($sformatf("one_line: group 3 still expects 0x%04h 3 us after line 0 started 0x0501; 0x04FF must be declared lost without the expiry",
+                        value[13:0]));
+    end
+
+    quiesce(40000.0);
+    report_traffic();
+    check_all_counters();
+    check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Eviction with victims in even groups only
+  // ==========================================================================
+  // Groups 4, 6, 8 and 10 have lines 4 to 7 of every port and fill the
+  // buffer with 512-octet fragments while egress is held, CELL_RESERVE is
+  // at its minimum and GROUP_CAP is open. Group 5 on port 3 line 0 then
+  // sends its expected fragment of 512 octets, which finds too few free
+  // cells. A fragment of an even group must be evicted for it, so the top
+  // takes its last word while egress is still held. A search that passed
+  // over the even groups would leave it waiting.
+  localparam int EVEN_FILLERS[4] = '{4, 6, 8, 10};
+
+  task automatic evict_from_even_groups();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    bit [31:0]  fragments_before;
+    int         dropped_before;
+    int         dropped_after;
+    int         free_before;
+    real        fill_start;
+    real        start;
+    bit         busy;
+
+    foreach (EVEN_FILLERS[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        add_line(EVEN_FILLERS[i], p, 4 + i);
+        u_reg.write(line_map_addr(p, 4 + i), {27'h0, 1'b1, 4'(EVEN_FILLERS[i])});
+        source[EVEN_FILLERS[i]].line_choices[16 * p + 4 + i] = '{512};
+      end
+      source[EVEN_FILLERS[i]].one_fragment_frames = 1'b1;
+      u_reg.write(group_addr(EVEN_FILLERS[i], GR_CFG), {23'h0, 5'(group_window[EVEN_FILLERS[i]]), 3'h0, 1'b1});
+    end
+    add_line(5, 3, 0);
+    u_reg.write(line_map_addr(3, 0), {27'h0, 1'b1, 4'd5});
+    u_reg.write(group_addr(5, GR_CFG), {23'h0, 5'(group_window[5]), 3'h0, 1'b1});
+    source[5].one_fragment_frames = 1'b1;
+    source[5].running             = 1'b1;
+    source[5].line_choices[48]    = '{512};
+    ports[3].encoder[0].source    = null;
+    ports[3].active[0]            = 1'b1;
+
+    // group 5 synchronized
+    fragment = source[5].next_fragment(3, 0);
+    ports[3].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 10000.0);
+    wait_ns(3000.0);
+
+    // held egress, a full buffer
+    u_egress.ready_mode = 3;
+    u_reg.write(REG_CELL_RESERVE, 32'd4);
+    u_reg.write(REG_GROUP_CAP, 32'h1FF);
+    fill_start = now_ns();
+    foreach (EVEN_FILLERS[i]) begin
+      source[EVEN_FILLERS[i]].running = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        ports[p].encoder[4 + i].source = source[EVEN_FILLERS[i]];
+        ports[p].active[4 + i]         = 1'b1;
+      end
+    end
+    start = now_ns();
+    do begin
+      cycles(64);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (int'(value[8:0]) > 4 && now_ns() - start < 60000.0);
+    foreach (EVEN_FILLERS[i]) begin
+      source[EVEN_FILLERS[i]].running = 1'b0;
+    end
+    start = now_ns();
+    do begin
+      cycles(64);
+      busy = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        for (int l = 4; l < 8; l++) begin
+          busy |= ports[p].encoder[l].open || ports[p].encoder[l].end_pending();
+        end
+      end
+    end while (busy && now_ns() - start < 20000.0);
+    wait_ns(2000.0);
+    u_reg.read(REG_FREE_CELLS, value);
+    free_before = int'(value[8:0]);
+    dropped_before = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_before += int'(value);
+    end
+    u_reg.read(line_addr(3, 0, LR_FRAGMENTS), fragments_before);
+
+    // group 5's expected fragment needs an eviction
+    fragment = source[5].next_fragment(3, 0);
+    ports[3].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 10000.0);
+    start = now_ns();
+    do begin
+      cycles(32);
+      u_reg.read(line_addr(3, 0, LR_FRAGMENTS), value);
+    end while (value == fragments_before && now_ns() - start < 5000.0);
+    dropped_after = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_after += int'(value);
+    end
+    u_reg.read(line_addr(3, 0, LR_FRAGMENTS), value);
+    $display("one_line: %0d free cells with egress held, group 5's expected fragment %0s at the top, DROPPED of the even groups %0d to %0d",
+             free_before, value == fragments_before ? "not" : "ended", dropped_before, dropped_after);
+    if (free_before > 4) begin
+      tb_fail($sformatf("one_line: the even groups left %0d free cells, more than CELL_RESERVE", free_before));
+    end
+    if (value == fragments_before) begin
+      tb_fail("one_line: group 5's expected fragment waited with egress held; a fragment of an even group must be evicted for it");
+    end
+    if (dropped_after == dropped_before) begin
+      tb_fail("one_line: no fragment of an even group was evicted for group 5's expected fragment");
+    end
+
+    // open egress and drain
+    u_reg.write(REG_CELL_RESERVE, 32'd16);
+    u_reg.write(REG_GROUP_CAP, 32'd32);
+    foreach (EVEN_FILLERS[i]) begin
+      mark_group_window(EVEN_FILLERS[i], fill_start, now_ns() + 2000.0);
+      model.fix_group(EVEN_FILLERS[i], GR_LOST, 0, 64);
+      model.fix_group(EVEN_FILLERS[i], GR_DROPPED, 0, 256);
+    end
+    u_egress.ready_mode = 0;
+    quiesce(60000.0);
     report_traffic();
     check_all_counters();
     check_free_cells();
