@@ -1846,6 +1846,7 @@ module bond_tb;
     check_all_counters();
     check_free_cells();
     fall_twice();
+    skip_at_boundary();
   endtask
 
   // ==========================================================================
@@ -1890,6 +1891,92 @@ module bond_tb;
     end
     model.fix_group(2, GR_LOST, 0, 16);
     model.fix_group(2, GR_DROPPED, 0, 40);
+
+    quiesce(40000.0);
+    report_traffic();
+    check_all_counters();
+    check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Early loss across an ID block boundary
+  // ==========================================================================
+  // Group 3 has lines 0 and 1 of port 2, one-fragment frames of 64 octets
+  // sent one at a time. Line 0 sends a bad 0x04FF and line 1 then 0x0500,
+  // so the early check fails while line 0 still stands at 0x04FF. Line 0's
+  // start of 0x0501 must repeat the check, which now passes, and 0x04FF is
+  // declared lost long before the expiry. The IDs cross a 256 boundary with
+  // lower bits below the expected ID's, which a compare that skipped a
+  // block would take as behind.
+  task automatic wait_fragment_end(tb_fragment fragment, real limit_ns);
+    real start;
+    start = now_ns();
+    while (!fragment.ended && now_ns() - start < limit_ns) begin
+      cycles(16);
+    end
+    if (!fragment.ended) begin
+      tb_fail($sformatf("one_line: %0s did not end within %0.0f ns", fragment.describe(), limit_ns));
+    end
+  endtask
+
+  task automatic skip_at_boundary();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    real        start;
+    real        waited;
+
+    for (int l = 0; l < 2; l++) begin
+      add_line(3, 2, l);
+      u_reg.write(line_map_addr(2, l), {27'h0, 1'b1, 4'd3});
+      source[3].line_choices[32 + l] = '{64};
+      ports[2].encoder[l].source     = null;
+      ports[2].active[l]             = 1'b1;
+    end
+    u_reg.write(group_addr(3, GR_CFG), {23'h0, 5'(group_window[3]), 3'h0, 1'b1});
+    source[3].one_fragment_frames = 1'b1;
+    source[3].running             = 1'b1;
+    source[3].next_seq            = 14'h04FE;
+
+    // synchronize on 0x04FE
+    fragment = source[3].next_fragment(2, 1);
+    ports[2].encoder[1].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    wait_ns(2000.0);
+    u_reg.read(group_addr(3, GR_STATE), value);
+    if (!value[16] || value[13:0] != 14'h04FF) begin
+      tb_fail($sformatf("one_line: group 3 state 0x%08h after ID 0x04FE, expected 0x04FF synchronized", value));
+    end
+
+    // bad 0x04FF on line 0, then 0x0500 on line 1
+    source[3].corrupt_count = 1;
+    fragment = source[3].next_fragment(2, 0);
+    ports[2].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    fragment = source[3].next_fragment(2, 1);
+    ports[2].encoder[1].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    wait_ns(1500.0);
+    u_reg.read(group_addr(3, GR_STATE), value);
+    if (value[13:0] != 14'h04FF) begin
+      tb_fail($sformatf("one_line: group 3 left 0x04FF (state 0x%08h) while line 0 still stood at it", value));
+    end
+
+    // 0x0501 on line 0 repeats the check
+    fragment = source[3].next_fragment(2, 0);
+    ports[2].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 5000.0);
+    start = now_ns();
+    do begin
+      cycles(32);
+      u_reg.read(group_addr(3, GR_STATE), value);
+    end while (value[13:0] != 14'h0502 && now_ns() - start < 3000.0);
+    waited = now_ns() - start;
+    $display("one_line: group 3 expects 0x%04h %0.1f us after 0x0501 ended on port 2 line 0", value[13:0],
+             waited / 1000.0);
+    if (value[13:0] != 14'h0502) begin
+      tb_fail($sformatf("one_line: group 3 still expects 0x%04h 3 us after line 0 started 0x0501; 0x04FF must be declared lost without the expiry",
+                        value[13:0]));
+    end
 
     quiesce(40000.0);
     report_traffic();
