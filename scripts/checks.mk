@@ -59,6 +59,20 @@ $(CHECK_CLOCKS): check-clocks-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.
 	  $(call show_result,$$log); \
 	done; exit $$status
 
+# The report must fail on a copy of the partition with one core_clk flop
+# taken off its leaf and clocked from the port, ahead of the whole tree. The
+# moved pin stays on its leaf net in the extraction, as a netlist edit after
+# routing would leave it.
+check-clocks-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/6_final_slow.spef
+	@mkdir -p $(CHECKS)/cases/clocks
+	@sed -f tests/cases/flop_off_clock_tree.sed $< > $(CHECKS)/cases/clocks/bond_port.v
+	@! cmp -s $< $(CHECKS)/cases/clocks/bond_port.v
+	@! $(call timing_env,bond_port,slow,func) NETLIST=$(CHECKS)/cases/clocks/bond_port.v $(CHECK_RUN) \
+	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/clock_report.log 2>&1
+	@grep '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/clock_report.log
+	@grep -A1 '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/clock_report.log \
+	  | grep -F 'earliest u_drain.started[5]$$_DFFE_PP0P_/CLK'
+
 # Flat setup and hold of the top in both modes
 check-flat-timing: $(OUT)/bond_engine/6_final.spef $(OUT)/bond_port/6_final.spef
 	@mkdir -p $(CHECKS)/bond_engine
@@ -334,14 +348,14 @@ check-views-case: views
 	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
-checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case check-views-case
+checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-stop-restart-case check-views-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
         check-release-latency check-flow-control check-release-wait check-stop-restart-netlist $(CHECK_VIEWS) \
         report-abstract
 
-.PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
+.PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
