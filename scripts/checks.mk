@@ -149,6 +149,23 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 	  > $(CHECKS)/bond_engine/scan_flush.log 2>&1; status=$$?; \
 	  $(call show_result,$(CHECKS)/bond_engine/scan_flush.log); exit $$status
 
+# The flush must fail on a copy of the partition whose core chain steps over
+# one flop. The shorter chain still shifts its pattern cleanly, so only the
+# recorded length can catch it.
+check-scan-flush-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/scan_chains.txt
+	@mkdir -p $(CHECKS)/cases/scan_flush
+	@sed -f tests/cases/scan_flop_skipped.sed $< > $(CHECKS)/cases/scan_flush/bond_port.v
+	@! cmp -s $< $(CHECKS)/cases/scan_flush/bond_port.v
+	@printf '%s\n' $(KIT_MODELS) $(CHECKS)/cases/scan_flush/bond_port.v tb/scan_flush_tb.sv \
+	  > $(CHECKS)/cases/scan_flush/scan_flush.f
+	@lengths=$$(awk '{flops[$$1] = $$5} END {for (chain = NR - 1; chain >= 0; chain--) printf "%04x", flops[chain]}' \
+	  $(OUT)/bond_port/scan_chains.txt); \
+	  ! $(call sim_four_state,scan_flush_tb,$(CHECKS)/cases/scan_flush/scan_flush.f,,"LENGTHS=32'h$$lengths") \
+	  > $(CHECKS)/cases/scan_flush/scan_flush.log 2>&1
+	@core=$$(awk '$$1 == 0 {print $$5}' $(OUT)/bond_port/scan_chains.txt); \
+	  grep "chain 0: $$((core - 1)) flops, $$core expected" $(CHECKS)/cases/scan_flush/scan_flush.log
+	@grep 'scan flush: [1-9][0-9]* errors' $(CHECKS)/cases/scan_flush/scan_flush.log
+
 # ----------------------------------------------------------------------------
 # Release latency on the RTL
 # ----------------------------------------------------------------------------
@@ -348,7 +365,8 @@ check-views-case: views
 	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
-checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-stop-restart-case check-views-case
+checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
+              check-stop-restart-case check-views-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -357,6 +375,6 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
-        check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
+        check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract
