@@ -59,19 +59,31 @@ $(CHECK_CLOCKS): check-clocks-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.
 	  $(call show_result,$$log); \
 	done; exit $$status
 
-# The report must fail on a copy of the partition with one core_clk flop
-# taken off its leaf and clocked from the port, ahead of the whole tree. The
-# moved pin stays on its leaf net in the extraction, as a netlist edit after
-# routing would leave it.
+# The report must fail on two copies of the partition. In the netlist copy
+# one core_clk flop is taken off its leaf and clocked from the port, ahead of
+# the whole tree, which breaks the skew limit. Its pin stays on the leaf net
+# in the extraction, as a netlist edit after routing would leave it. In the
+# extraction copy the wire into the root buffer of the dsp_clk tree is made
+# resistive, which delays every DSP leaf alike and breaks the insertion limit
+# alone.
 check-clocks-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/6_final_slow.spef
 	@mkdir -p $(CHECKS)/cases/clocks
+
 	@sed -f tests/cases/flop_off_clock_tree.sed $< > $(CHECKS)/cases/clocks/bond_port.v
 	@! cmp -s $< $(CHECKS)/cases/clocks/bond_port.v
 	@! $(call timing_env,bond_port,slow,func) NETLIST=$(CHECKS)/cases/clocks/bond_port.v $(CHECK_RUN) \
-	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/clock_report.log 2>&1
-	@grep '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/clock_report.log
-	@grep -A1 '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/clock_report.log \
+	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/skew.log 2>&1
+	@grep '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log
+	@grep -A1 '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log \
 	  | grep -F 'earliest u_drain.started[5]$$_DFFE_PP0P_/CLK'
+
+	@sed -f tests/cases/dsp_root_wire_resistive.sed $(OUT)/bond_port/6_final_slow.spef \
+	  > $(CHECKS)/cases/clocks/bond_port_slow.spef
+	@! cmp -s $(OUT)/bond_port/6_final_slow.spef $(CHECKS)/cases/clocks/bond_port_slow.spef
+	@! $(call timing_env,bond_port,slow,func) SPEF=$(CHECKS)/cases/clocks/bond_port_slow.spef $(CHECK_RUN) \
+	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/insertion.log 2>&1
+	@awk '$$1 == "FAIL" && $$2 == "dsp_clk" && $$3 == "slow" && $$7 <= 0.6 && $$6 > 3.5 {print; found = 1} \
+	  END {exit !found}' $(CHECKS)/cases/clocks/insertion.log
 
 # Flat setup and hold of the top in both modes
 check-flat-timing: $(OUT)/bond_engine/6_final.spef $(OUT)/bond_port/6_final.spef
