@@ -59,6 +59,32 @@ $(CHECK_CLOCKS): check-clocks-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.
 	  $(call show_result,$$log); \
 	done; exit $$status
 
+# The report must fail on two copies of the partition. In the netlist copy
+# one core_clk flop is taken off its leaf and clocked from the port, ahead of
+# the whole tree, which breaks the skew limit. Its pin stays on the leaf net
+# in the extraction, as a netlist edit after routing would leave it. In the
+# extraction copy the wire into the root buffer of the dsp_clk tree is made
+# resistive, which delays every DSP leaf alike and breaks the insertion limit
+# alone.
+check-clocks-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/6_final_slow.spef
+	@mkdir -p $(CHECKS)/cases/clocks
+
+	@sed -f tests/cases/flop_off_clock_tree.sed $< > $(CHECKS)/cases/clocks/bond_port.v
+	@! cmp -s $< $(CHECKS)/cases/clocks/bond_port.v
+	@! $(call timing_env,bond_port,slow,func) NETLIST=$(CHECKS)/cases/clocks/bond_port.v $(CHECK_RUN) \
+	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/skew.log 2>&1
+	@grep '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log
+	@grep -A1 '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log \
+	  | grep -F 'earliest u_drain.started[5]$$_DFFE_PP0P_/CLK'
+
+	@sed -f tests/cases/dsp_root_wire_resistive.sed $(OUT)/bond_port/6_final_slow.spef \
+	  > $(CHECKS)/cases/clocks/bond_port_slow.spef
+	@! cmp -s $(OUT)/bond_port/6_final_slow.spef $(CHECKS)/cases/clocks/bond_port_slow.spef
+	@! $(call timing_env,bond_port,slow,func) SPEF=$(CHECKS)/cases/clocks/bond_port_slow.spef $(CHECK_RUN) \
+	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/insertion.log 2>&1
+	@awk '$$1 == "FAIL" && $$2 == "dsp_clk" && $$3 == "slow" && $$7 <= 0.6 && $$6 > 3.5 {print; found = 1} \
+	  END {exit !found}' $(CHECKS)/cases/clocks/insertion.log
+
 # Flat setup and hold of the top in both modes
 check-flat-timing: $(OUT)/bond_engine/6_final.spef $(OUT)/bond_port/6_final.spef
 	@mkdir -p $(CHECKS)/bond_engine
@@ -134,6 +160,23 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 	  $(call sim_four_state,scan_flush_tb,$(CHECKS)/bond_engine/scan_flush.f,SCAN_FLUSH_ENGINE,CHAINS=10 "LENGTHS=160'h$$lengths") \
 	  > $(CHECKS)/bond_engine/scan_flush.log 2>&1; status=$$?; \
 	  $(call show_result,$(CHECKS)/bond_engine/scan_flush.log); exit $$status
+
+# The flush must fail on a copy of the partition whose core chain steps over
+# one flop. The shorter chain still shifts its pattern cleanly, so only the
+# recorded length can catch it.
+check-scan-flush-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/scan_chains.txt
+	@mkdir -p $(CHECKS)/cases/scan_flush
+	@sed -f tests/cases/scan_flop_skipped.sed $< > $(CHECKS)/cases/scan_flush/bond_port.v
+	@! cmp -s $< $(CHECKS)/cases/scan_flush/bond_port.v
+	@printf '%s\n' $(KIT_MODELS) $(CHECKS)/cases/scan_flush/bond_port.v tb/scan_flush_tb.sv \
+	  > $(CHECKS)/cases/scan_flush/scan_flush.f
+	@lengths=$$(awk '{flops[$$1] = $$5} END {for (chain = NR - 1; chain >= 0; chain--) printf "%04x", flops[chain]}' \
+	  $(OUT)/bond_port/scan_chains.txt); \
+	  ! $(call sim_four_state,scan_flush_tb,$(CHECKS)/cases/scan_flush/scan_flush.f,,"LENGTHS=32'h$$lengths") \
+	  > $(CHECKS)/cases/scan_flush/scan_flush.log 2>&1
+	@core=$$(awk '$$1 == 0 {print $$5}' $(OUT)/bond_port/scan_chains.txt); \
+	  grep "chain 0: $$((core - 1)) flops, $$core expected" $(CHECKS)/cases/scan_flush/scan_flush.log
+	@grep 'scan flush: [1-9][0-9]* errors' $(CHECKS)/cases/scan_flush/scan_flush.log
 
 # ----------------------------------------------------------------------------
 # Release latency on the RTL
@@ -334,15 +377,16 @@ check-views-case: views
 	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
-checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case check-views-case
+checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
+              check-stop-restart-case check-views-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
         check-release-latency check-flow-control check-release-wait check-stop-restart-netlist $(CHECK_VIEWS) \
         report-abstract
 
-.PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
+.PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
-        check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
+        check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract
