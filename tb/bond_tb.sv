@@ -1847,6 +1847,9 @@ module bond_tb;
     check_free_cells();
     fall_twice();
     skip_at_boundary();
+    if ($test$plusargs("even_eviction")) begin
+      evict_from_even_groups();
+    end
   endtask
 
   // ==========================================================================
@@ -1979,6 +1982,156 @@ module bond_tb;
     end
 
     quiesce(40000.0);
+    report_traffic();
+    check_all_counters();
+    check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Eviction with victims in even groups only
+  // ==========================================================================
+  // Groups 4, 6, 8 and 10 take four free lines of every port and fill the
+  // buffer with 512-octet fragments while egress is held, CELL_RESERVE is
+  // at the four spare cells and GROUP_CAP is open. Group 5 on port 3 line 0 then
+  // sends its expected fragment of 512 octets. It must reach the top with
+  // egress still held, and when port 3 can reach fewer than its 8 cells a
+  // fragment of an even group must be evicted for it.
+  localparam int EVEN_FILLERS[4] = '{4, 6, 8, 10};
+
+  // Lines left free by groups 0 to 3 and group 5
+  function automatic int filler_line(int port, int index);
+    if (port == 1) begin
+      return (index < 2) ? index : index + 1;
+    end
+    return (port == 2) ? index + 2 : index + 1;
+  endfunction
+
+  task automatic evict_from_even_groups();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    bit [31:0]  previous;
+    bit [31:0]  fragments_before;
+    int         dropped_before;
+    int         dropped_after;
+    int         free_before;
+    int         reachable;
+    real        fill_start;
+    real        start;
+    bit         busy;
+
+    foreach (EVEN_FILLERS[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        add_line(EVEN_FILLERS[i], p, filler_line(p, i));
+        u_reg.write(line_map_addr(p, filler_line(p, i)), {27'h0, 1'b1, 4'(EVEN_FILLERS[i])});
+        source[EVEN_FILLERS[i]].line_choices[16 * p + filler_line(p, i)] = '{512};
+      end
+      source[EVEN_FILLERS[i]].one_fragment_frames = 1'b1;
+      u_reg.write(group_addr(EVEN_FILLERS[i], GR_CFG), {23'h0, 5'(group_window[EVEN_FILLERS[i]]), 3'h0, 1'b1});
+    end
+    add_line(5, 3, 0);
+    u_reg.write(line_map_addr(3, 0), {27'h0, 1'b1, 4'd5});
+    u_reg.write(group_addr(5, GR_CFG), {23'h0, 5'(group_window[5]), 3'h0, 1'b1});
+    source[5].one_fragment_frames = 1'b1;
+    source[5].running             = 1'b1;
+    source[5].line_choices[48]    = '{512};
+    ports[3].encoder[0].source    = null;
+    ports[3].active[0]            = 1'b1;
+
+    // group 5 synchronized on its next ID
+    fragment = source[5].next_fragment(3, 0);
+    ports[3].encoder[0].forced.push_back(fragment);
+    wait_fragment_end(fragment, 10000.0);
+    wait_ns(3000.0);
+    u_reg.read(group_addr(5, GR_STATE), value);
+    if (!group_on_next(5, value)) begin
+      tb_fail($sformatf("one_line: group 5 state 0x%08h after its first fragment, expected 0x%04h synchronized", value,
+                        source[5].next_seq));
+    end
+
+    // held egress, a full buffer
+    u_egress.ready_mode = 3;
+    u_reg.write(REG_CELL_RESERVE, 32'(bond_pkg::PORTS));
+    u_reg.write(REG_GROUP_CAP, 32'h1FF);
+    fill_start = now_ns();
+    foreach (EVEN_FILLERS[i]) begin
+      source[EVEN_FILLERS[i]].running = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        ports[p].encoder[filler_line(p, i)].source = source[EVEN_FILLERS[i]];
+        ports[p].active[filler_line(p, i)]         = 1'b1;
+      end
+    end
+    start = now_ns();
+    do begin
+      cycles(64);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (int'(value[8:0]) > bond_pkg::PORTS && now_ns() - start < 60000.0);
+    foreach (EVEN_FILLERS[i]) begin
+      source[EVEN_FILLERS[i]].running = 1'b0;
+    end
+
+    // Fillers cut off at the reserve give their cells back, so the count
+    // is read once it no longer moves rather than at the reserve.
+    start = now_ns();
+    do begin
+      cycles(64);
+      busy = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          busy |= ports[p].encoder[filler_line(p, i)].open || ports[p].encoder[filler_line(p, i)].end_pending();
+        end
+      end
+    end while (busy && now_ns() - start < 20000.0);
+    u_reg.read(REG_FREE_CELLS, value);
+    do begin
+      previous = value;
+      cycles(200);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (value != previous && now_ns() - start < 40000.0);
+    free_before = int'(value[8:0]);
+    reachable   = free_before - (bond_pkg::PORTS - 1);
+    dropped_before = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_before += int'(value);
+    end
+    u_reg.read(line_addr(3, 0, LR_FRAGMENTS), fragments_before);
+
+    // group 5's expected fragment
+    fragment = source[5].next_fragment(3, 0);
+    ports[3].encoder[0].forced.push_back(fragment);
+    start = now_ns();
+    wait_fragment_end(fragment, 10000.0);
+    do begin
+      cycles(32);
+      u_reg.read(line_addr(3, 0, LR_FRAGMENTS), value);
+    end while (value == fragments_before && now_ns() - start < 15000.0);
+    dropped_after = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_after += int'(value);
+    end
+    u_reg.read(line_addr(3, 0, LR_FRAGMENTS), value);
+    $display("one_line: %0d free cells with egress held, %0d of them reachable from port 3, group 5's expected fragment %0s at the top %0.1f us after its start, DROPPED of the even groups %0d to %0d",
+             free_before, reachable, value == fragments_before ? "not" : "ended", (now_ns() - start) / 1000.0,
+             dropped_before, dropped_after);
+    if (value == fragments_before) begin
+      tb_fail("one_line: group 5's expected fragment waited with egress held");
+    end
+    if (reachable < 8 && dropped_after == dropped_before) begin
+      tb_fail($sformatf("one_line: %0d cells reachable from port 3 and no fragment of an even group evicted for group 5's expected fragment",
+                        reachable));
+    end
+
+    // open egress and drain
+    u_reg.write(REG_CELL_RESERVE, 32'd16);
+    u_reg.write(REG_GROUP_CAP, 32'd32);
+    foreach (EVEN_FILLERS[i]) begin
+      mark_group_window(EVEN_FILLERS[i], fill_start, now_ns() + 2000.0);
+      model.fix_group(EVEN_FILLERS[i], GR_LOST, 0, 64);
+      model.fix_group(EVEN_FILLERS[i], GR_DROPPED, 0, 256);
+    end
+    u_egress.ready_mode = 0;
+    quiesce(60000.0);
     report_traffic();
     check_all_counters();
     check_free_cells();
