@@ -200,6 +200,21 @@ check-release-wait: check-flow-control-build
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Eviction for an expected fragment with egress held
+# ----------------------------------------------------------------------------
+# one_line with its step in which only groups 4, 6, 8 and 10 hold fragments
+# that can be evicted, on the flow-control check's bench build and pass rule
+EVEN_EVICTION_RUN  := +test=one_line +even_eviction +period_ns=7.0765
+EVEN_EVICTION_SEED := 1
+
+check-even-eviction: check-flow-control-build
+	@log=$(CHECKS)/flow_control/even_eviction.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(EVEN_EVICTION_RUN) +seed=$(EVEN_EVICTION_SEED) \
+	    > $$log 2>&1; status=$$?; \
+	  grep -hE 'BENCH|^one_line:|%Error' $$log || tail -5 $$log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]
+
+# ----------------------------------------------------------------------------
 # Stop and restart on the final netlists
 # ----------------------------------------------------------------------------
 # The top's final netlist with four copies of the partition's, in the bench
@@ -338,11 +353,11 @@ checks-cases: check-floorplan-case check-reset-x-case check-stop-restart-case ch
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency check-flow-control check-release-wait check-stop-restart-netlist $(CHECK_VIEWS) \
-        report-abstract
+        check-release-latency check-flow-control check-release-wait check-even-eviction check-stop-restart-netlist \
+        $(CHECK_VIEWS) report-abstract
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-release-latency check-flow-control-build check-flow-control \
-        check-release-wait check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
+        check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract
