@@ -2096,15 +2096,16 @@ module bond_tb;
     end
     u_reg.read(line_addr(3, 0, LR_FRAGMENTS), fragments_before);
 
-    // group 5's expected fragment
+    // Group 5's line shares port 3 with five others and runs at the line
+    // rate, so its 512 octets take 22.2 us to send, not 4 us at the bus rate.
     fragment = source[5].next_fragment(3, 0);
     ports[3].encoder[0].forced.push_back(fragment);
     start = now_ns();
-    wait_fragment_end(fragment, 10000.0);
+    wait_fragment_end(fragment, 30000.0);
     do begin
       cycles(32);
       u_reg.read(line_addr(3, 0, LR_FRAGMENTS), value);
-    end while (value == fragments_before && now_ns() - start < 15000.0);
+    end while (value == fragments_before && now_ns() - start < 35000.0);
     dropped_after = 0;
     foreach (EVEN_FILLERS[i]) begin
       u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
@@ -2132,6 +2133,14 @@ module bond_tb;
     end
     u_egress.ready_mode = 0;
     quiesce(60000.0);
+
+    // The filler frames may be lost, so quiesce does not wait for the reader
+    // to drain them. The held cells are waited for here.
+    start = now_ns();
+    do begin
+      cycles(64);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (int'(value[8:0]) != TB_CELLS && now_ns() - start < 60000.0);
     report_traffic();
     check_all_counters();
     check_free_cells();
