@@ -1992,10 +1992,10 @@ module bond_tb;
   // ==========================================================================
   // Groups 4, 6, 8 and 10 take four free lines of every port and fill the
   // buffer with 512-octet fragments while egress is held, CELL_RESERVE is
-  // at the four spare cells and GROUP_CAP is open. Group 5 on port 3 line 0 then
-  // sends its expected fragment of 512 octets. It must reach the top with
-  // egress still held, and when port 3 can reach fewer than its 8 cells a
-  // fragment of an even group must be evicted for it.
+  // at the four spare cells and GROUP_CAP is open. Group 5 on port 3 line 0
+  // then sends its expected fragment of 512 octets. It must reach the top
+  // with egress still held, and when port 3 can reach fewer than its 8
+  // cells a fragment of an even group must be evicted for it.
   localparam int EVEN_FILLERS[4] = '{4, 6, 8, 10};
 
   // Lines left free by groups 0 to 3 and group 5
