@@ -245,9 +245,9 @@ check-release-wait: check-flow-control-build
 # ----------------------------------------------------------------------------
 # Eviction for an expected fragment with egress held
 # ----------------------------------------------------------------------------
-# one_line with its step in which only groups 4, 6, 8 and 10 hold fragments
+# one_line, whose last step leaves only groups 4, 6, 8 and 10 holding fragments
 # that can be evicted, on the flow-control check's bench build and pass rule
-EVEN_EVICTION_RUN  := +test=one_line +even_eviction +period_ns=7.0765
+EVEN_EVICTION_RUN  := +test=one_line +period_ns=7.0765
 EVEN_EVICTION_SEED := 1
 
 check-even-eviction: check-flow-control-build

@@ -1847,9 +1847,7 @@ module bond_tb;
     check_free_cells();
     fall_twice();
     skip_at_boundary();
-    if ($test$plusargs("even_eviction")) begin
-      evict_from_even_groups();
-    end
+    evict_from_even_groups();
   endtask
 
   // ==========================================================================
