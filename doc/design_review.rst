@@ -409,3 +409,14 @@ testbench, and the two models are the Murphi models of the reorder protocol
        the decision paced to the packer, which was not made.
      - ``make check-release-latency`` (cases by what is ahead of the
        release)
+   * - T22
+     - In ``one_line``'s eviction step (egress held, only groups 4, 6, 8
+       and 10 holding victims), a probe saw a second eviction start in the
+       cycle after the first one's eight cells reached the free list, while
+       port 3's request for group 5's expected fragment was still high. Two
+       fragments were dropped where one covered the seven missing cells.
+     - minor, open
+     - Section 3.5 does not forbid it. The request looks one cycle late in
+       falling; this was seen once in a probe and not judged further.
+     - ``one_line`` (eviction step), ``make check-even-eviction``
+
