@@ -623,6 +623,12 @@ Cycle  Step
 6      FCS check and egress output register
 =====  =========================================================
 
+The 6 cycles hold when no pair of another group is queued ahead of the
+release at the packer. The egress carries one word a cycle, so a release
+decided while pairs of another group are queued leaves after them. The
+release latency check measured up to 9 cycles for such releases and 10 for
+such expiries, which misses the requirement (review row T21).
+
 A commit of the expected ID makes its group eligible in the cycle after the
 commit, as the valid bit alone did before. A fragment committed before its
 ID becomes expected is eligible at the earliest 5 cycles after the move,
