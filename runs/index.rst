@@ -206,3 +206,12 @@ own violation count. Each run has a short record beside this file.
      - 3394 in one incremental global route, repaired
      - 0
      - 81.7% of the core
+   * - r21
+     - both
+     - full sign-off runs of layouts r13 and r18, record written
+     - +0.822 (partition), +0.072 (top, sign-off)
+     - 0
+     - +0.103 (partition), +0.101 (top, sign-off)
+     - n/a
+     - 0 (sign-off drc)
+     - 54.0% (partition), 81.0% of the top's core
