@@ -215,3 +215,12 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - 0 (sign-off drc)
      - 54.0% (partition), 81.0% of the top's core
+   * - r22
+     - bond_port
+     - layout r20 on the current constraints: full runs, record written
+     - +0.686 (sign-off)
+     - 0
+     - +0.051 (sign-off, shift fast)
+     - n/a
+     - 0 (sign-off drc)
+     - 51.4% at placement, 54.0% final
