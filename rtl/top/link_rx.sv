@@ -43,12 +43,15 @@ module link_rx import bond_pkg::*; (
   // ==========================================================================
   // The three entries are the link input registers. The ready rule keeps at
   // most two words inside, so the third entry always has room for the abort
-  // marker written when link_up falls. Entries shift towards entry 0, which
-  // is the head, so the assembler decodes a register and not a multiplexer.
+  // marker written when link_up falls. Entries are written in rotation and
+  // read through a one-hot head pointer, so the late pop from the assembler
+  // reaches only the pointers and the count, never the entries' enables.
   localparam int DEPTH = 3;
   localparam int WIDTH = 54 + LINE_BITS;
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH-1:0]            write_at;
+  logic [DEPTH-1:0]            read_at;
   logic [1:0]                  count;
 
   logic                        word_in;
@@ -66,58 +69,33 @@ module link_rx import bond_pkg::*; (
   assign push_data = {marker_in, link_data, link_line[LINE_BITS-1:0], link_first, link_last, link_bytes,
                       link_seq, link_sop, link_eop, link_good};
 
-  // The pop comes late from the assembler across the die, so the entry
-  // enables and the count are prepared for both outcomes and the pop only
-  // selects between them. An entry that loads takes the new word, with or
-  // without a pop, and an entry that shifts never meets a load of its own,
-  // so the data inputs do not wait for the pop.
   assign count_push = {1'b0, count} + {2'b0, push};
   assign count_next = 2'(head_pop ? count_push - 3'd1 : count_push);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             load_stay;
-    logic             load_pop;
-    logic             shift;
-    logic [WIDTH-1:0] entry_in;
-
-    assign load_stay = push & (count == 2'(e));
-    assign load_pop  = push & (count == 2'(e + 1));
-    if (e < DEPTH - 1) begin : g_shift
-      assign shift    = (count > 2'(e + 1));
-      assign entry_in = (load_stay | load_pop) ? push_data : entry[e+1];
-    end else begin : g_last
-      assign shift    = 1'b0;
-      assign entry_in = push_data;
-    end
-
-    // The last entry loads every push once two words are held, because an
-    // entry at or above count holds nothing, so its enable does not wait for
-    // the pop.
-    logic enable;
-    if (e < DEPTH - 1) begin : g_enable_pop
-      assign enable = head_pop ? (load_pop | shift) : load_stay;
-    end else begin : g_enable_push
-      assign enable = push & count[1];
-    end
-
-    // The entries hold their value through a data enable and not a clock
-    // gate. The pop and the abort reach the enable late from the assembler,
-    // and a gate would take them a full gate insertion delay earlier.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry[e] <= '0;
-      end else if (enable) begin
-        entry[e] <= entry_in;
+      end else if (push & write_at[e]) begin
+        entry[e] <= push_data;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_at   <= DEPTH'(1);
+      read_at    <= DEPTH'(1);
       count      <= '0;
       link_ready <= 1'b0;
       port_up    <= 1'b0;
     end else begin
+      if (push) begin
+        write_at <= {write_at[DEPTH-2:0], write_at[DEPTH-1]};
+      end
+      if (head_pop) begin
+        read_at <= {read_at[DEPTH-2:0], read_at[DEPTH-1]};
+      end
       count      <= count_next;
       link_ready <= head_pop ? (count_push <= 3'd2) : (count_push <= 3'd1);
       port_up    <= link_up;
@@ -127,12 +105,20 @@ module link_rx import bond_pkg::*; (
   // ==========================================================================
   // Head
   // ==========================================================================
-  assign head_valid = (count != 2'd0);
-
+  logic [WIDTH-1:0]     head_entry;
   logic [LINE_BITS-1:0] head_line_bits;
 
+  assign head_valid = (count != 2'd0);
+
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_entry |= entry[e] & {WIDTH{read_at[e]}};
+    end
+  end
+
   assign {head_marker, head_data, head_line_bits, head_first, head_last, head_bytes,
-          head_seq, head_sop, head_eop, head_good} = entry[0];
+          head_seq, head_sop, head_eop, head_good} = head_entry;
 
   assign head_line = 4'(head_line_bits);
 
@@ -144,6 +130,22 @@ module link_rx import bond_pkg::*; (
       push |-> (count < 2'd3) || head_pop;
   endproperty
   assert property (no_overflow);
+
+  property pointers_one_hot;
+    @(posedge clk) disable iff (!rst_n)
+      $onehot(write_at) && $onehot(read_at);
+  endproperty
+  assert property (pointers_one_hot);
+
+  // The write pointer leads the head pointer by the count
+  property pointers_apart;
+    @(posedge clk) disable iff (!rst_n)
+      (count == 2'd0 && write_at == read_at) ||
+      (count == 2'd1 && write_at == {read_at[DEPTH-2:0], read_at[DEPTH-1]}) ||
+      (count == 2'd2 && read_at == {write_at[DEPTH-2:0], write_at[DEPTH-1]}) ||
+      (count == 2'd3 && write_at == read_at);
+  endproperty
+  assert property (pointers_apart);
 
   property pop_only_valid;
     @(posedge clk) disable iff (!rst_n)
