@@ -498,6 +498,15 @@ reset is buffered as a tree. In ``test_mode`` every synchronizer is bypassed
 by its raw pin. No port accepts a transfer while the logic behind it is in
 reset.
 
+The top's core reset spans the whole die, so its synchronizer drives one
+register per unit (12 in all: one for each link's input and assembler, and
+one each for the cell list, reorder buffer, slot table, group state, release
+reader, frame check, egress and register port). Each such register is
+cleared by the synchronizer's output and set on the next edge, and it drives
+only its own unit's tree. Assertion therefore stays asynchronous, every unit
+leaves reset in the same cycle, one cycle after the synchronizer's second
+stage, and the path across the die has a full cycle.
+
 The effect of a reset or a stop of one clock domain alone is given in the
 following table.
 

@@ -54,7 +54,7 @@ module bond_engine import bond_pkg::*; (
   // Clock and reset
   // ==========================================================================
   logic clk;
-  logic rst_n;
+  logic rst_sync_n;
 
   clock_mux u_clock_mux (
     .func_clk (core_clk),
@@ -67,7 +67,32 @@ module bond_engine import bond_pkg::*; (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n)
+    .rst_n_out (rst_sync_n)
+  );
+
+  // One synchronized reset per unit, each released from a register beside
+  // its logic
+  localparam int RESET_LINK0  = 0;
+  localparam int RESET_LIST   = 4;
+  localparam int RESET_BUFFER = 5;
+  localparam int RESET_SLOTS  = 6;
+  localparam int RESET_GROUPS = 7;
+  localparam int RESET_READER = 8;
+  localparam int RESET_FCS    = 9;
+  localparam int RESET_EGRESS = 10;
+  localparam int RESET_REGS   = 11;
+  localparam int RESETS       = 12;
+
+  logic [RESETS-1:0] unit_rst_n;
+
+  reset_fanout #(
+    .COPIES (RESETS)
+  ) u_reset_fanout (
+    .clk        (clk),
+    .rst_n_in   (core_rst_n),
+    .rst_sync_n (rst_sync_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (unit_rst_n)
   );
 
   // The top's own chains are stitched in the layout
@@ -313,7 +338,7 @@ module bond_engine import bond_pkg::*; (
 
     link_rx u_link_rx (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (unit_rst_n[RESET_LINK0 + n]),
       .scan_en     (scan_en),
       .link_valid  (link_valid[n]),
       .link_ready  (link_ready[n]),
@@ -344,7 +369,7 @@ module bond_engine import bond_pkg::*; (
 
     frag_assemble u_frag_assemble (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (unit_rst_n[RESET_LINK0 + n]),
       .scan_en       (scan_en),
       .head_valid    (head_valid),
       .head_marker   (head_marker),
@@ -428,7 +453,7 @@ module bond_engine import bond_pkg::*; (
 
   cell_list u_cell_list (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RESET_LIST]),
     .scan_en        (scan_en),
     .spare_valid    (spare_valid),
     .spare_cell     (spare_cell),
@@ -468,7 +493,7 @@ module bond_engine import bond_pkg::*; (
 
   reorder_buffer u_reorder_buffer (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n[RESET_BUFFER]),
     .scan_en  (scan_en),
     .bw_valid (bw_valid),
     .bw_bank  (bw_bank),
@@ -523,7 +548,7 @@ module bond_engine import bond_pkg::*; (
 
   slot_table u_slot_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[RESET_SLOTS]),
     .scan_en       (scan_en),
     .cr_valid      (cr_valid),
     .cr_commit     (cr_commit),
@@ -606,7 +631,7 @@ module bond_engine import bond_pkg::*; (
 
   group_state u_group_state (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RESET_GROUPS]),
     .scan_en        (scan_en),
     .loss_timeout   (loss_timeout),
     .map_group      (map_group),
@@ -679,7 +704,7 @@ module bond_engine import bond_pkg::*; (
 
   release_reader u_release_reader (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RESET_READER]),
     .scan_en        (scan_en),
     .ev_valid       (ev_valid),
     .ev_group       (ev_group),
@@ -740,7 +765,7 @@ module bond_engine import bond_pkg::*; (
 
   fcs_check u_fcs_check (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n[RESET_FCS]),
     .scan_en     (scan_en),
     .pk_valid    (pk_valid),
     .pk_group    (pk_group),
@@ -765,7 +790,7 @@ module bond_engine import bond_pkg::*; (
 
   egress_out u_egress_out (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n[RESET_EGRESS]),
     .scan_en  (scan_en),
     .in_valid (in_valid),
     .in_group (in_group),
@@ -790,7 +815,7 @@ module bond_engine import bond_pkg::*; (
   // ==========================================================================
   reg_port u_reg_port (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RESET_REGS]),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
