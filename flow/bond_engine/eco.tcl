@@ -3,9 +3,10 @@
 # Top level: antenna cells at partitions, late fixes
 # ============================================================================
 
-# The extraction after routing reads setup 0.93 ns worse than the global
-# routes' estimate (run r15), so the repair on global routes aims past zero
-set route_setup_margin 0.50
+# Estimates from the extraction rules are nominal, and the slow corner's
+# extraction takes 12% more capacitance, 0.30 ns on layout r23's worst
+# path, so the repair on global routes aims that far past zero
+set route_setup_margin 0.30
 
 # The partitions' abstract carries no antenna figures, so every net across a
 # partition edge gets a diode: beside the partition's input pin, and beside

@@ -90,6 +90,12 @@ set scan_lag             0.35
 # Repair
 # ----------------------------------------------------------------------------
 set setup_margin         0.0
+
+# On layout r23's routed database the platform's per-layer values put the
+# worst path 1.44 ns short of the extracted one, and estimates from the
+# extraction rules 0.30 ns short, which is about the slow corner's 12% of
+# extra capacitance
+set estimate_from_rules  1
 set hold_margin          0.05
 set sram_hold_margin     0.10
 set slew_margin          20

@@ -192,6 +192,12 @@ proc setup_rc {} {
   foreach {layer ohms} [array get ::via_ohms] {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
+
+  # A level may have the estimates read the extraction rules, where the
+  # router can, in place of the platform's values per layer
+  if {[info exists ::estimate_from_rules] && $::estimate_from_rules && [info exists ::env(ESTIMATE_RULES)]} {
+    source $::env(ESTIMATE_RULES)
+  }
 }
 
 # Needs the tracks, so it follows the floorplan
