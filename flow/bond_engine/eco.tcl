@@ -77,11 +77,10 @@ proc reset_budget {} {
       lappend pins {*}[get_pins "[$inst getName]/*rst_n"]
     }
   }
-  foreach mode $::timing_modes {
-    set_mode $mode
-    set_max_delay $::reset_share -ignore_clock_latency -from [get_ports {core_rst_n dsp*_rst_n}] -to $pins
-  }
+  # Functional mode only: in shift the tester's 10 ns input delay on the
+  # resets would read this bound as a 12 ns miss and send the repair after it
   set_mode [lindex $::timing_modes 0]
+  set_max_delay $::reset_share -ignore_clock_latency -from [get_ports {core_rst_n dsp*_rst_n}] -to $pins
 }
 
 # The routed trunk and taps part from the placement's estimate, so the
@@ -124,8 +123,16 @@ proc after_global_route {} {
 set eco_setup_margin 0.15
 set eco_rounds       5
 
+# Where the router has a routed repair of its own, with rounds that it takes
+# back when they lose, that repair goes first. It reads nominal extraction,
+# so it aims as far past zero as the global-route repair.
+set routed_repair_margin [expr {$eco_setup_margin + $route_setup_margin}]
+
 proc after_route {} {
   router_settings
+  if {[info exists ::env(ROUTED_REPAIR)]} {
+    source $::env(ROUTED_REPAIR)
+  }
   for {set round 1} {$round <= $::eco_rounds} {incr round} {
     set name [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
     set repairs [list \
