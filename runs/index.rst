@@ -224,3 +224,12 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - 0 (sign-off drc)
      - 51.4% at placement, 54.0% final
+   * - r23
+     - bond_engine
+     - layout r24: estimates from the extraction rules, link entries in rotation, reset per unit
+     - +0.144 (flow)
+     - 0 (flow)
+     - +0.100 (flow)
+     - 2205 in one incremental global route, repaired
+     - 0
+     - 81.8% of the core
