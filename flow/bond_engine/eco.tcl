@@ -128,10 +128,16 @@ set eco_rounds       5
 # so it aims as far past zero as the global-route repair.
 set routed_repair_margin [expr {$eco_setup_margin + $route_setup_margin}]
 
+# The project's rounds start once the routed repair has run, or else after
+# two rounds, which repair slew and capacitance as well. Each round reroutes
+# what it changed, and on layout r24 a round after the routed repair took
+# setup from +0.088 to -0.137 ns and the next to -0.677 ns.
 proc after_route {} {
   router_settings
+  set first_check 3
   if {[info exists ::env(ROUTED_REPAIR)]} {
     source $::env(ROUTED_REPAIR)
+    set first_check 1
   }
   for {set round 1} {$round <= $::eco_rounds} {incr round} {
     set name [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
@@ -139,7 +145,7 @@ proc after_route {} {
       [list repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin] \
       [list repair_timing -setup -setup_margin $::eco_setup_margin] \
       [list repair_timing -hold -hold_margin $::hold_margin]]
-    if {$round > 2 && [routed_slack_met]} {
+    if {$round >= $first_check && [routed_slack_met]} {
       puts "eco: met after [expr {$round - 1}] rounds"
       break
     }
