@@ -23,6 +23,7 @@ EQUIV_EXE    ?= eqcheck
 SYNTH_RUN    = $(SYNTH_EXE)
 PNR_RUN      = ROUTER_SETTINGS=$(abspath $(TOOLS_DIR))/router_settings.tcl \
                ESTIMATE_RULES=$(abspath $(TOOLS_DIR))/estimate_rules.tcl \
+               ROUTED_REPAIR=$(abspath $(TOOLS_DIR))/routed_repair.tcl \
                $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
 PNR_PATH     = $(shell command -v $(PNR_EXE))
 SIM_RUN      = $(SIM_EXE) sim --threads $(THREADS)
