@@ -161,8 +161,8 @@ module release_latency_tb;
   // the packer. Otherwise it is a commit case when a commit was made in the
   // decision cycle, and uncontended when neither holds.
   // A release whose first pair waited while another group issued pairs after
-  // the landing waited for that group's turn, which the specification bounds
-  // apart from this path, so it is counted but not held to the limit.
+  // the landing waited for that group's turn. It is counted apart and held to
+  // the same limit.
   typedef enum int {
     RELEASE_UNCONTENDED,
     RELEASE_AHEAD,
@@ -208,6 +208,7 @@ module release_latency_tb;
   int     histogram[CASES][int];
   int     waits[2];
   int     wait_worst[2];
+  int     wait_missed[2];
   int     over;
 
   initial begin
@@ -226,8 +227,9 @@ module release_latency_tb;
       worst[c]    = 0;
       missed[c]   = 0;
     end
-    waits      = '{0, 0};
-    wait_worst = '{0, 0};
+    waits       = '{0, 0};
+    wait_worst  = '{0, 0};
+    wait_missed = '{0, 0};
   end
 
   // Internal signals
@@ -307,6 +309,14 @@ module release_latency_tb;
             waits[urgent[eg_group]]++;
             if (latency > wait_worst[urgent[eg_group]]) begin
               wait_worst[urgent[eg_group]] = latency;
+            end
+            if (latency > RELEASE_LIMIT) begin
+              if (wait_missed[urgent[eg_group]] < MISSES_SHOWN || $test$plusargs("all_misses")) begin
+                $display("LATENCY MISS group %0d: %0s waited for another group's turn, first word %0d cycles after the decision at cycle %0d (limit %0d)",
+                         eg_group, urgent[eg_group] ? "expiry" : "release", latency, decided[eg_group], RELEASE_LIMIT);
+              end
+              wait_missed[urgent[eg_group]]++;
+              over++;
             end
           end else begin
             kind = case_of(eg_group);
@@ -663,8 +673,8 @@ module release_latency_tb;
         $display("  %0d cycles: %0d releases", latency, histogram[c][latency]);
       end
     end
-    $display("releases that waited for another group's turn, not held to the limit: %0d releases, worst %0d cycles; %0d expiries, worst %0d cycles",
-             waits[0], wait_worst[0], waits[1], wait_worst[1]);
+    $display("releases that waited for another group's turn: %0d releases, worst %0d cycles, over the limit %0d; %0d expiries, worst %0d cycles, over the limit %0d",
+             waits[0], wait_worst[0], wait_missed[0], waits[1], wait_worst[1], wait_missed[1]);
     $display("not measured: %0d fragments too short to fill a word, %0d behind their group's own words",
              short_fragments, backlog);
     if (measured[RELEASE_UNCONTENDED] < 40) begin
@@ -681,6 +691,12 @@ module release_latency_tb;
       for (int c = 0; c < CASES; c++) begin
         if (missed[c] > 0) begin
           cases = {cases, (cases == "") ? "" : ", ", $sformatf("%0s %0d", CASE_NAME[c], missed[c])};
+        end
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (wait_missed[u] > 0) begin
+          cases = {cases, (cases == "") ? "" : ", ",
+                   $sformatf("%0s behind another group's turn %0d", (u == 1) ? "expiry" : "release", wait_missed[u])};
         end
       end
       $fatal(1, "LATENCY FAIL: %0d releases over the limit (%0s), %0d other failures", over, cases, fail_count);
