@@ -591,6 +591,9 @@ module bond_engine import bond_pkg::*; (
   );
 
   logic [GROUPS-1:0] next_free;
+  logic [GROUPS-1:0] reader_busy;
+  logic              pace_free;
+  logic              pace_hold;
   logic [GROUPS-1:0] entry_valid;
   logic [GROUPS-1:0] entry_wait;
   logic [GROUPS-1:0] choice_hot;
@@ -635,6 +638,9 @@ module bond_engine import bond_pkg::*; (
     .chk_done       (chk_done),
     .chk_ok         (chk_ok),
     .next_free      (next_free),
+    .reader_busy    (reader_busy),
+    .pace_free      (pace_free),
+    .pace_hold      (pace_hold),
     .entry_valid    (entry_valid),
     .entry_wait     (entry_wait),
     .slot_fetch     (slot_fetch),
@@ -698,6 +704,9 @@ module bond_engine import bond_pkg::*; (
     .slot_waddr     (slot_waddr),
     .slot_wentry    (slot_wentry),
     .next_free      (next_free),
+    .reader_busy    (reader_busy),
+    .pace_free      (pace_free),
+    .pace_hold      (pace_hold),
     .entry_valid    (entry_valid),
     .entry_wait     (entry_wait),
     .taken_valid    (taken_valid),

@@ -43,6 +43,9 @@ module group_state import bond_pkg::*; (
 
   // Release events
   input  logic [GROUPS-1:0]                  next_free,
+  input  logic [GROUPS-1:0]                  reader_busy,
+  input  logic                               pace_free,
+  output logic                               pace_hold,
   input  logic [GROUPS-1:0]                  entry_valid,
   input  logic [GROUPS-1:0]                  entry_wait,
   input  logic                               slot_fetch,
@@ -269,6 +272,39 @@ module group_state import bond_pkg::*; (
   end
 
   // ==========================================================================
+  // Pacing to the packer
+  // ==========================================================================
+  // A release or an expiry of a group whose reader context is empty sends
+  // its first pair straight to the packer, and it is decided only in a
+  // cycle in which that pair will find the packer free. While such a group
+  // is ready or expired, the reader holds the pairs of every context, so the
+  // pairs ahead drain, and the reader reports when they will be done. A
+  // group whose own fragment is still in the reader is not paced, because
+  // its first word follows its own words in any case and must not leave a
+  // gap behind them.
+  logic [GROUPS-1:0]       pace_want;
+  logic                    pace_open;
+  logic [GROUPS-1:0]       pace_ok;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      pace_want[g] = ((synced[g] & head_valid[g] & entry_valid[g] & next_free[g]) | expired[g]) &
+                     ~reader_busy[g];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace_hold <= 1'b0;
+    end else begin
+      pace_hold <= |pace_want;
+    end
+  end
+
+  assign pace_open = pace_free & pace_hold;
+  assign pace_ok   = reader_busy | {GROUPS{pace_open}};
+
+  // ==========================================================================
   // Expiry engine
   // ==========================================================================
   // Three stages, one group each. The pick takes the lowest group that is
@@ -402,7 +438,7 @@ module group_state import bond_pkg::*; (
   logic [GROUPS-1:0]       engine_go;
   logic                    engine_ok;
 
-  assign engine_go = a_hot_live & expired & next_free & ~cand_hit;
+  assign engine_go = a_hot_live & expired & next_free & pace_ok & ~cand_hit;
   assign engine_ok = |engine_go;
 
   // ==========================================================================
@@ -614,7 +650,7 @@ module group_state import bond_pkg::*; (
   logic [13:0]             adv_expected;
 
   // Priority: expiry, skip, loss of sync, release
-  assign choice_go   = {GROUPS{choice_valid}} & choice_hot & next_free;
+  assign choice_go   = {GROUPS{choice_valid}} & choice_hot & next_free & pace_ok;
   assign choice_ok   = |choice_go;
   assign engine_fire = engine_ok;
   assign skip_fire   = skip_ok & ~engine_ok;

@@ -25,6 +25,9 @@ module release_reader import bond_pkg::*; (
   input  logic [7:0]             slot_waddr,
   input  logic [28:0]            slot_wentry,
   output logic [GROUPS-1:0]      next_free,
+  output logic [GROUPS-1:0]      reader_busy,
+  output logic                   pace_free,
+  input  logic                   pace_hold,
   output logic [GROUPS-1:0]      entry_valid,
   output logic [GROUPS-1:0]      entry_wait,
   output logic                   taken_valid,
@@ -212,7 +215,8 @@ module release_reader import bond_pkg::*; (
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      next_free[g] = ~nxt_valid[g] & ~d1_hot[g] & ~d2_hot[g];
+      next_free[g]   = ~nxt_valid[g] & ~d1_hot[g] & ~d2_hot[g];
+      reader_busy[g] = act_valid[g] | nxt_valid[g];
     end
   end
 
@@ -289,7 +293,7 @@ module release_reader import bond_pkg::*; (
       src_landing[g]   = landing;
       act_last_pair[g] = ~act_release[g] | (act_index[g][6:1] == act_bytes[g][8:3]);
       act_cell_end[g]  = act_release[g] & (act_index[g][3:1] == 3'd7) & ~act_last_pair[g];
-      act_ready        = act_valid[g] & credit & ~(act_cell_end[g] & ~act_next_ok[g]) &
+      act_ready        = act_valid[g] & credit & ~pace_hold & ~(act_cell_end[g] & ~act_next_ok[g]) &
                          ~((act_cell_end[g] | (act_last_pair[g] & act_release[g])) & ~free_room);
 
       src_last_pair[g] = landing ? land_last_pair : act_last_pair[g];
@@ -303,9 +307,13 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Issue select
   // ==========================================================================
-  // Urgent first pairs (a group leaving loss) go ahead of everything; then
-  // the group last served keeps the reader until its fragment ends; then the
-  // next group in rotation. So a fragment is interrupted only at a pair. The
+  // A landing first pair goes ahead of everything, because the release
+  // decision was paced to this cycle. Then urgent first pairs (a group
+  // leaving loss); then the group last served keeps the reader until its
+  // fragment ends; then the next group in rotation. A release landing takes
+  // only its first pair out of turn and leaves the rotation where it was, so
+  // the rest of its fragment waits for its turn. So a fragment is
+  // interrupted only at a pair. The
   // pick is one-hot and every field is muxed from per-group flags that are
   // decoded beside the contexts, so no compare follows the select.
   // A turn is one fragment: a group whose next fragment follows at once goes
@@ -320,6 +328,7 @@ module release_reader import bond_pkg::*; (
   logic [GROUPS-1:0]       urgent_hot;
   logic [GROUPS-1:0]       rotate_hot;
   logic                    keep_current;
+  logic                    land_pick;
 
   // Prefix ORs of logarithmic depth
   function automatic logic [GROUPS-1:0] group_seen(input logic [GROUPS-1:0] bits);
@@ -351,8 +360,11 @@ module release_reader import bond_pkg::*; (
     urgent_hot   = cand_urgent & ~(group_seen(cand_urgent) << 1);
     rotate_hot   = rotate_first[GROUPS-1:0] | rotate_first[2*GROUPS-1:GROUPS];
     keep_current = current_open & |(cand & current_hot);
+    land_pick    = land_direct & land_ready;
     issue        = |cand;
-    if (|cand_urgent) begin
+    if (land_pick) begin
+      sel_hot = land_hot;
+    end else if (|cand_urgent) begin
       sel_hot = urgent_hot;
     end else if (keep_current) begin
       sel_hot = current_hot;
@@ -595,7 +607,7 @@ module release_reader import bond_pkg::*; (
           nxt_valid[g] <= 1'b1;
         end
       end
-      if (issue) begin
+      if (issue & ~(land_pick & ~land_urgent)) begin
         current_hot   <= sel_hot;
         current_open  <= ~sel_last;
         above_current <= group_seen(sel_hot) << 1;
@@ -670,6 +682,49 @@ module release_reader import bond_pkg::*; (
   end
 
   assign inflight = 2'(i1_valid) + 2'(i2_valid) + 2'(i3_valid);
+
+  // ==========================================================================
+  // Packer pacing
+  // ==========================================================================
+  // Cycles until the packer is done with every record issued so far, as an
+  // upper bound. A record reaches the packer 3 cycles after its issue and
+  // takes a step for each word. A first pair takes one more for a loss or a
+  // start of frame, either of which can end an open frame with a word of its
+  // own, and a frame's last pair one more for the residue flush. Merged words
+  // only make the packer earlier.
+  //
+  // A release decision passes when the pair that it issues in the next cycle
+  // finds the packer free, that is when at most 4 cycles remain, nothing
+  // lands in the decision cycle and the pairs of other groups are held. The
+  // flag is registered, so the release choice sees a flop.
+  logic [4:0]       pack_due;
+  logic [4:0]       pack_base;
+  logic [4:0]       pack_next;
+  logic [2:0]       issue_steps;
+  logic             pack_stall;
+
+  always_comb begin
+    if (sel_words == 2'd0) begin
+      issue_steps = 3'd1;
+    end else begin
+      issue_steps = 3'(sel_words) + 3'(sel_first & (sel_lost | sel_sop)) +
+                    3'(sel_last & sel_eop);
+    end
+  end
+
+  assign pack_stall = pk_valid & ~out_ready;
+  assign pack_base  = issue ? (((pack_due > 5'd3) ? pack_due : 5'd3) + 5'(issue_steps)) : pack_due;
+  assign pack_next  = (pack_stall | (pack_base == 5'd0)) ? pack_base : pack_base - 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_due  <= '0;
+      pace_free <= 1'b0;
+    end else begin
+      pack_due  <= pack_next;
+      pace_free <= (pack_next <= 5'd4) & ~ev_valid;
+    end
+  end
 
   // Pair queue
   logic [META+63:0] queue [QUEUE_DEPTH];
@@ -1048,6 +1103,38 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // A paced release's first pair finds the packer free when it arrives
+  logic       d1_paced;
+  logic [2:0] paced_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_paced   <= 1'b0;
+      paced_pair <= '0;
+    end else begin
+      d1_paced   <= ev_valid & ev_release & ~reader_busy[ev_group];
+      paced_pair <= {paced_pair[1:0], land_pick & d1_paced};
+    end
+  end
+
+  property paced_pair_issued;
+    @(posedge clk) disable iff (!rst_n)
+      d1_paced |-> land_pick;
+  endproperty
+  assert property (paced_pair_issued);
+
+  property paced_pair_at_head;
+    @(posedge clk) disable iff (!rst_n)
+      paced_pair[2] & out_ready |-> i3_valid && queue_empty && !flush && !word_sel && !lost_done;
+  endproperty
+  assert property (paced_pair_at_head);
+
+  property pacing_range;
+    @(posedge clk) disable iff (!rst_n)
+      pack_due < 5'd28;
+  endproperty
+  assert property (pacing_range);
+
   property queue_room;
     @(posedge clk) disable iff (!rst_n)
       i3_valid |-> (queue_count < 3'(QUEUE_DEPTH)) || queue_pop;
@@ -1083,7 +1170,7 @@ module release_reader import bond_pkg::*; (
 
   property rotation_fair;
     @(posedge clk) disable iff (!rst_n)
-      issue & ~|cand_urgent & ~keep_current |-> !passed_over(cand, current_hot, sel_hot);
+      issue & ~land_pick & ~|cand_urgent & ~keep_current |-> !passed_over(cand, current_hot, sel_hot);
   endproperty
   assert property (rotation_fair);
 
