@@ -593,6 +593,7 @@ module bond_engine import bond_pkg::*; (
   logic [GROUPS-1:0] next_free;
   logic [GROUPS-1:0] reader_busy;
   logic              pace_free;
+  logic              pace_bypass;
   logic              pace_hold;
   logic [GROUPS-1:0] entry_valid;
   logic [GROUPS-1:0] entry_wait;
@@ -640,6 +641,7 @@ module bond_engine import bond_pkg::*; (
     .next_free      (next_free),
     .reader_busy    (reader_busy),
     .pace_free      (pace_free),
+    .pace_bypass    (pace_bypass),
     .pace_hold      (pace_hold),
     .entry_valid    (entry_valid),
     .entry_wait     (entry_wait),
@@ -706,6 +708,7 @@ module bond_engine import bond_pkg::*; (
     .next_free      (next_free),
     .reader_busy    (reader_busy),
     .pace_free      (pace_free),
+    .pace_bypass    (pace_bypass),
     .pace_hold      (pace_hold),
     .entry_valid    (entry_valid),
     .entry_wait     (entry_wait),

@@ -45,6 +45,7 @@ module group_state import bond_pkg::*; (
   input  logic [GROUPS-1:0]                  next_free,
   input  logic [GROUPS-1:0]                  reader_busy,
   input  logic                               pace_free,
+  input  logic                               pace_bypass,
   output logic                               pace_hold,
   input  logic [GROUPS-1:0]                  entry_valid,
   input  logic [GROUPS-1:0]                  entry_wait,
@@ -281,7 +282,7 @@ module group_state import bond_pkg::*; (
   // pairs ahead drain, and the reader reports when they will be done. A
   // group whose own fragment is still in the reader is not paced, because
   // its first word follows its own words in any case and must not leave a
-  // gap behind them.
+  // gap behind them. Nothing is paced while the egress holds the packer.
   logic [GROUPS-1:0]       pace_want;
   logic                    pace_open;
   logic [GROUPS-1:0]       pace_ok;
@@ -301,7 +302,7 @@ module group_state import bond_pkg::*; (
     end
   end
 
-  assign pace_open = pace_free & pace_hold;
+  assign pace_open = (pace_free & pace_hold) | pace_bypass;
   assign pace_ok   = reader_busy | {GROUPS{pace_open}};
 
   // ==========================================================================

@@ -27,6 +27,7 @@ module release_reader import bond_pkg::*; (
   output logic [GROUPS-1:0]      next_free,
   output logic [GROUPS-1:0]      reader_busy,
   output logic                   pace_free,
+  output logic                   pace_bypass,
   input  logic                   pace_hold,
   output logic [GROUPS-1:0]      entry_valid,
   output logic [GROUPS-1:0]      entry_wait,
@@ -293,7 +294,8 @@ module release_reader import bond_pkg::*; (
       src_landing[g]   = landing;
       act_last_pair[g] = ~act_release[g] | (act_index[g][6:1] == act_bytes[g][8:3]);
       act_cell_end[g]  = act_release[g] & (act_index[g][3:1] == 3'd7) & ~act_last_pair[g];
-      act_ready        = act_valid[g] & credit & ~pace_hold & ~(act_cell_end[g] & ~act_next_ok[g]) &
+      act_ready        = act_valid[g] & credit & ~(pace_hold & ~pace_bypass) &
+                         ~(act_cell_end[g] & ~act_next_ok[g]) &
                          ~((act_cell_end[g] | (act_last_pair[g] & act_release[g])) & ~free_room);
 
       src_last_pair[g] = landing ? land_last_pair : act_last_pair[g];
@@ -686,22 +688,32 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Packer pacing
   // ==========================================================================
-  // Cycles until the packer is done with every record issued so far, as an
-  // upper bound. A record reaches the packer 3 cycles after its issue and
-  // takes a step for each word. A first pair takes one more for a loss or a
-  // start of frame, either of which can end an open frame with a word of its
-  // own, and a frame's last pair one more for the residue flush. Merged words
-  // only make the packer earlier.
+  // Every record carries an upper bound of its packer steps: one for each
+  // word, one more on a first pair for a loss or a start of frame, either of
+  // which can end an open frame with a word of its own, and one more on a
+  // frame's last pair for the residue flush. A merged word only saves a
+  // step. The bound is taken afresh from the records in flight every cycle,
+  // so what a record did not use is not carried on.
   //
-  // A release decision passes when the pair that it issues in the next cycle
-  // finds the packer free, that is when at most 4 cycles remain, nothing
-  // lands in the decision cycle and the pairs of other groups are held. The
-  // flag is registered, so the release choice sees a flop.
-  logic [4:0]       pack_due;
-  logic [4:0]       pack_base;
-  logic [4:0]       pack_next;
+  // A release decision passes when the pair that it issues in the next
+  // cycle finds the packer free. The pairs of other contexts are held then,
+  // and nothing lands in the decision cycle. The flag is registered, so the
+  // release choice sees a flop. While the egress holds the packer, no
+  // latency can be kept, so decisions and pairs pass as if unpaced and the
+  // loss timers and evictions keep their timing.
   logic [2:0]       issue_steps;
+  logic [2:0]       i1_steps;
+  logic [2:0]       i2_steps;
+  logic [2:0]       i3_steps;
+  logic [2:0]       queue_steps [QUEUE_DEPTH];
+  logic [4:0]       queued_steps;
+  logic [2:0]       head_steps;
+  logic [2:0]       head_done;
+  logic [4:0]       ready_steps;
+  logic [4:0]       due_i2;
+  logic [4:0]       packer_due;
   logic             pack_stall;
+  logic             pace_next;
 
   always_comb begin
     if (sel_words == 2'd0) begin
@@ -712,17 +724,40 @@ module release_reader import bond_pkg::*; (
     end
   end
 
+  // Cycles from now until the packer is done with every record in flight,
+  // records in the queue and at the pins first, then those one and two
+  // cycles from the pins
+  assign ready_steps = queued_steps + 5'(i3_valid ? i3_steps : 3'd0) - 5'(head_done);
+  assign due_i2      = i2_valid ? ((ready_steps > 5'd1) ? ready_steps : 5'd1) + 5'(i2_steps) :
+                                  ready_steps;
+  assign packer_due  = i1_valid ? ((due_i2 > 5'd2) ? due_i2 : 5'd2) + 5'(i1_steps) : due_i2;
+
+  // The pair issued now reaches the packer in 3 cycles, and a paced pair
+  // issued in the cycle after next must find it free. A stall costs a cycle.
   assign pack_stall = pk_valid & ~out_ready;
-  assign pack_base  = issue ? (((pack_due > 5'd3) ? pack_due : 5'd3) + 5'(issue_steps)) : pack_due;
-  assign pack_next  = (pack_stall | (pack_base == 5'd0)) ? pack_base : pack_base - 5'd1;
+
+  always_comb begin
+    if (issue) begin
+      pace_next = (issue_steps == 3'd1) ? (packer_due <= 5'd4 - 5'(pack_stall)) :
+                  (issue_steps == 3'd2) ? (packer_due <= 5'd3 - 5'(pack_stall)) : 1'b0;
+    end else begin
+      pace_next = packer_due <= 5'd5 - 5'(pack_stall);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pack_due  <= '0;
-      pace_free <= 1'b0;
+      i1_steps  <= '0;
+      i2_steps  <= '0;
+      i3_steps  <= '0;
+      pace_free   <= 1'b0;
+      pace_bypass <= 1'b0;
     end else begin
-      pack_due  <= pack_next;
-      pace_free <= (pack_next <= 5'd4) & ~ev_valid;
+      i1_steps  <= issue_steps;
+      i2_steps  <= i1_steps;
+      i3_steps  <= i2_steps;
+      pace_free   <= pace_next & ~ev_valid;
+      pace_bypass <= pack_stall;
     end
   end
 
@@ -767,6 +802,27 @@ module release_reader import bond_pkg::*; (
       queue_empty <= (queue_count_next == 3'd0);
       queue_one   <= (queue_count_next == 3'd1);
       queue_many  <= (queue_count_next >= 3'd2);
+    end
+  end
+
+  // Step bounds of the queued records and steps taken on the head
+  assign head_steps = queue_empty ? i3_steps : queue_steps[queue_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_steps  <= '{default: '0};
+      queued_steps <= '0;
+      head_done    <= '0;
+    end else begin
+      if (i3_valid) begin
+        queue_steps[queue_write] <= i3_steps;
+      end
+      queued_steps <= queued_steps + 5'(i3_valid ? i3_steps : 3'd0) - 5'(queue_pop ? head_steps : 3'd0);
+      if (queue_pop) begin
+        head_done <= '0;
+      end else if (step) begin
+        head_done <= head_done + 3'd1;
+      end
     end
   end
 
@@ -1112,8 +1168,8 @@ module release_reader import bond_pkg::*; (
       d1_paced   <= 1'b0;
       paced_pair <= '0;
     end else begin
-      d1_paced   <= ev_valid & ev_release & ~reader_busy[ev_group];
-      paced_pair <= {paced_pair[1:0], land_pick & d1_paced};
+      d1_paced   <= ev_valid & ev_release & ~reader_busy[ev_group] & ~pace_bypass;
+      paced_pair <= {paced_pair[1:0] & ~{2{pack_stall}}, land_pick & d1_paced & ~pack_stall};
     end
   end
 
@@ -1125,15 +1181,16 @@ module release_reader import bond_pkg::*; (
 
   property paced_pair_at_head;
     @(posedge clk) disable iff (!rst_n)
-      paced_pair[2] & out_ready |-> i3_valid && queue_empty && !flush && !word_sel && !lost_done;
+      paced_pair[2] & ~pack_stall |-> i3_valid && queue_empty && !flush && !word_sel && !lost_done;
   endproperty
   assert property (paced_pair_at_head);
 
-  property pacing_range;
+  // No record takes more packer steps than its bound
+  property step_bound;
     @(posedge clk) disable iff (!rst_n)
-      pack_due < 5'd28;
+      step |-> head_done < head_steps;
   endproperty
-  assert property (pacing_range);
+  assert property (step_bound);
 
   property queue_room;
     @(posedge clk) disable iff (!rst_n)
