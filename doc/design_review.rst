@@ -397,18 +397,34 @@ testbench, and the two models are the Murphi models of the reorder protocol
        last slot entry in the reader, a release whose entry was not in the
        copy read it from the slot table and took 7 cycles (46 of 151
        releases in ``workload``), and so did a release after an expiry
-       whose prefetch lost the slot table's port.
-     - serious, open
-     - Partly fixed. Every group holds its expected slot entry in registers,
-       so a release never reads the slot table and an expiry's read always
-       takes the port (commit b7c13cc). Uncontended releases and expiries
-       take 6 cycles (485 and 40 measured). A release or expiry decided
-       while pairs of another group are ahead of it at the packer still
-       takes up to 9 and 10 cycles (246 of 548 and 10 of 16 over 6),
-       because the egress carries one word a cycle. Meeting 6 there needs
-       the decision paced to the packer, which was not made.
+       whose prefetch lost the slot table's port. With entry registers
+       (commit b7c13cc) a release or expiry decided while pairs of another
+       group were ahead of it at the packer still took up to 9 and 10
+       cycles (246 of 548 and 10 of 16 over 6), and 18 releases that waited
+       for another group's turn took up to 46.
+     - serious, fixed
+     - The release decision is paced to the packer (commits 3aae3af and
+       3dbd984, section 5.2). A release or expiry of a group with an
+       empty reader context is decided only when its first pair, issued
+       next ahead of every other candidate, finds the packer free. The
+       release latency check at commit 3dbd984 measured every case at 6
+       cycles: 476 uncontended releases, 600 behind another group's
+       pairs, 380 with a commit in their cycle, 40, 16 and 2 expiries in
+       the same cases, and no release waiting for a turn. The release
+       wait check held the bound of section 3.3 on seeds 1 to 4 (worst
+       1732, 1620, 1717 and 1812 cycles against 1980), and the top's
+       synthesis grew from 48,288 to 48,793 cells. Not measured: 34
+       fragments too short to fill a word and 563 behind their own
+       group's words, whose releases are not paced so that a group's
+       fragments stay back to back. The latency is not kept while the
+       egress holds the packer. The spacing of six expiries in one cycle
+       (section 5.2) is estimated, not measured, and the wait bound of
+       section 3.3 was not derived again for groups whose fragments fit
+       in one pair, each of which can take a paced first pair out of
+       turn.
      - ``make check-release-latency`` (cases by what is ahead of the
-       release)
+       release, turn waits held to the limit too), the twelve bench runs,
+       ``make check-release-wait``
    * - T22
      - In ``one_line``'s eviction step (egress held, only groups 4, 6, 8
        and 10 holding victims), a probe saw a second eviction start in the

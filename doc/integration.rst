@@ -36,7 +36,8 @@ checks run      r13 and r18      The project's floorplan, clock, reset, flat tim
 
 The repository's current RTL is newer than the frozen one. It carries the
 changes of review rows T13 (the release reader's rotation) and T21 (the
-per-group entry registers of the release path) and the timing fixes of
+per-group entry registers of the release path and the release decision
+paced to the packer) and the timing fixes of
 run records r17 and r19. Those changes are all in the top, and the
 partition's RTL is unchanged. The current RTL is not signed off, so the
 figures handed over here are those of layouts r13 and r18.

@@ -341,21 +341,25 @@ different groups is free.
 The reader serves the groups' contexts in rotation, one fragment a turn,
 starting after the group served last. A group whose next fragment is already
 in its context takes its place in the rotation like any other group, and a
-group that leaves loss takes one turn out of order. A 512-octet fragment needs
-at most 130 packer cycles (128 words, a residue flush and an error word), so a
-turn takes at most 130 cycles in which ``eg_ready`` is 1. The release choice
-reaches every ready group within 16 cycles.
+group that leaves loss takes one turn out of order. A release of a group whose
+context is empty issues only its first pair out of turn (section 5.2). A
+512-octet fragment needs at most 130 packer cycles (128 words, a residue flush
+and an error word), so a turn takes at most 130 cycles in which ``eg_ready``
+is 1. The release choice reaches every ready group within 16 cycles.
 
 The wait of a group whose expected fragment has reached the top is bounded as
 follows. It is counted from the cycle in which the fragment's last word
 reaches the top, or from the group's previous egress word if that is later.
 The other 15 groups take at most one turn each ahead of it, and each of the e
-exits from loss of another group during the wait adds one turn. The commit
-(7 cycles), the choice (16) and the release path (7) add 30 cycles. The
-group's first word therefore leaves within 130 (15 + e) + 30 cycles in which
-``eg_ready`` is 1, 1980 cycles (14.0 us) without losses. The last word has
-reached the top once the line's ``FRAGMENTS`` counts the fragment, because the
-counter counts a fragment when the top takes its last word.
+exits from loss of another group during the wait adds one turn. The commit (7
+cycles), the choice (16) and the release path (7) add 30 cycles. The group's
+first word therefore leaves within 130 (15 + e) + 30 cycles in which
+``eg_ready`` is 1, 1980 cycles (14.0 us) without losses. The first pair that a
+paced release issues out of turn belongs to a fragment whose turn is counted
+above. A group whose context is empty is itself paced and does not wait for
+turns, so its first word leaves within 7 + 16 + 16 + 6 = 45 cycles. The last
+word has reached the top once the line's ``FRAGMENTS`` counts the fragment,
+because the counter counts a fragment when the top takes its last word.
 
 3.4 Loss Timer and Expiry
 -------------------------
@@ -623,11 +627,56 @@ Cycle  Step
 6      FCS check and egress output register
 =====  =========================================================
 
-The 6 cycles hold when no pair of another group is queued ahead of the
-release at the packer. The egress carries one word a cycle, so a release
-decided while pairs of another group are queued leaves after them. The
-release latency check measured up to 9 cycles for such releases and 10 for
-such expiries, which misses the requirement (review row T21).
+The egress carries one word a cycle, so the first pair must meet no pair of
+another group at the packer. The release decision is therefore paced to the
+packer. Every pair in flight carries an upper bound of its packer steps: one
+for each word, one more on a first pair for a loss or a start of frame
+(either can end an open frame with a word of its own), and one more on a
+frame's last pair for the residue flush. From the bounds of the records in
+the queue and in the three pipeline registers, the reader registers in every
+cycle whether a pair issued in the cycle after the next finds the packer
+free. A release or an expiry of a group whose reader context is empty is
+decided only in a cycle in which this flag is set. The group stays eligible
+meanwhile and loses nothing. While such a group is ready or expired, the
+reader holds the pairs of every context, so the pairs ahead drain, and in
+the cycle after the decision the landing pair is issued ahead of every other
+candidate. It takes only its first pair out of turn. The rest of its
+fragment waits for its turn in the rotation of section 3.3, which the
+landing leaves unchanged. The gate on the release choice is formed in two
+gate levels from flops alone, three flags and the group's context flags, so
+the loop stays at one cycle.
+
+The latency of the first word is given in the following table, in cycles
+from the decision with ``eg_ready`` at 1.
+
+==========================================================  ==============
+Release or expiry                                           First word
+==========================================================  ==============
+nothing ahead of it                                         6
+pairs of other groups in flight at the decision             6
+a commit in the decision cycle                              6
+its group's previous fragment still in the reader           after that
+                                                            fragment's
+                                                            last word
+==========================================================  ==============
+
+A group whose previous fragment is still in the reader is not paced. Its
+first word follows its own words in any case, and pacing it would leave a
+gap between the fragments of one group. While the egress holds the packer,
+no latency can be kept, so decisions and pairs pass unpaced and the loss
+timers and evictions keep their timing.
+
+The pacing costs no egress cycle when the bounds are exact, because the
+pairs ahead drain while the decision waits and the paced pair reaches the
+packer in the cycle after the last of them. Each step by which a bound
+overstates its record (a start of frame that ends no open frame, a merged
+word, a frame end without a flush) leaves the egress idle for a cycle before
+the paced fragment. A decision waits for at most the four records in flight,
+of at most four steps each, so 16 cycles. The pacing adds the step bounds of
+the queue and the pipeline, two flags in the reader, one in the group state
+and the landing's priority in the issue select. The top's synthesis grows
+from 48,288 to 48,793 cells (32 more registers), and the layout estimate
+still meets 7.08 ns with 0.14 ns to spare.
 
 A commit of the expected ID makes its group eligible in the cycle after the
 commit, as the valid bit alone did before. A fragment committed before its
@@ -652,14 +701,17 @@ because the read of the slot that the expiry jumps to goes ahead of any
 commit. A group that leaves loss by a commit of its expected ID is loaded in
 the commit's cycle and has no added delay, and the fragment that an expiry
 releases needs no fetch.
-The expiry engine decides one group a cycle, and each group that leaves loss
-takes the reader with a suspended context of its own, but groups that leave
-loss within a few cycles of each other queue at the packer, two words for each
-group's first pair. With six groups' deadlines in one cycle, the most that
-a stop of one port can affect, the last first word leaves 19 cycles after an
-exact expiry, the 6-cycle path included, one cycle less than with a
-release that reads the slot table. The decision is moved 15 cycles
-early, so that word leaves at ``LOSS_TIMEOUT`` + 4, within ``LOSS_TIMEOUT`` + 8. A group can therefore be declared lost up to 15
+Each group that leaves loss takes the reader with a suspended context of its
+own, and groups that leave loss within a few cycles of each other are paced
+at the packer. Each expiry waits for the previous group's first pair, two
+words and a possible error word, so expiries follow each other at least 3
+cycles apart. An expiry that is held back leaves the engine's fire stage and
+is picked again. With six groups' deadlines in one cycle, the most that a
+stop of one port can affect, the last first word is estimated to leave 21
+cycles after an exact expiry, the 6-cycle path included. The decision is
+moved 15 cycles early, so that word leaves at about ``LOSS_TIMEOUT`` + 6,
+within ``LOSS_TIMEOUT`` + 8. No bench run measures six expiries in one
+cycle (review row T21). A group can therefore be declared lost up to 15
 cycles (0.11 us) before its timeout. With ``LOSS_TIMEOUT`` below 18 the
 decision comes 3 cycles after the timer's start. ``LOSS_TIMEOUT`` is reset to
 2826 cycles, 20 us at 141.312 MHz.
