@@ -181,7 +181,8 @@ check-scan-flush-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/scan_chains.t
 # ----------------------------------------------------------------------------
 # Release latency on the RTL
 # ----------------------------------------------------------------------------
-# The bench's classes and the kit cells' stand-ins, without the top bench
+# The bench's classes and the kit cells' stand-ins, without the top bench.
+# The run goes on past a design assertion, so any %Error in its log fails it.
 LATENCY_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) \
                  $(filter-out tb/bond_tb.sv tb/egress_monitor.sv,$(shell cat tb/bench.f)) tb/release_latency_tb.sv
 
@@ -193,6 +194,7 @@ check-release-latency:
 	  || { tail -20 $(CHECKS)/release_latency/build.log; exit 1; }
 	@$(CHECKS)/release_latency/obj/release_latency_tb +verilator+error+limit+1000 > $(CHECKS)/release_latency/run.log 2>&1; status=$$?; \
 	  grep -hE 'releases|cycles:|not measured|LATENCY|BENCH FAIL' $(CHECKS)/release_latency/run.log; \
+	  grep -m 5 '%Error' $(CHECKS)/release_latency/run.log && exit 1; \
 	  grep -q 'LATENCY PASS' $(CHECKS)/release_latency/run.log && exit $$status; exit 1
 
 # ----------------------------------------------------------------------------
