@@ -413,18 +413,20 @@ testbench, and the two models are the Murphi models of the reorder protocol
        the same cases, and no release waiting for a turn. The release
        wait check held the bound of section 3.3 on seeds 1 to 4 (worst
        1732, 1620, 1717 and 1812 cycles against 1980), and the top's
-       synthesis grew from 48,288 to 48,793 cells. Not measured: 34
-       fragments too short to fill a word and 563 behind their own
-       group's words, whose releases are not paced so that a group's
-       fragments stay back to back. The latency is not kept while the
-       egress holds the packer. The spacing of six expiries in one cycle
-       (section 5.2) is estimated, not measured, and the wait bound of
-       section 3.3 was not derived again for groups whose fragments fit
-       in one pair, each of which can take a paced first pair out of
-       turn.
+       synthesis grew from 48,288 to 48,793 cells. Both Murphi models
+       pass unchanged, since they fire the release rule at any time and
+       the pacing only delays it. Not measured: 34 fragments too short
+       to fill a word and 563 behind their own group's words, whose
+       releases are not paced so that a group's fragments stay back to
+       back. The latency is not kept while the egress holds the packer.
+       The spacing of six expiries in one cycle (section 5.2) is
+       estimated, not measured, and the wait bound of section 3.3 was
+       not derived again for groups whose fragments fit in one pair,
+       each of which can take a paced first pair out of turn.
      - ``make check-release-latency`` (cases by what is ahead of the
-       release, turn waits held to the limit too), the twelve bench runs,
-       ``make check-release-wait``
+       release, turn waits held to the limit too, failing on any design
+       assertion), the twelve bench runs, ``make check-release-wait``,
+       reorder protocol and commit pipeline models
    * - T22
      - In ``one_line``'s eviction step (egress held, only groups 4, 6, 8
        and 10 holding victims), a probe saw a second eviction start in the
