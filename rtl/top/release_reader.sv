@@ -312,12 +312,12 @@ module release_reader import bond_pkg::*; (
   // A landing first pair goes ahead of everything, because the release
   // decision was paced to this cycle. Then urgent first pairs (a group
   // leaving loss); then the group last served keeps the reader until its
-  // fragment ends; then the next group in rotation. A release landing takes
-  // only its first pair out of turn and leaves the rotation where it was, so
-  // the rest of its fragment waits for its turn. So a fragment is
-  // interrupted only at a pair. The
-  // pick is one-hot and every field is muxed from per-group flags that are
-  // decoded beside the contexts, so no compare follows the select.
+  // fragment ends; then the next group in rotation. So a fragment is
+  // interrupted only at a pair. A release landing takes only its first pair
+  // out of turn and leaves the rotation where it was, so the rest of its
+  // fragment waits for its turn. The pick is one-hot and every field is
+  // muxed from per-group flags that are decoded beside the contexts, so no
+  // compare follows the select.
   // A turn is one fragment: a group whose next fragment follows at once goes
   // back into the rotation like any other, or one group with a backlog would
   // hold the reader while the others wait with valid expected slots.
