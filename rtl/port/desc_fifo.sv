@@ -13,6 +13,8 @@ module desc_fifo #(
   input  logic [WIDTH-1:0]    wr_data,
   output logic [DEPTH_BITS:0] wr_ptr,
   output logic [DEPTH_BITS:0] wr_used,
+  output logic [DEPTH_BITS:0] wr_read,
+  output logic [(2**DEPTH_BITS)-1:0][WIDTH-1:0] wr_words,
 
   // Read side
   input  logic                rd_clk,
@@ -70,8 +72,14 @@ module desc_fifo #(
     end
   end
 
+  // Stored words for the writer's own accounting
+  for (genvar i = 0; i < DEPTH; i++) begin : g_words
+    assign wr_words[i] = mem[i];
+  end
+
   // Upper bound, because the read pointer is seen late
   assign wr_used = wr_ptr - rd_ptr_seen;
+  assign wr_read = rd_ptr_seen;
 
   // The writer checks wr_used before every write
   always_ff @(posedge wr_clk) begin

@@ -70,13 +70,16 @@ module line_buffer import bond_pkg::*; (
   localparam int XOFF_OFF       = 32;
   localparam int ROOM_MIN       = 4;
 
-  // Descriptor FIFO: 16 entries. A start is taken only while at least LINES+1
-  // entries are free, so every open fragment keeps a slot for its end record
-  // and no push ever finds the FIFO full. A start refused for lack of entries
-  // drops its fragment here, and its end is counted as an abort.
-  localparam int DESC_BITS  = 4;
-  localparam int DESC_DEPTH = 2 ** DESC_BITS;
-  localparam int DESC_W     = LINE_BITS + 1 + 14 + 2 + 1 + 8 + 2 + 1;
+  // Descriptor FIFO: 16 entries, counted per line. An open fragment holds an
+  // entry for its end record, so no push ever finds the FIFO full. A line
+  // with DESC_XOFF entries queued raises its xoff, and after that the DSP can
+  // start at most two more fragments, which DESC_CLAIMS covers. A start beyond
+  // DESC_CLAIMS drops its fragment here, and its end is counted as an abort.
+  localparam int DESC_BITS   = 4;
+  localparam int DESC_DEPTH  = 2 ** DESC_BITS;
+  localparam int DESC_W      = LINE_BITS + 1 + 14 + 2 + 1 + 8 + 2 + 1;
+  localparam int DESC_XOFF   = 3;
+  localparam int DESC_CLAIMS = DESC_XOFF + 3;
 
   // Event FIFO: 8 entries. The core side pops one entry every core cycle, at
   // least twice the push rate of one a DSP cycle, so the entries in use never
@@ -105,6 +108,13 @@ module line_buffer import bond_pkg::*; (
 
   logic [DESC_BITS:0]                   desc_wr_ptr;
   logic [DESC_BITS:0]                   desc_used;
+  logic [DESC_BITS:0]                   desc_unread;
+  logic [DESC_BITS:0]                   desc_read;
+  logic [DESC_BITS:0]                   desc_done;
+  logic [DESC_DEPTH-1:0][DESC_W-1:0]    desc_words;
+  logic [LINES-1:0][DESC_BITS:0]        desc_entries;
+  logic [LINES-1:0]                     word_xoff;
+  logic [LINES-1:0]                     entry_xoff;
 
   // ---------------------------------------------------------------------------
   // Read pointers from the core side
@@ -128,6 +138,27 @@ module line_buffer import bond_pkg::*; (
   end
 
   // ---------------------------------------------------------------------------
+  // Descriptor entries per line
+  // ---------------------------------------------------------------------------
+  // Popped entries are counted off one a cycle behind the read pointer, and
+  // the FIFO counts as full up to the last one counted off, so an entry is
+  // never overwritten before its line is known.
+  logic                 desc_retire;
+  logic [LINE_BITS-1:0] retire_line;
+
+  assign desc_retire = desc_done != desc_read;
+  assign retire_line = desc_words[desc_done[DESC_BITS-1:0]][DESC_W-1 -: LINE_BITS];
+  assign desc_used   = desc_wr_ptr - desc_done;
+
+  always_ff @(posedge dsp_clk or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      desc_done <= '0;
+    end else begin
+      desc_done <= desc_done + (DESC_BITS+1)'(desc_retire);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Record handling for the addressed line
   // ---------------------------------------------------------------------------
   logic [7:0] rec_free;
@@ -135,6 +166,10 @@ module line_buffer import bond_pkg::*; (
   logic       rec_end;
   logic       rec_word;
   logic       desc_room;
+  logic [1:0] desc_need;
+  logic [DESC_BITS:0] desc_free;
+  logic [DESC_BITS:0] desc_claims;
+  logic [LINE_BITS:0] open_count;
   logic       take;
   logic       in_frag;
   logic       in_refused;
@@ -150,7 +185,19 @@ module line_buffer import bond_pkg::*; (
   assign rec_start = le_valid && le_start;
   assign rec_end   = le_valid && le_end;
   assign rec_word  = le_valid && le_word;
-  assign desc_room = ((DESC_BITS+1)'(DESC_DEPTH) - desc_used) >= (DESC_BITS+1)'(LINES + 1);
+
+  // Room for the start record and, unless it also ends, the end record
+  always_comb begin
+    open_count = '0;
+    for (int l = 0; l < LINES; l++) begin
+      open_count = open_count + (LINE_BITS+1)'(frag_taken[l]);
+    end
+  end
+
+  assign desc_need   = le_end ? 2'd1 : 2'd2;
+  assign desc_free   = (DESC_BITS+1)'(DESC_DEPTH) - desc_used - (DESC_BITS+1)'(open_count);
+  assign desc_claims = desc_entries[le_line] + (DESC_BITS+1)'(frag_taken[le_line]) + (DESC_BITS+1)'(desc_need);
+  assign desc_room   = (desc_free >= (DESC_BITS+1)'(desc_need)) && (desc_claims <= (DESC_BITS+1)'(DESC_CLAIMS));
 
   // A taken fragment keeps one word free for its end word
   assign take       = rec_start && desc_room && (rec_free >= (le_end ? 8'd1 : 8'd2));
@@ -179,13 +226,16 @@ module line_buffer import bond_pkg::*; (
     logic [7:0] target;
     logic [7:0] pub_next;
     logic [7:0] free_next;
+    logic [DESC_BITS:0] entries_next;
 
     assign hit        = le_valid && (le_line == LINE_BITS'(l));
     assign line_write = hit && write;
-    assign entry_read = (frozen_entry[l] - desc_wr_ptr + desc_used) >= desc_used;
+    assign entry_read = (frozen_entry[l] - desc_wr_ptr + desc_unread) >= desc_unread;
     assign target     = frozen[l] ? frozen_ptr[l] : (wr_ptr[l] - 8'(tail_held[l]));
     assign pub_next   = pub_ptr[l] + 8'(pub_ptr[l] != target);
     assign free_next  = free_words[l] - 8'(line_write);
+    assign entries_next = desc_entries[l] + (DESC_BITS+1)'(hit && desc_push)
+                          - (DESC_BITS+1)'(desc_retire && retire_line == LINE_BITS'(l));
 
     always_ff @(posedge dsp_clk or negedge dsp_rst_n) begin
       if (!dsp_rst_n) begin
@@ -201,7 +251,9 @@ module line_buffer import bond_pkg::*; (
         pub_gray[l]     <= '0;
         dsp_status[l]   <= '0;
         lb_room[l]      <= 1'b0;
-        lb_xoff[l]      <= 1'b1;
+        word_xoff[l]    <= 1'b1;
+        entry_xoff[l]   <= 1'b1;
+        desc_entries[l] <= '0;
       end else begin
         // Fragment state
         if (hit) begin
@@ -227,16 +279,20 @@ module line_buffer import bond_pkg::*; (
         pub_ptr[l]  <= pub_next;
         pub_gray[l] <= pub_next ^ (pub_next >> 1);
 
-        // Room and xoff after this cycle's write
+        // Room and xoff after this cycle's write and push
         lb_room[l] <= free_next >= 8'(ROOM_MIN);
-        if (lb_xoff[l]) begin
-          lb_xoff[l] <= free_next < 8'(XOFF_OFF);
+        if (word_xoff[l]) begin
+          word_xoff[l] <= free_next < 8'(XOFF_OFF);
         end else begin
-          lb_xoff[l] <= free_next < 8'(XOFF_ON);
+          word_xoff[l] <= free_next < 8'(XOFF_ON);
         end
+        desc_entries[l] <= entries_next;
+        entry_xoff[l]   <= entries_next >= (DESC_BITS+1)'(DESC_XOFF);
       end
     end
   end
+
+  assign lb_xoff = word_xoff | entry_xoff;
 
   // ---------------------------------------------------------------------------
   // Line memories
@@ -294,7 +350,9 @@ module line_buffer import bond_pkg::*; (
     .wr_en    (desc_push),
     .wr_data  (desc_wr_data),
     .wr_ptr   (desc_wr_ptr),
-    .wr_used  (desc_used),
+    .wr_used  (desc_unread),
+    .wr_read  (desc_read),
+    .wr_words (desc_words),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
     .rd_clear (!core_run),
@@ -316,6 +374,8 @@ module line_buffer import bond_pkg::*; (
     .wr_data  (ev_wr_data),
     .wr_ptr   (),
     .wr_used  (),
+    .wr_read  (),
+    .wr_words (),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
     .rd_clear (!core_run),
