@@ -198,10 +198,12 @@ check-release-latency:
 # ----------------------------------------------------------------------------
 # Flow control on the RTL
 # ----------------------------------------------------------------------------
-# backpressure with port 0 line 1 obeying dsp_xoff beside the two lines that
-# overflow. A run passes only on a clean exit whose last line, the
-# simulator's own closing lines (each led by "- ") set aside, is BENCH PASS.
-FLOW_CONTROL_RUN   := +test=backpressure +obeying_line +period_ns=7.0765
+# backpressure with port 0 line 1, then line 2 (the line that stalls the
+# link), obeying dsp_xoff beside the two lines that overflow. A run passes
+# only on a clean exit whose last line, the simulator's own closing lines
+# (each led by "- ") set aside, is BENCH PASS.
+FLOW_CONTROL_RUN   := +test=backpressure +period_ns=7.0765
+FLOW_CONTROL_LINES := 1 2
 FLOW_CONTROL_SEEDS := 1 2
 FLOW_CONTROL_WALL  := 1800
 FLOW_CONTROL_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) $(shell cat tb/bench.f)
@@ -215,14 +217,14 @@ check-flow-control-build:
 	  || { tail -20 $(CHECKS)/flow_control/build.log; exit 1; }
 
 check-flow-control: check-flow-control-build
-	@status=0; for seed in $(FLOW_CONTROL_SEEDS); do \
-	  log=$(CHECKS)/flow_control/backpressure_$$seed.log; \
-	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_RUN) +seed=$$seed \
-	    > $$log 2>&1 || status=1; \
-	  echo "seed $$seed"; \
+	@status=0; for line in $(FLOW_CONTROL_LINES); do for seed in $(FLOW_CONTROL_SEEDS); do \
+	  log=$(CHECKS)/flow_control/backpressure_line$${line}_$$seed.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_RUN) \
+	    +obeying_line=$$line +seed=$$seed > $$log 2>&1 || status=1; \
+	  echo "line $$line seed $$seed"; \
 	  grep -hE 'BENCH|^backpressure: port 0 line|%Error' $$log || tail -5 $$log; \
 	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Release wait on the RTL

@@ -3749,9 +3749,10 @@ module bond_tb;
   // With +obeying_line, line 1 falls silent once the egress is held, so that
   // its buffer is empty when the link stalls. It then sends short fragments
   // and obeys dsp_xoff while lines 0 and 4 overflow, and must lose none of
-  // them. The partition drops such starts today (review row T20), so the case
-  // stays out of the default run.
-  localparam int OBEYING_LINE  = 1;
+  // them. With +obeying_line=2 the obeying line is line 2 instead, whose
+  // short fragment stalls the link and which goes on sending short fragments
+  // behind it.
+  localparam int OBEYING_DEFAULT = 1;
   localparam int OBEYING_BYTES = 16;
 
   // Group of a mapped line, -1 if none
@@ -3788,8 +3789,15 @@ module bond_tb;
     int        overflow_lines[2] = '{0, 4};
     bit [31:0] obeying_aborts;
     bit        obeying;
+    int        obeying_line;
 
     obeying = $test$plusargs("obeying_line");
+    if (!$value$plusargs("obeying_line=%d", obeying_line)) begin
+      obeying_line = OBEYING_DEFAULT;
+    end
+    if (obeying && !(obeying_line inside {1, 2, 3, 5})) begin
+      tb_fail($sformatf("backpressure: line %0d cannot be the obeying line", obeying_line));
+    end
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
       add_line(12 + i, group_port[SPLIT_GROUPS[i]][1], group_line[SPLIT_GROUPS[i]][1]);
@@ -3858,7 +3866,7 @@ module bond_tb;
     t_full = now_ns();
     u_egress.ready_mode = 3;
     if (obeying) begin
-      ports[0].encoder[OBEYING_LINE].hold = 1'b1;
+      ports[0].encoder[obeying_line].hold = 1'b1;
     end
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
@@ -3870,6 +3878,12 @@ module bond_tb;
 
     // An expected fragment on line 2 now finds no cell and no victim, so
     // port 0's link stalls behind its first word.
+    if (obeying) begin
+      u_reg.read(line_addr(0, obeying_line, LR_ABORTS), obeying_aborts);
+    end
+    if (obeying && obeying_line == 2) begin
+      source[line_group(0, 2)].line_choices[2] = '{OBEYING_BYTES};
+    end
     ports[0].encoder[2].hold = 1'b0;
     while ((dsp_xoff[0] & 6'b101110) == '0 && now_ns() - t_full < 60000.0) begin
       @(posedge core_clk);
@@ -3883,18 +3897,16 @@ module bond_tb;
 
     // Lines 0 and 4 send and ignore xoff. Line 0 sends frames of 16 bytes,
     // which fill the descriptor FIFO rather than its buffer. Without
-    // +obeying_line the other lines start no packet meanwhile, because a
-    // start that meets the full FIFO is dropped (review row T20).
+    // +obeying_line the other lines are held meanwhile.
     source[0].line_choices[0] = '{16};
     if (obeying) begin
-      source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{OBEYING_BYTES};
-      u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), obeying_aborts);
-      if (dsp_xoff[0][OBEYING_LINE] || ports[0].encoder[OBEYING_LINE].open_fragment() != null) begin
-        tb_fail($sformatf("backpressure: port 0 line %0d has no room to obey dsp_xoff", OBEYING_LINE));
+      source[line_group(0, obeying_line)].line_choices[obeying_line] = '{OBEYING_BYTES};
+      if (obeying_line != 2 && (dsp_xoff[0][obeying_line] || ports[0].encoder[obeying_line].open_fragment() != null)) begin
+        tb_fail($sformatf("backpressure: port 0 line %0d has no room to obey dsp_xoff", obeying_line));
       end
     end
     for (int l = 0; l < LINES; l++) begin
-      ports[0].encoder[l].hold = !(l inside {0, 4} || (obeying && l == OBEYING_LINE));
+      ports[0].encoder[l].hold = !(l inside {0, 4} || (obeying && l == obeying_line));
     end
     foreach (overflow_lines[i]) begin
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b1;
@@ -3905,14 +3917,14 @@ module bond_tb;
     end
     source[0].line_choices[0] = '{512};
     if (obeying) begin
-      ports[0].encoder[OBEYING_LINE].hold = 1'b1;
-      source[line_group(0, OBEYING_LINE)].line_choices[OBEYING_LINE] = '{512};
-      u_reg.read(line_addr(0, OBEYING_LINE, LR_ABORTS), value);
-      $display("backpressure: port 0 line %0d obeyed xoff, %0d fragments started, ABORTS %0d", OBEYING_LINE,
-               count_started(0, OBEYING_LINE, t_xoff, now_ns()), value - obeying_aborts);
+      ports[0].encoder[obeying_line].hold = 1'b1;
+      source[line_group(0, obeying_line)].line_choices[obeying_line] = '{512};
+      u_reg.read(line_addr(0, obeying_line, LR_ABORTS), value);
+      $display("backpressure: port 0 line %0d obeyed xoff, %0d fragments started, ABORTS %0d", obeying_line,
+               count_started(0, obeying_line, t_full, now_ns()), value - obeying_aborts);
       if (value != obeying_aborts) begin
         tb_fail($sformatf("backpressure: port 0 line %0d obeyed dsp_xoff and lost %0d fragments (ABORTS %0d to %0d)",
-                          OBEYING_LINE, value - obeying_aborts, obeying_aborts, value));
+                          obeying_line, value - obeying_aborts, obeying_aborts, value));
       end
     end
 
