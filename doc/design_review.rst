@@ -378,19 +378,24 @@ testbench, and the two models are the Murphi models of the reorder protocol
        ``LINES`` + 1 descriptor entries are free, and neither document
        describes that drop.
      - minor
-     - Section 2.5 states the rule and its effect. A line that obeys
-       ``dsp_xoff`` must lose no fragment, so the rule is a design fault.
-       The design keeps the rule for now. A ``dsp_xoff`` that covered the
-       reserve for six lines would need at least 26 entries held back, so a
-       32-entry descriptor FIFO of about 2,450 cells, which the partition's
-       fixed outline at 52% utilization does not hold. With
-       ``+obeying_line`` port 0 line 1 in ``backpressure`` sends 16-byte
-       fragments and obeys ``dsp_xoff`` while lines 0 and 4 overflow, and
-       its ``ABORTS``, read through the register port, must not change. The
-       case fails on seeds 1 and 2, where the line loses 3 and 2 fragments
-       in that phase (its ``ABORTS`` reads 4 and 3 at the end of the run),
-       and it is left out of the default run.
-     - ``make check-flow-control``
+     - Partly fixed (commit 63ba8f6). The descriptor entries are counted
+       per line, ``dsp_xoff[l]`` also rises at 3 entries queued, and a start
+       is refused when it would take its line beyond 6 entries or when the
+       FIFO is full, as derived in section 2.5. A line that ignores
+       ``dsp_xoff`` now holds at most 6 entries. With ``+obeying_line``
+       port 0 line 1 in ``backpressure`` sends 16-byte fragments and obeys
+       ``dsp_xoff`` while lines 0 and 4 overflow, and with
+       ``+obeying_line=2`` the obeying line is line 2, whose 16-byte
+       fragment stalls the link. Its ``ABORTS``, read through the register
+       port, must not change. Both pass on seeds 1 and 2, where line 1 lost
+       3 and 2 fragments before. The cover is not complete, because 16
+       entries do not hold 6 for each of six lines (36), so an obeying line
+       can still lose a start while the other lines hold more than 10
+       entries together. Keeping the descriptors in the unused upper half of
+       SRAM 1 would hold them, and would also replace the flop FIFO of about
+       2,350 cells. That was not done. Synthesis of the partition gives
+       17,538 cells against 17,263 before (+275).
+     - ``make check-flow-control`` (lines 1 and 2, seeds 1 and 2)
    * - T21
      - The requirements ask for a released fragment's first word within 6
        core cycles, with no exemption for contention. With one copy of the

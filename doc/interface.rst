@@ -399,12 +399,20 @@ section 6.
 
 The DSP bus is sampled on the rising edge of the DSP clock. A word is
 delivered when ``dsp_valid`` is 1. ``dsp_xoff`` is a per-line request and not
-a handshake, so the DSP may send up to 16 more words of a line after its bit
-rises. Bit l rises when line l has fewer than 24 free words of line buffer and
-falls when it has 32 or more. All bits are 1 while the DSP side is in reset. A
-word that arrives for a line without room is dropped and the open fragment of
-that line ends bad (counted in ``ABORTS``). Words presented while the DSP side
-is in reset are ignored and not counted.
+a handshake. The DSP's reaction time is 16 words of the line: from the first
+rising edge of the DSP clock at which the DSP samples bit l at 1, it sends at
+most 16 more words of line l until the bit falls. The partition's flow control
+is sized for this reaction time. Bit l rises when line l has fewer than 24
+free words of line buffer or 3 or more descriptor entries queued, and falls
+when it has 32 or more free words and fewer than 3 entries. All bits are 1
+while the DSP side is in reset.
+
+A word that arrives for a line without room is dropped and the open fragment
+of that line ends bad (counted in ``ABORTS``). A fragment start that would
+give its line more than 6 descriptor entries, or that finds the descriptor
+FIFO full, is refused in the same way. Only a line that ignores ``dsp_xoff``
+asks for more than 6 entries. Words presented while the DSP side is in reset
+are ignored and not counted.
 
 3.2 Link
 --------

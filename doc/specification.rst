@@ -232,13 +232,32 @@ every chunk that the drain takes. A word that arrives for a line without room
 is dropped and its fragment ends bad (counted in ``ABORTS``).
 
 The fragments of all lines are queued for the drain in one descriptor FIFO of
-16 entries. A fragment's start is taken only while at least LINES + 1 = 7
-entries are free, so that every open fragment keeps an entry for its end
-record and no push finds the FIFO full. A start refused for lack of entries
-drops its fragment, which ends bad and is counted in ``ABORTS`` of its line.
-Note that ``dsp_xoff`` follows only the line's own buffer words, so while the
-link is stalled, short fragments on other lines of the port can exhaust the
-FIFO and cost a line that obeys ``dsp_xoff`` a fragment.
+16 entries. A fragment takes one entry for its start record and one for its
+end record, or a single entry when both are the same record. The entries of a
+line are counted from the push until the DSP side sees them popped. A fragment
+whose start was taken also holds one entry for its end record until that
+record is pushed, so no push finds the FIFO full.
+
+``dsp_xoff[l]`` also rises while line l has 3 or more entries queued and
+falls below 3. A packet ends only at the first octet of a codeword, so the
+start records of a line's packets k and k + 2 are at least 66 octets apart. A
+record reaches the line buffer four DSP cycles after its bus word and
+``dsp_xoff`` follows one cycle later, so after the bus word that raises it
+the DSP can send 5 + 16 = 21 more bus words of the line. These 22 words carry
+44 octets, which hold at most two start records and take at most 4 entries.
+Before the rise the line has at most 2 entries queued. If it also holds one
+for an open fragment, that fragment must end at a codeword boundary first and
+only one more start fits in the 44 octets. A line that obeys ``dsp_xoff``
+therefore never counts more than 2 + 4 = 6 entries, queued and held.
+
+A start is refused when it would take its line beyond 6 entries, or when the
+FIFO has no room for it beside the entries held for open fragments. The
+fragment of a refused start is dropped, ends bad and is counted in ``ABORTS``
+of its line. Only a line that ignores ``dsp_xoff`` asks for more than 6
+entries, and the limit keeps such a line to 6. The 16 entries do not hold 6
+for each of the 6 lines, which would take 36. A line that obeys ``dsp_xoff``
+therefore loses no fragment only while the other lines hold 10 entries or
+fewer together.
 
 2.6 Drain and Link
 ------------------
