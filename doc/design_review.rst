@@ -387,8 +387,9 @@ testbench, and the two models are the Murphi models of the reorder protocol
        ``dsp_xoff`` while lines 0 and 4 overflow, and with
        ``+obeying_line=2`` the obeying line is line 2, whose 16-byte
        fragment stalls the link. Its ``ABORTS``, read through the register
-       port, must not change. Both pass on seeds 1 and 2, where line 1 lost
-       3 and 2 fragments before. The cover is not complete, because 16
+       port, must not change. Both pass on seeds 1 and 2 (commit 3114d8e).
+       On the RTL before the fix, line 1 lost 3 and 2 fragments and line 2
+       lost 4 on each seed. The cover is not complete, because 16
        entries do not hold 6 for each of six lines (36), so an obeying line
        can still lose a start while the other lines hold more than 10
        entries together. Keeping the descriptors in the unused upper half of
