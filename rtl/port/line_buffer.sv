@@ -74,7 +74,8 @@ module line_buffer import bond_pkg::*; (
   // entry for its end record, so no push ever finds the FIFO full. A line
   // with DESC_XOFF entries queued raises its xoff, and after that the DSP can
   // start at most two more fragments, which DESC_CLAIMS covers. A start beyond
-  // DESC_CLAIMS drops its fragment here, and its end is counted as an abort.
+  // DESC_CLAIMS, or one without room, drops its fragment here, and its end is
+  // counted as an abort.
   localparam int DESC_BITS   = 4;
   localparam int DESC_DEPTH  = 2 ** DESC_BITS;
   localparam int DESC_W      = LINE_BITS + 1 + 14 + 2 + 1 + 8 + 2 + 1;
@@ -113,6 +114,9 @@ module line_buffer import bond_pkg::*; (
   logic [DESC_BITS:0]                   desc_done;
   logic [DESC_DEPTH-1:0][DESC_W-1:0]    desc_words;
   logic [LINES-1:0][DESC_BITS:0]        desc_entries;
+  logic [DESC_BITS:0]                   desc_free;
+  logic [DESC_BITS:0]                   desc_claims;
+  logic [LINE_BITS:0]                   open_count;
   logic [LINES-1:0]                     word_xoff;
   logic [LINES-1:0]                     entry_xoff;
 
@@ -167,9 +171,6 @@ module line_buffer import bond_pkg::*; (
   logic       rec_word;
   logic       desc_room;
   logic [1:0] desc_need;
-  logic [DESC_BITS:0] desc_free;
-  logic [DESC_BITS:0] desc_claims;
-  logic [LINE_BITS:0] open_count;
   logic       take;
   logic       in_frag;
   logic       in_refused;
@@ -197,7 +198,8 @@ module line_buffer import bond_pkg::*; (
   assign desc_need   = le_end ? 2'd1 : 2'd2;
   assign desc_free   = (DESC_BITS+1)'(DESC_DEPTH) - desc_used - (DESC_BITS+1)'(open_count);
   assign desc_claims = desc_entries[le_line] + (DESC_BITS+1)'(frag_taken[le_line]) + (DESC_BITS+1)'(desc_need);
-  assign desc_room   = (desc_free >= (DESC_BITS+1)'(desc_need)) && (desc_claims <= (DESC_BITS+1)'(DESC_CLAIMS));
+  assign desc_room   = (desc_free >= (DESC_BITS+1)'(desc_need))
+                       && (desc_claims <= (DESC_BITS+1)'(DESC_CLAIMS));
 
   // A taken fragment keeps one word free for its end word
   assign take       = rec_start && desc_room && (rec_free >= (le_end ? 8'd1 : 8'd2));
@@ -220,20 +222,20 @@ module line_buffer import bond_pkg::*; (
   // below the last word of every fragment whose end record the core has not
   // yet popped. It moves by one a cycle so that its Gray code stays safe.
   for (genvar l = 0; l < LINES; l++) begin : g_line
-    logic       hit;
-    logic       line_write;
-    logic       entry_read;
-    logic [7:0] target;
-    logic [7:0] pub_next;
-    logic [7:0] free_next;
+    logic               hit;
+    logic               line_write;
+    logic               entry_read;
+    logic [7:0]         target;
+    logic [7:0]         pub_next;
+    logic [7:0]         free_next;
     logic [DESC_BITS:0] entries_next;
 
-    assign hit        = le_valid && (le_line == LINE_BITS'(l));
-    assign line_write = hit && write;
-    assign entry_read = (frozen_entry[l] - desc_wr_ptr + desc_unread) >= desc_unread;
-    assign target     = frozen[l] ? frozen_ptr[l] : (wr_ptr[l] - 8'(tail_held[l]));
-    assign pub_next   = pub_ptr[l] + 8'(pub_ptr[l] != target);
-    assign free_next  = free_words[l] - 8'(line_write);
+    assign hit          = le_valid && (le_line == LINE_BITS'(l));
+    assign line_write   = hit && write;
+    assign entry_read   = (frozen_entry[l] - desc_wr_ptr + desc_unread) >= desc_unread;
+    assign target       = frozen[l] ? frozen_ptr[l] : (wr_ptr[l] - 8'(tail_held[l]));
+    assign pub_next     = pub_ptr[l] + 8'(pub_ptr[l] != target);
+    assign free_next    = free_words[l] - 8'(line_write);
     assign entries_next = desc_entries[l] + (DESC_BITS+1)'(hit && desc_push)
                           - (DESC_BITS+1)'(desc_retire && retire_line == LINE_BITS'(l));
 
