@@ -392,7 +392,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
        lost 4 on each seed. The cover is not complete, because 16
        entries do not hold 6 for each of six lines (36), so an obeying line
        can still lose a start while the other lines hold more than 10
-       entries together. Keeping the descriptors in the unused upper half of
+       entries together. The passing runs have little margin: a probe of
+       the descriptor counts on commit c676c8c, not kept, saw the FIFO down
+       to 0 or 1 free entries, line 4's starts refused 1 or 2 times for a
+       full FIFO, line 0's refused 3 or 6 times at its share, and the
+       obeying line at 4 entries at most. Keeping the descriptors in the unused upper half of
        SRAM 1 would hold them, and would also replace the flop FIFO of about
        2,350 cells. That was not done. Synthesis of the partition gives
        17,538 cells against 17,263 before (+275).
