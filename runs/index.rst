@@ -233,3 +233,12 @@ own violation count. Each run has a short record beside this file.
      - 2205 in one incremental global route, repaired
      - 0
      - 81.8% of the core
+   * - r24
+     - both
+     - partition layout r21 (descriptor accounting), top layout r26 (paced releases)
+     - +0.505 (partition, flow), +0.034 (top, flow)
+     - 0 (both)
+     - +0.090 (partition), +0.067 (top)
+     - none left after repair
+     - 0
+     - 51.9% at placement (partition); 81.4% of the top's core
