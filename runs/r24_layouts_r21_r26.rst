@@ -95,9 +95,11 @@ shift, and hold by +0.066 ns or more. The worst setup path ends at the
 release reader's group registers behind its reset register.
 
 The global route of layout r24 needed the repair to recover 2.1 ns; here
-it needed 0.7 ns. The reset repair budget, set in functional mode only
-since commit 48c917a, took the -12.44 ns figure out of the global-route
-report, which now reads a TNS of -37.82 ns at the worst slack of -0.634 ns.
+it needed 0.7 ns. With the reset repair budget set in functional mode only
+(commit 48c917a), the worst slack over all scenes after the global-route
+repair is +0.08 ns, equal to core_clk's, where layout r24 read -12.44 ns
+against -0.315 ns; this supports, without proving, that the budget in shift
+was the source.
 
 Both layouts went to their full sign-off runs from commit 9c15e16 (commit
 2d517a1 with the top's slack and record rows taken off the pending list),
