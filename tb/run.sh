@@ -21,7 +21,7 @@ if [[ ! -x $build/obj/bond_tb || ${REBUILD:-0} == 1 ]]; then
   rm -rf $build/obj
   mkdir -p $build
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    -j 4 --threads 1 --top-module bond_tb --Mdir $build/obj -o bond_tb \
+    -j ${BENCH_JOBS:-4} --threads 1 --top-module bond_tb --Mdir $build/obj -o bond_tb \
     tb/kit_cells.sv \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
