@@ -2255,6 +2255,11 @@ module bond_tb;
     model.fix_group(0, GR_LOST, 1, 1);
     model.fix_group(0, GR_DROPPED, 1, 1);
 
+    // TC-CRC errors on a line of each other port, counted by the model
+    corrupt_on_line(8, 1, 0);
+    corrupt_on_line(9, 2, 1);
+    corrupt_on_line(7, 3, 1);
+
     // sync loss in the middle of a packet
     ports[0].encoder[1].sync_loss_pending = 1'b1;
     model.expect_line(0, 1, LR_SYNC_LOSSES, 1, 1);
@@ -2369,6 +2374,7 @@ module bond_tb;
     quiesce(60000.0);
     report_traffic();
     check_all_counters();
+    check_crc_counts();
     check_range(port_addr(0, PR_BAD_LINE_WORDS), 7, 7, "port 0 BAD_LINE_WORDS");
     check_range(port_addr(1, PR_BAD_LINE_WORDS), 5, 5, "port 1 BAD_LINE_WORDS");
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 0, 0, "port 2 BAD_LINE_WORDS");
@@ -2380,6 +2386,51 @@ module bond_tb;
       for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
         u_reg.write(line_addr(0, l, c), 32'hFFFF_FFFF);
         u_reg.expect_read(line_addr(0, l, c), 32'h0, '1, $sformatf("port 0 line %0d counter %0d after clear", l, c));
+      end
+    end
+  endtask
+
+  // The next packet of a line carries the group's next ID with a bad TC-CRC
+  function automatic void corrupt_on_line(int group, int port, int line);
+    line_encoder encoder;
+    tb_fragment  fragment;
+    encoder                     = ports[port].encoder[line];
+    source[group].corrupt_count = 1;
+    fragment                    = source[group].next_fragment(port, line);
+    encoder.forced.push_back(fragment);
+  endfunction
+
+  // CRC_ERRORS of every mapped line summed per port, read against the
+  // model's counts. check_all_counters has judged each line already; a port
+  // whose lines were sent no bad TC-CRC would leave its check empty.
+  task automatic check_crc_counts();
+    bit [31:0] value;
+    int        low;
+    int        high;
+    int        read_sum;
+    int        low_sum;
+    int        high_sum;
+    for (int p = 0; p < 4; p++) begin
+      read_sum = 0;
+      low_sum  = 0;
+      high_sum = 0;
+      for (int g = 0; g < 16; g++) begin
+        if (!group_used[g]) begin
+          continue;
+        end
+        foreach (group_port[g][i]) begin
+          if (group_port[g][i] == p) begin
+            model.line_range(p, group_line[g][i], LR_CRC_ERRORS, low, high);
+            u_reg.read(line_addr(p, group_line[g][i], LR_CRC_ERRORS), value);
+            read_sum += int'(value);
+            low_sum  += low;
+            high_sum += high;
+          end
+        end
+      end
+      $display("errors: port %0d CRC_ERRORS %0d over its mapped lines, model %0d..%0d", p, read_sum, low_sum, high_sum);
+      if (high_sum == 0) begin
+        tb_fail($sformatf("errors: port %0d was sent no bad TC-CRC, so its CRC_ERRORS check is empty", p));
       end
     end
   endtask
