@@ -11,6 +11,11 @@ module bond_tb;
   // The expiry decision may come up to this many cycles before the timeout
   localparam int EXPIRY_LEAD = 15;
 
+  // link_up falls within this many core cycles of a port reset pin's fall,
+  // and of the last DSP clock edge before a stop, which is seen after 16
+  localparam real RESET_DETECT_CYCLES = 4.0;
+  localparam real STOP_DETECT_CYCLES  = 32.0;
+
   // ==========================================================================
   // Run options
   // ==========================================================================
@@ -615,6 +620,62 @@ module bond_tb;
     end
   endfunction
 
+  // Specification 4: when link_up falls, ABORTS of a line counts the
+  // fragment whose first word has left for the top and whose last word has
+  // not. The first word can leave once the first 16-word chunk, or the whole
+  // fragment, is on the bus (2.6), and every word leaves within LINK_SLACK of
+  // its last octet on the bus. A line's chunks leave in order, so a fall
+  // cuts at most one fragment a line.
+  function automatic void expect_link_aborts(int port, real fall_early_ns, real fall_late_ns);
+    tb_fragment fragment;
+    real        ready_ns;
+    real        slack_ns;
+    real        since_ns;
+    bit         certain;
+    bit         possible;
+    string      cuts;
+    slack_ns = LINK_SLACK / 1ns;
+    cuts     = "";
+
+    // fragments open at an earlier fall were cut there
+    since_ns = 0.0;
+    foreach (ports[port].restarts[i]) begin
+      if (ports[port].restarts[i] / 1ns < fall_early_ns && ports[port].restarts[i] / 1ns > since_ns) begin
+        since_ns = ports[port].restarts[i] / 1ns;
+      end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      certain  = 1'b0;
+      possible = 1'b0;
+      foreach (model.fragments[i]) begin
+        fragment = model.fragments[i];
+        if (fragment.port != port || fragment.line != l || !fragment.started || fragment.t_start / 1ns < since_ns) begin
+          continue;
+        end
+        if (fragment.t_chunk.size() > 0) begin
+          ready_ns = fragment.t_chunk[0] / 1ns;
+        end else if (fragment.ended) begin
+          ready_ns = fragment.t_end / 1ns;
+        end else begin
+          continue;
+        end
+        if (ready_ns > fall_late_ns || (fragment.ended && fragment.t_end / 1ns + slack_ns < fall_early_ns)) begin
+          continue;
+        end
+        possible = 1'b1;
+        if (ready_ns + slack_ns < fall_early_ns && (!fragment.ended || fragment.t_end / 1ns > fall_late_ns)) begin
+          certain = 1'b1;
+        end
+      end
+      model.expect_line(port, l, LR_ABORTS, certain, possible);
+      if (possible) begin
+        cuts = {cuts, $sformatf(" line %0d %0s", l, certain ? "1" : "0..1")};
+      end
+    end
+    $display("aborts: port %0d link down %0.1f..%0.1f ns,%0s", port, fall_early_ns, fall_late_ns,
+             cuts == "" ? " no fragment cut" : cuts);
+  endfunction
+
   // ==========================================================================
   // Port clock stop and port reset
   // ==========================================================================
@@ -687,9 +748,7 @@ module bond_tb;
     join_none
     wait (forks_left[0] == 0);
     mark_outage(port, t_assert, t_release);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_assert, t_assert + RESET_DETECT_CYCLES * core_period);
     $display("[%0.1f ns] port %0d: reset from %0.1f ns to %0.1f ns", now_ns(), port, t_assert, t_release);
   endtask
 
@@ -720,9 +779,7 @@ module bond_tb;
     end
     ports[port].active[line] = 1'b1;
     mark_outage(port, t_assert, t_release);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_assert, t_assert + RESET_DETECT_CYCLES * core_period);
   endtask
 
   // One payload word on a line alone on the bus, then a rest
@@ -3312,13 +3369,13 @@ module bond_tb;
     source[group].frag_max  = 61;
   endfunction
 
-  // Group 0 has both its lines on port 1. Line 1 now sends fragments of
-  // 512 octets and line 0 fragments of 64, and port 1 is reset again once
-  // a long one has 260 octets in codewords on line 1 and is still far from
-  // its end. Its first chunks have then left for the top, so ABORTS of the
-  // line must count the link going down. Line 0 is kept short because with
-  // long fragments on both lines, one trial reset 2 us into a line 1
-  // fragment left the count at 0 in the unchanged design.
+  // Group 0 has both its lines on port 1, and both now send fragments of
+  // 512 octets. Port 1 is reset again once a fragment on line 1 has had its
+  // first chunk on the bus for LINK_SLACK and is still far from its end.
+  // Its first word has then left for the top, so ABORTS of the line must
+  // count the link going down (Specification, 4). Before its first chunk is
+  // complete, 2.8 us into a fragment at 188.4 Mb/s and about 1 us on a line
+  // with half the bus, a reset leaves ABORTS unchanged.
   task automatic fall_again();
     bit [31:0]  aborts_before;
     bit [31:0]  aborts_after;
@@ -3329,7 +3386,7 @@ module bond_tb;
     bit         found;
     int         cut_seq;
 
-    source[0].line_choices[16] = '{64};
+    source[0].line_choices[16] = '{512};
     source[0].line_choices[17] = '{512};
     u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_before);
     found = 1'b0;
@@ -3338,13 +3395,14 @@ module bond_tb;
       @(posedge dsp_tick[1]);
       open_one = ports[1].encoder[1].open_fragment();
       if (open_one != null) begin
-        found = ports[1].encoder[1].octets_to_end() > 100 && ports[1].encoder[1].packet_index >= 260;
+        found = ports[1].encoder[1].octets_to_end() > 100 && open_one.t_chunk.size() > 0 &&
+                $realtime - open_one.t_chunk[0] > LINK_SLACK;
       end
     end
     cut_seq = found ? int'(open_one.seq) : -1;
     if (found) begin
-      $display("ids_behind: port 1 line 1 ID %0d open for %0.1f ns, %0d octets placed", cut_seq,
-               now_ns() - open_one.t_start / 1ns, ports[1].encoder[1].packet_index);
+      $display("ids_behind: port 1 line 1 ID %0d open for %0.1f ns, first chunk on the bus %0.1f ns ago", cut_seq,
+               now_ns() - open_one.t_start / 1ns, now_ns() - open_one.t_chunk[0] / 1ns);
     end
     if (!found) begin
       tb_fail("ids_behind: no long fragment open on port 1 line 1");
@@ -3354,13 +3412,12 @@ module bond_tb;
     mark_group_window(0, t_assert, t_release + 16000.0);
     model.fix_group(0, GR_LOST, 1, 16);
     model.fix_group(0, GR_DROPPED, 0, 40);
-    model.expect_line(1, 1, LR_ABORTS, int'(aborts_before) + 1, int'(aborts_before) + 2);
     u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_after);
     $display("ids_behind: port 1 line 1 ABORTS %0d before the reset that cut ID %0d, %0d after it", aborts_before,
              cut_seq, aborts_after);
-    if (aborts_after == aborts_before) begin
-      tb_fail($sformatf("ids_behind: port 1 line 1 ABORTS stays at %0d after a reset cut ID %0d on the link",
-                        aborts_before, cut_seq));
+    if (aborts_after != aborts_before + 1) begin
+      tb_fail($sformatf("ids_behind: port 1 line 1 ABORTS goes from %0d to %0d at a reset that cut ID %0d on the link",
+                        aborts_before, aborts_after, cut_seq));
     end
     source[0].line_choices[16] = '{512};
     source[0].line_choices[17] = '{64};

@@ -31,6 +31,7 @@ class dsp_port;
   longint        words_sent;
   longint        bad_words_sent;
   realtime       last_edge;
+  realtime       restarts[$];
 
   function new(int port);
     this.port = port;
@@ -85,6 +86,7 @@ class dsp_port;
       allowance[l] = 0;
     end
     ignore_xoff_words = 2;
+    restarts.push_back($realtime);
   endfunction
 
   // Fragments whose packet is open on any line of the port
