@@ -1589,13 +1589,15 @@ module bond_tb;
   // Admission allowance
   // ==========================================================================
   // A fragment that is not expected next is dropped when a chunk of it finds
-  // the free cells at CELL_RESERVE or its group holding GROUP_CAP cells, and
-  // a held fragment can be evicted once no cell is free (Specification,
-  // 3.5). The bench bounds from above what a group holds: a chunk counts
-  // from the moment its last octet is on the bus, and its fragment until its
-  // last octet has left the egress or a later frame of its group has begun
+  // the free cells at CELL_RESERVE, or when at its commit its cells would
+  // take its group's committed cells past GROUP_CAP, and a committed
+  // fragment can be evicted once no cell is free (Specification, 3.5). The
+  // bench bounds from above what a group holds: a chunk counts from the
+  // moment its last octet is on the bus, and its fragment until its last
+  // octet has left the egress or a later frame of its group has begun
   // there, and never before its last chunk can have reached the top. The
-  // fragment's own earlier chunks count against the cap as well.
+  // cap counts only fragments that may be committed at the commit, those
+  // whose last octet was on the bus by then, open assemblies not at all.
   // FREE_CELLS is read about every 8 cycles, in which each link brings at
   // most two chunks, so a sample within NEAR_CELLS of a level may hide it.
   localparam int NEAR_CELLS = 8;
@@ -1677,6 +1679,7 @@ module bond_tb;
     realtime    to;
     realtime    last;
     int         others;
+    int         committed;
     bit         by_cap;
     bit         by_reserve;
     bit         by_eviction;
@@ -1712,9 +1715,19 @@ module bond_tb;
           if (others + k + 1 > admission_bound[g]) begin
             admission_bound[g] = others + k + 1;
           end
-          by_cap     |= (others + k >= CAP_RESET);
           by_reserve |= free_at_most(from, to, RESERVE_RESET + NEAR_CELLS);
         end
+
+        // cap at the commit, on committed fragments only
+        from      = members[m].t_end;
+        to        = from + LINK_SLACK;
+        committed = 0;
+        foreach (members[n]) begin
+          if (n != m && members[n].ended && members[n].t_end <= to && (gone[n] == 0 || gone[n] > from)) begin
+            committed += fragment_cells(members[n]);
+          end
+        end
+        by_cap = (committed + fragment_cells(members[m]) > CAP_RESET);
         by_eviction = free_at_most(chunk_time(members[m], 0), (gone[m] != 0) ? gone[m] : last, NEAR_CELLS);
         admission_cap[g]     += by_cap;
         admission_reserve[g] += by_reserve;
