@@ -690,27 +690,43 @@ module bond_tb;
 
     // stop seen by the core side
     // A stopped port holds its DSP side in reset, so bit 1 reads 1 as well
-    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h6, 32'h7,
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h6, '1,
                       $sformatf("port %0d PORT_STATUS while its DSP clock is stopped", port));
-    u_reg.read(REG_PORT_STATUS, value);
-    if (value[port]) begin
-      tb_fail($sformatf("PORT_STATUS shows port %0d up while its DSP clock is stopped", port));
-    end
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << port), '1,
+                      $sformatf("PORT_STATUS while port %0d's DSP clock is stopped", port));
 
     @(negedge core_clk);
     dsp_rst_n[port] = 1'b0;
     wait_ns(100.0);
     dsp_run[port] = 1'b1;
     wait_ns(hold_ns);
+
+    // clock back with the pin still low: DSP side in reset, clock seen
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, '1,
+                      $sformatf("port %0d PORT_STATUS in reset with its DSP clock running", port));
     @(negedge core_clk);
     dsp_rst_n[port] = 1'b1;
     ports[port].restart_lines(5);
     t_restart = now_ns();
     mark_outage(port, t_stop, t_restart);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_stop + 16.0 * core_period, t_stop + STOP_DETECT_CYCLES * core_period);
     $display("[%0.1f ns] port %0d: clock running and reset released", now_ns(), port);
+    wait_link_up(port, "the restart of its DSP clock");
+  endtask
+
+  // After a release the port reads link_up alone, and every port is up
+  task automatic wait_link_up(int port, string cause);
+    bit [31:0] value;
+    real       start;
+    start = now_ns();
+    do begin
+      u_reg.read(port_addr(port, PR_PORT_STATUS), value);
+    end while (!value[0] && now_ns() - start < 2000.0);
+    if (value != 32'h1) begin
+      tb_fail($sformatf("port %0d PORT_STATUS reads 0x%08h %0.1f ns after %0s, expected 0x00000001", port, value,
+                        now_ns() - start, cause));
+    end
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, $sformatf("PORT_STATUS after %0s of port %0d", cause, port));
   endtask
 
   // Port reset alone in mid-traffic with a register access and a bus word in
@@ -722,11 +738,8 @@ module bond_tb;
     t_assert = now_ns();
     mark_outage(port, t_assert, t_assert);
     wait_ns(hold_ns / 2.0);
-    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, 32'h3, $sformatf("port %0d PORT_STATUS in reset", port));
-    u_reg.read(REG_PORT_STATUS, value);
-    if (value[port]) begin
-      tb_fail($sformatf("PORT_STATUS shows port %0d up while it is in reset", port));
-    end
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, '1, $sformatf("port %0d PORT_STATUS in reset", port));
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << port), '1, $sformatf("PORT_STATUS while port %0d is in reset", port));
     wait_ns(hold_ns / 2.0);
     while (u_reg.busy) begin
       @(negedge core_clk);
@@ -1279,7 +1292,7 @@ module bond_tb;
     case (probe_phase[g])
       PROBE_LATER: begin
         waited = first_missing(g);
-        if (has_fate(waited, FATE_LOST)) begin
+        if (has_fate(waited, FATE_LOST) || has_fate(waited, FATE_MAYBE)) begin
           later_ns = later_commit_ns(g, waited);
           if (later_ns < 1.0e11) begin
             probe_phase[g] = PROBE_START;
@@ -1293,9 +1306,13 @@ module bond_tb;
           probe_id[g]    = int'(value[13:0]);
           start_seen[g]  = !value[17];
         end
+        // A move before the timer ran is a release, and the probe follows
+        // the group to the ID it waits on next
         if (int'(value[13:0]) != probe_id[g]) begin
-          probe_phase[g] = PROBE_DONE;
-        end else if (value[17]) begin
+          probe_id[g]   = int'(value[13:0]);
+          start_seen[g] = !value[17];
+        end
+        if (value[17]) begin
           if (start_seen[g]) begin
             start_low[g]  = probe_last[g];
             start_high[g] = u_reg.last_sample;
@@ -1373,6 +1390,17 @@ module bond_tb;
     return null;
   endfunction
 
+  // The fragment of a group's ID, null for an ID never sent
+  function automatic tb_fragment fragment_of(int group, int seq);
+    foreach (model.fragments[i]) begin
+      if (model.fragments[i].group == group && !model.fragments[i].extra && model.fragments[i].started &&
+          int'(model.fragments[i].seq) == seq) begin
+        return model.fragments[i];
+      end
+    end
+    return null;
+  endfunction
+
   function automatic real later_commit_ns(int group, tb_fragment waited);
     real later_ns;
     later_ns = 1.0e12;
@@ -1389,17 +1417,20 @@ module bond_tb;
   // ==========================================================================
   // Resume after a loss
   // ==========================================================================
-  // The timer of a group starts at the later of two arrivals at the top: the
-  // last chunk of the fragment it waits for, and the first later fragment
-  // committed. Both are known here only by their times on the bus, so each
-  // is moved by the shortest bus-to-egress time seen in the run, less the
-  // release path (5 cycles) for a commit or less commit and release (8) for
-  // a chunk. The margin is what is left of LOSS_TIMEOUT + 8 cycles when the
-  // group's first word after the stall leaves.
-  int    resume_measured;
+  // Specification 4 and 5.2: a group affected by a stop has the first word of
+  // its next fragment out within LOSS_TIMEOUT + 8 cycles of its timer's
+  // start. The probe brackets the start and the move of the expected ID
+  // between register reads. A group is judged when the probe saw its timer
+  // start and the ID it waited on was lost, whether the ID moved at the
+  // expiry or at once under rule 3. It is left out when its lost fragment
+  // starts a frame, since the rest of that frame is dropped and no word is
+  // due, and when an uncertain fragment may have filled the slot itself.
+  // The worst margin is a lower bound, taken from the earliest possible
+  // start; a miss is reported only when even the latest start misses.
+  int    resume_judged;
+  int    resume_expiry_only;
   int    resume_skipped;
-  int    resume_covered;
-  int    resume_exempt;
+  int    resume_rule3;
   real   resume_worst;
   string result_key;
 
@@ -1408,116 +1439,100 @@ module bond_tb;
     $display("result %0s %0s", result_key, fields);
   endfunction
 
-  // The spec times a group's first word after a loss from the start of its
-  // timer: at most LOSS_TIMEOUT + 8 cycles. Where the probe saw the timer
-  // start, that whole bound is judged, and the expected ID must not move
-  // early unless rule 3 allows it at that time; where it saw only the
-  // expiry, the first word must follow it within 8.
+  function automatic void skip_resume(int group, string label, string reason);
+    resume_skipped++;
+    $display("resume %0s group %0d: not judged (%0s)", label, group, reason);
+    result($sformatf("group=%0d class=unjudged reason=\"%0s\"", group, reason));
+  endfunction
+
   function automatic void measure_resume(int group, string label);
     tb_fragment waited;
     real        first_ns;
     real        late_low;
     real        late_high;
-    real        margin;
+    real        margin_low;
+    real        margin_high;
     real        after_start;
-    real        since_low;
-    real        since_high;
     bit         at_once;
-    string      reason;
-    waited = first_missing(group);
-    reason = "";
-    if (waited == null) begin
-      reason = "no loss";
-    end else if (waited.fate != FATE_LOST) begin
-      reason = "first missing fragment uncertain";
-    end else if (waited.sop) begin
-      reason = "the lost fragment starts a frame, no word is due";
-    end else if (probe_phase[group] != PROBE_DONE || expiry_high[group] == 0) begin
-      reason = "expiry not seen";
+    waited = null;
+    if (probe_phase[group] != PROBE_DONE || expiry_high[group] == 0) begin
+      skip_resume(group, label, "no move of the expected ID seen while its timer ran");
+      return;
     end
-    if (reason != "") begin
-      resume_skipped++;
-      $display("resume %0s group %0d: not measured (%0s)", label, group, reason);
-      result($sformatf("group=%0d class=unmeasured reason=\"%0s\"", group, reason));
+    waited = fragment_of(group, probe_id[group]);
+    if (waited == null) begin
+      skip_resume(group, label, $sformatf("ID %0d was never sent", probe_id[group]));
+      return;
+    end
+    if (waited.fate == FATE_GOOD) begin
+      skip_resume(group, label, $sformatf("ID %0d arrived and filled its slot", waited.seq));
+      return;
+    end
+    if (waited.sop) begin
+      skip_resume(group, label, $sformatf("lost ID %0d starts a frame, no word is due", waited.seq));
       return;
     end
     first_ns = u_egress.first_word_after(group, expiry_low[group]) / 1ns;
     if (first_ns == 0.0) begin
-      tb_fail($sformatf("resume %0s group %0d: no word after the expiry", label, group));
+      tb_fail($sformatf("resume %0s group %0d: no word after ID %0d was declared lost", label, group, waited.seq));
       return;
     end
-    resume_measured++;
     late_low  = (first_ns - expiry_high[group] / 1ns) / core_period;
     late_high = (first_ns - expiry_low[group] / 1ns) / core_period;
     at_once   = passed_by_all(group, probe_id[group], expiry_low[group], expiry_high[group]);
+
     if (start_seen[group]) begin
-      margin = (start_high[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
-      since_low  = (first_ns - start_high[group] / 1ns) / core_period;
-      since_high = (first_ns - start_low[group] / 1ns) / core_period;
-      $display("resume %0s group %0d: ID %0d lost, timer start %0.1f..%0.1f ns, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry, margin to timeout + 8 at least %0.1f cycles",
+      after_start = (expiry_high[group] - start_low[group]) / 1ns / core_period;
+      if (waited.fate != FATE_LOST && after_start < loss_timeout - EXPIRY_LEAD) begin
+        skip_resume(group, label, $sformatf("uncertain ID %0d moved before the timeout, by its arrival or rule 3", waited.seq));
+        return;
+      end
+      margin_low  = (start_low[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
+      margin_high = (start_high[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
+      $display("resume %0s group %0d: ID %0d lost, timer start %0.1f..%0.1f ns, moved %0.1f..%0.1f ns%0s, first word %0.1f ns, margin to timeout + 8 %0.1f..%0.1f cycles",
                label, group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, expiry_low[group] / 1ns,
-               expiry_high[group] / 1ns, first_ns, late_low, late_high,
-               margin - (start_high[group] - start_low[group]) / 1ns / core_period);
-      if (margin < 0.0) begin
+               expiry_high[group] / 1ns, at_once ? " under rule 3" : "", first_ns, margin_low, margin_high);
+      if (margin_high < 0.0) begin
         tb_fail($sformatf("resume %0s group %0d: first word more than timeout + 8 cycles after the timer start", label, group));
       end
-      after_start = (expiry_high[group] - start_low[group]) / 1ns / core_period;
-      if (after_start < loss_timeout - EXPIRY_LEAD) begin
-        if (at_once) begin
-          $display("resume %0s group %0d: ID %0d declared lost at once %0.1f cycles at most after the timer start, every running line had started a later ID",
-                   label, group, probe_id[group], after_start);
-        end else begin
-          tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
-                            label, group, probe_id[group], after_start, EXPIRY_LEAD));
-        end
+      if (after_start < loss_timeout - EXPIRY_LEAD && !at_once) begin
+        tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
+                          label, group, probe_id[group], after_start, EXPIRY_LEAD));
       end
+      resume_judged++;
+      resume_rule3 += at_once;
+      if (margin_low < resume_worst) begin
+        resume_worst = margin_low;
+      end
+      result($sformatf("group=%0d class=judged id=%0d move=%0s start_ns=%0.1f..%0.1f first_word_ns=%0.1f bound_cycles=%0d margin_cycles=%0.1f..%0.1f",
+                       group, waited.seq, at_once ? "rule3" : "expiry", start_low[group] / 1ns, start_high[group] / 1ns,
+                       first_ns, loss_timeout + 8, margin_low, margin_high));
+    end else if (waited.fate != FATE_LOST) begin
+      skip_resume(group, label, $sformatf("uncertain ID %0d, timer start not seen", waited.seq));
+      return;
     end else begin
-      margin = 8.0 - late_high;
-      $display("resume %0s group %0d: ID %0d lost, timer already running, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry",
-               label, group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high);
+      resume_expiry_only++;
+      $display("resume %0s group %0d: ID %0d lost, timer already running, moved %0.1f..%0.1f ns%0s, first word %0.1f ns: %0.1f..%0.1f cycles after the move",
+               label, group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, at_once ? " under rule 3" : "",
+               first_ns, late_low, late_high);
+      result($sformatf("group=%0d class=move_only id=%0d move=%0s first_word_ns=%0.1f after_move_cycles=%0.1f..%0.1f",
+                       group, waited.seq, at_once ? "rule3" : "expiry", first_ns, late_low, late_high));
     end
 
-    // Rule 3 of the loss timer moves the expected ID before any expiry, to
-    // an ID that a running line has only started. That fragment restarts the
-    // timer with each chunk and is never declared lost, so its first word
-    // waits for its last chunk and the timeout bound does not apply.
-    if (at_once) begin
-      resume_exempt++;
-      result($sformatf("group=%0d class=exempt id=%0d moved_ns=%0.1f..%0.1f first_word_ns=%0.1f reason=\"declared lost at once under rule 3, next fragment still arriving\"",
-                       group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns));
-    end else begin
-      resume_covered++;
-      if (margin < resume_worst) begin
-        resume_worst = margin;
-      end
-      if (start_seen[group]) begin
-        result($sformatf("group=%0d class=covered id=%0d basis=start start_ns=%0.1f..%0.1f first_word_ns=%0.1f after_start_cycles=%0.1f..%0.1f bound_cycles=%0d margin_cycles=%0.1f",
-                         group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, first_ns, since_low, since_high,
-                         loss_timeout + 8, margin));
-      end else begin
-        result($sformatf("group=%0d class=covered id=%0d basis=expiry expiry_ns=%0.1f..%0.1f first_word_ns=%0.1f after_expiry_cycles=%0.1f..%0.1f bound_cycles=8 margin_cycles=%0.1f",
-                         group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high,
-                         margin));
-      end
-    end
-
-    // After an immediate loss the next ID may still be on its way, so only
-    // an expiry must be followed by a word within 8 cycles.
-    if (at_once) begin
-      $display("resume %0s group %0d: rule 3 held when the expected ID moved, no word due within 8 cycles", label, group);
-    end else if (late_low > 8.0) begin
+    // Rule 3 may move the ID to one that a running line has only started,
+    // so only an expiry must be followed by a word within 8 cycles
+    if (!at_once && late_low > 8.0) begin
       tb_fail($sformatf("resume %0s group %0d: first word at least %0.1f cycles after the expiry", label, group, late_low));
     end
   endfunction
 
-  // The worst margin counts only groups that left loss by an expiry
   function automatic void report_resume(string label);
-    $display("resume %0s: %0d groups measured, %0d not measured, %0d judged by the timeout, %0d freed under rule 3, worst margin %0s",
-             label, resume_measured, resume_skipped, resume_covered, resume_exempt,
-             resume_covered > 0 ? $sformatf("%0.1f cycles", resume_worst) : "none");
-    result($sformatf("resume covered=%0d exempt=%0d unmeasured=%0d worst_margin_cycles=%0s",
-                     resume_covered, resume_exempt, resume_skipped,
-                     resume_covered > 0 ? $sformatf("%0.1f", resume_worst) : "none"));
+    $display("resume %0s: %0d groups judged from their timer start (%0d moved under rule 3), %0d seen from the move only, %0d not judged, worst margin to timeout + 8 %0s",
+             label, resume_judged, resume_rule3, resume_expiry_only, resume_skipped,
+             resume_judged > 0 ? $sformatf("%0.1f cycles", resume_worst) : "none");
+    result($sformatf("resume judged=%0d rule3=%0d move_only=%0d unjudged=%0d worst_margin_cycles=%0s",
+                     resume_judged, resume_rule3, resume_expiry_only, resume_skipped,
+                     resume_judged > 0 ? $sformatf("%0.1f", resume_worst) : "none"));
   endfunction
 
   // ==========================================================================
@@ -4910,11 +4925,11 @@ module bond_tb;
       port_reset_ticks[p] = 0;
     end
     core_reset_cycles = 0;
-    resume_measured   = 0;
-    resume_skipped    = 0;
-    resume_covered    = 0;
-    resume_exempt     = 0;
-    resume_worst      = 1.0e9;
+    resume_judged      = 0;
+    resume_expiry_only = 0;
+    resume_skipped     = 0;
+    resume_rule3       = 0;
+    resume_worst       = 1.0e9;
     result_key        = "";
     for (int g = 0; g < 16; g++) begin
       probe_phase[g] = PROBE_IDLE;
