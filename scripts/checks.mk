@@ -258,6 +258,35 @@ check-even-eviction: check-flow-control-build
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]
 
 # ----------------------------------------------------------------------------
+# Bench rules seen to fail
+# ----------------------------------------------------------------------------
+# stop_restart with the LOST count of the group with the highest declared
+# lower bound cleared before the counters are read. Passes only when the run
+# fails, once, on that group's LOST.
+LOST_RULE_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +lost_rule_case
+
+check-lost-rule-case: check-flow-control-build
+	@log=$(CHECKS)/flow_control/lost_rule_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(LOST_RULE_RUN) > $$log 2>&1; \
+	  grep -hE '^lost rule case|BENCH|%Error' $$log || tail -5 $$log; \
+	  group=$$(sed -n 's/^lost rule case: LOST of group \([0-9]*\) cleared.*/\1/p' $$log); \
+	  [ -n "$$group" ] && grep -qE "BENCH FAIL: group $$group LOST \(0x[0-9a-f]+\) reads 0, expected [1-9]" $$log \
+	    && grep -qx 'BENCH FAIL: 1 failures in test stop_restart' $$log
+
+# stop_restart with an eviction of the expiring group forced into the group
+# state in the cycle of the first expiry or skip. Passes only when the
+# evict_apart assertion stops the run at the line that states it.
+EVICT_APART_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +evict_apart_case
+
+check-evict-apart-case: check-flow-control-build
+	@log=$(CHECKS)/flow_control/evict_apart_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(EVICT_APART_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^\[.*evict apart case|BENCH|%Error' $$log || tail -5 $$log; \
+	  line=$$(grep -n 'assert property (evict_apart)' rtl/top/group_state.sv | cut -d: -f1); \
+	  [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q "group_state.sv:$$line: Assertion failed" $$log \
+	    && ! grep -q 'BENCH PASS' $$log
+
+# ----------------------------------------------------------------------------
 # Stop and restart on the final netlists
 # ----------------------------------------------------------------------------
 # The top's final netlist with four copies of the partition's, in the bench
@@ -393,7 +422,7 @@ check-views-case: views
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
-              check-stop-restart-case check-views-case
+              check-stop-restart-case check-views-case check-lost-rule-case check-evict-apart-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -404,4 +433,5 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case $(CHECK_VIEWS) check-views-case checks-cases checks report-abstract
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case $(CHECK_VIEWS) check-views-case \
+        checks-cases checks report-abstract

@@ -535,9 +535,40 @@ module bond_tb;
     end
   endtask
 
+  // With +lost_rule_case the LOST count of the group with the highest
+  // declared lower bound is cleared just before the counters are read, as
+  // a design would leave it that failed to count its losses, so the
+  // model's rule on LOST must fail on that group alone.
+  task automatic clear_declared_losses();
+    int low;
+    int high;
+    int chosen;
+    int chosen_low;
+    chosen     = -1;
+    chosen_low = 0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_used[g]) begin
+        model.group_range(g, GR_LOST, low, high);
+        if (low > chosen_low) begin
+          chosen     = g;
+          chosen_low = low;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      tb_fail("lost rule case: no group has a declared loss to clear");
+      return;
+    end
+    u_reg.write(group_addr(chosen, GR_LOST), 32'h0);
+    $display("lost rule case: LOST of group %0d cleared, the model requires at least %0d", chosen, chosen_low);
+  endtask
+
   task automatic check_all_counters();
     model.match_pending();
     mark_falls();
+    if ($test$plusargs("lost_rule_case")) begin
+      clear_declared_losses();
+    end
     for (int g = 0; g < 16; g++) begin
       if (group_used[g] && !skip_state[g]) begin
         check_group_state(g);
@@ -4819,6 +4850,36 @@ module bond_tb;
       last_dropped = dropped;
     end
   endtask
+
+  // ==========================================================================
+  // Eviction beside an expiry
+  // ==========================================================================
+  // With +evict_apart_case the group state is told, for the one cycle of the
+  // first expiry or skip after checking starts, that an eviction clears a
+  // slot of the same group. The design never does this, and its assertion
+  // evict_apart must stop the run at the next edge.
+  logic [3:0] evict_case_group;
+
+  initial begin
+    if ($test$plusargs("evict_apart_case")) begin
+      wait (checking);
+      forever begin
+        @(negedge core_clk);
+        if (core_rst_n && (dut.u_group_state.engine_fire || dut.u_group_state.skip_fire)) begin
+          break;
+        end
+      end
+      evict_case_group = dut.u_group_state.ev_group;
+      force dut.u_group_state.evict_group = evict_case_group;
+      force dut.u_group_state.evict_clear = 1'b1;
+      $display("[%0.1f ns] evict apart case: eviction of group %0d forced beside its expiry or skip", now_ns(),
+               evict_case_group);
+      @(negedge core_clk);
+      release dut.u_group_state.evict_clear;
+      release dut.u_group_state.evict_group;
+      $display("[%0.1f ns] evict apart case: force released, the assertion did not stop the run", now_ns());
+    end
+  end
 
   // ==========================================================================
   // Debug listing
