@@ -4304,6 +4304,19 @@ module bond_tb;
     end
   endfunction
 
+  // Held fillers of ports 1 to 3 send idle codewords only, which take five
+  // sixths of the bus from the race lines and set the length of every race
+  // step. They leave the bus during the directed races.
+  function automatic void filler_bus(bit on);
+    for (int p = 1; p < 4; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        if (is_filler(p, l)) begin
+          ports[p].active[l] = on;
+        end
+      end
+    end
+  endfunction
+
   // A filler line with an open packet, or one above a cell if big_only
   function automatic bit fillers_open(bit big_only = 1'b0);
     tb_fragment fragment;
@@ -4736,6 +4749,7 @@ module bond_tb;
     wait_ns(6000.0);
 
     // expiry against a late fill, at both parities of the timeout
+    filler_bus(1'b0);
     offsets = '{-16, -4, -2, 0, 2, 4, 16};
     for (int parity = 0; parity < 2; parity++) begin
       set_timeout(160 + parity);
@@ -4744,17 +4758,25 @@ module bond_tb;
       end
     end
     set_timeout(TIMEOUT_RESET);
+    $display("[%0.1f ns] races: expiry races done", now_ns());
 
     // one ID on two ports
     for (int offset = -4; offset <= 4; offset++) begin
       race_duplicate(offset);
     end
+    $display("[%0.1f ns] races: duplicate races done", now_ns());
 
     // port reset against the last word
     for (int offset = 0; offset <= 48; offset += 4) begin
       race_port_reset(offset);
     end
     race_port_reset(200);
+    $display("[%0.1f ns] races: port reset races done", now_ns());
+
+    // Port 1's fillers come back to SYNC after its resets, 195 octets at a
+    // sixth of the bus, before the fill
+    filler_bus(1'b1);
+    wait_ns(9000.0);
 
     // eviction against the expiry. Each offset costs a fill and a drain of
     // the whole buffer, about 1 s of run time, so the default offsets are
@@ -4773,6 +4795,8 @@ module bond_tb;
       set_timeout(EVICTION_TIMEOUT + (i % 2));
       race_eviction(EVICTION_TIMEOUT + (i % 2), eviction_from + i);
     end
+
+    $display("[%0.1f ns] races: eviction races done", now_ns());
 
     // The last fragments of the fill may have been dropped, and a group
     // skips such an ID only once a later one arrives. The fillers therefore
@@ -4802,6 +4826,7 @@ module bond_tb;
       end
     end while (waiting && now_ns() - start < 40000.0);
     set_timeout(TIMEOUT_RESET);
+    $display("[%0.1f ns] races: fillers restarted", now_ns());
     $display("races: eviction against expiry, n+1 kept %0d times, evicted before the expiry %0d times",
              eviction_kept, eviction_evicted);
     if (eviction_kept == 0 || eviction_evicted == 0) begin
