@@ -170,7 +170,9 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - serious
      - An eviction never removes the expected fragment of its cycle nor the
        one that an expiry in the same cycle makes expected.
-     - Commit pipeline model (run with four fragments), ``races``
+     - Commit pipeline model (run with four fragments), ``races``, the
+       ``evict_apart`` assertion of the group state, which
+       ``make check-evict-apart-case`` shows firing on a forced eviction
    * - T2
      - After a core or port reset with packets sent back to back, a line
        reached SYNC inside a packet, and every control codeword then held
@@ -276,9 +278,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
        bench's model requires it, so the run fails.
      - minor (bench)
      - Fixed in the bench. The model's lower bound on ``LOST`` leaves out an
-       ID lost while every line of its group was down or fallen. The new
-       rule was not seen to fail on a bad input.
-     - ``port_reset``
+       ID lost while every line of its group was down or fallen. The rule
+       fails as it must when the count of the group with the highest lower
+       bound is cleared before the counters are read (group 11 of
+       ``stop_restart`` reads 0 against 13).
+     - ``port_reset``, ``make check-lost-rule-case``
    * - T13
      - In ``backpressure`` four ports at full rate carry about 97% of the
        egress rate, so the buffer drains slowly once the egress opens again.
@@ -354,9 +358,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - minor (document)
      - Fixed in sections 3.5 and 5.3 and in the register table, which now
        state the RTL's rule; the buffer budget of section 5.3 still leaves
-       168 cells for the other lines. The bench's admission allowance bounds
-       a group's cells from above in the old way, so it accepts every drop
-       that the RTL's rule makes, and some that it does not.
+       168 cells for the other lines. The bench's allowance for a cap drop
+       follows the same rule: it is checked at the fragment's commit against
+       the cells of the group's fragments that may be committed by then,
+       open assemblies left out. In ``backpressure`` this leaves 14
+       fragments open to the cap where the old bound left 36.
      - ``backpressure``
    * - T19
      - Built as the sign-off command builds it, with long routines split
@@ -419,4 +425,35 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - Section 3.5 does not forbid it. The request looks one cycle late in
        falling; this was seen once in a probe and not judged further.
      - ``one_line`` (eviction step), ``make check-even-eviction``
-
+   * - T23
+     - The bench allowed 0 to 2 ``ABORTS`` on every line of a port at each
+       port reset or clock stop, a range found by trial. One trial that
+       reset port 1 about 2 us into a long fragment read 0, which was put
+       down to long fragments on both lines.
+     - minor (bench)
+     - Fixed in the bench. Each fall of ``link_up`` adds 1 on a line whose
+       fragment certainly had its first word on the link and not its last
+       (section 4), 0 to 1 where it may have, and 0 otherwise. The first
+       word can leave only once the first 16-word chunk is complete
+       (section 2.6), so a reset before that cuts nothing, which explains
+       the trial. ``ids_behind`` now cuts a 512-octet fragment with long
+       fragments on both lines and requires exactly one more abort.
+     - ``port_reset``, ``ids_behind``, ``stop_restart``
+   * - T24
+     - ``stop_restart`` judged no affected group against the resume bound
+       of sections 4 and 5.2, because its probe started only on a group
+       whose first missing fragment was certainly lost, and its worst
+       margin mixed margins from the timer's start with margins from the
+       move of the expected ID. ``PORT_STATUS`` was read during the stop
+       only, under a mask of its three bits.
+     - minor (bench)
+     - Fixed in the bench. The probe follows each affected group to the ID
+       it waits on. A group is judged against ``LOSS_TIMEOUT`` + 8 cycles
+       from its timer's start whenever the start was seen and the ID was
+       lost, at an expiry or under rule 3, and the worst margin is taken
+       over those groups only. A group whose lost fragment starts a frame
+       has no word due and is not judged. With port 0 stopped 3 of 6 groups
+       are judged (worst margin 2743.5 cycles), all of them freed under
+       rule 3. ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset
+       that follows and 1 after the restart, with every bit compared.
+     - ``stop_restart``, ``many_expiries``
