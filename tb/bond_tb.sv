@@ -1354,7 +1354,15 @@ module bond_tb;
       end
       PROBE_EXPIRY: begin
         u_reg.read(group_addr(g, GR_STATE), value);
-        if (int'(value[13:0]) != probe_id[g]) begin
+        waited = fragment_of(g, probe_id[g]);
+
+        // a fragment certain to arrive filled the slot, so the probe follows
+        // the group to its next wait
+        if (int'(value[13:0]) != probe_id[g] && has_fate(waited, FATE_GOOD)) begin
+          probe_id[g]    = int'(value[13:0]);
+          start_seen[g]  = !value[17];
+          probe_phase[g] = value[17] ? PROBE_EXPIRY : PROBE_START;
+        end else if (int'(value[13:0]) != probe_id[g]) begin
           expiry_low[g]  = probe_last[g];
           expiry_high[g] = u_reg.last_sample;
           probe_phase[g] = PROBE_DONE;
@@ -1386,8 +1394,16 @@ module bond_tb;
       foreach (groups[i]) begin
         if (probe_phase[groups[i]] == PROBE_START || probe_phase[groups[i]] == PROBE_EXPIRY) begin
           polled = 1'b1;
+          probe_step(groups[i]);
+
+          // The register driver takes the first caller that finds it free
+          // on a falling edge, so without this pause the probe would take
+          // every access and hold off the stop's own reads, and with them
+          // the restart.
+          repeat (2) @(negedge core_clk);
+        end else begin
+          probe_step(groups[i]);
         end
-        probe_step(groups[i]);
       end
       if (!polled) begin
         cycles(4);

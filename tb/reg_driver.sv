@@ -28,6 +28,7 @@ module reg_driver (
   realtime last_request;
   int      extra_allowance;
   int      last_wait;
+  realtime last_drop;
 
   initial begin
     busy         = 1'b0;
@@ -39,6 +40,7 @@ module reg_driver (
     last_request = 0;
     extra_allowance = 0;
     last_wait    = 0;
+    last_drop    = -1.0;
     reg_req      = 1'b0;
     reg_write    = 1'b0;
     reg_addr     = 12'h000;
@@ -75,7 +77,10 @@ module reg_driver (
       @(negedge clk);
     end
     busy = 1'b1;
-    if (!at_edge) begin
+
+    // req stays low for a cycle after another caller's access ended on
+    // this edge, even when the caller asked to go at once
+    if (!at_edge || $realtime == last_drop) begin
       @(negedge clk);
     end
     reg_req     = 1'b1;
@@ -114,6 +119,7 @@ module reg_driver (
     reg_wdata   = $urandom;
     outstanding = 1'b0;
     accesses++;
+    last_drop   = $realtime;
     busy        = 1'b0;
   endtask
 
