@@ -280,8 +280,8 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - Fixed in the bench. The model's lower bound on ``LOST`` leaves out an
        ID lost while every line of its group was down or fallen. The rule
        fails as it must when the count of the group with the highest lower
-       bound is cleared before the counters are read (group 11 of
-       ``stop_restart`` reads 0 against 13).
+       bound is cleared before the counters are read (group 0 of
+       ``stop_restart`` reads 0 against 5 to 6).
      - ``port_reset``, ``make check-lost-rule-case``
    * - T13
      - In ``backpressure`` four ports at full rate carry about 97% of the
@@ -435,9 +435,13 @@ testbench, and the two models are the Murphi models of the reorder protocol
        fragment certainly had its first word on the link and not its last
        (section 4), 0 to 1 where it may have, and 0 otherwise. The first
        word can leave only once the first 16-word chunk is complete
-       (section 2.6), so a reset before that cuts nothing, which explains
-       the trial. ``ids_behind`` now cuts a 512-octet fragment with long
-       fragments on both lines and requires exactly one more abort.
+       (section 2.6), so a reset before that cuts nothing. ``ids_behind``
+       now cuts a 512-octet fragment with long fragments on both lines,
+       once its first chunk has been on the bus for 1.5 us, and reads
+       exactly one more abort, so the length of the other line's fragments
+       is not the cause. The trial's timing was not recorded, and its 0
+       fits the rule only if its reset came before the first chunk's word
+       had left.
      - ``port_reset``, ``ids_behind``, ``stop_restart``
    * - T24
      - ``stop_restart`` judged no affected group against the resume bound
@@ -452,8 +456,12 @@ testbench, and the two models are the Murphi models of the reorder protocol
        from its timer's start whenever the start was seen and the ID was
        lost, at an expiry or under rule 3, and the worst margin is taken
        over those groups only. A group whose lost fragment starts a frame
-       has no word due and is not judged. With port 0 stopped 3 of 6 groups
-       are judged (worst margin 2743.5 cycles), all of them freed under
-       rule 3. ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset
-       that follows and 1 after the restart, with every bit compared.
+       has no word due and is not judged. The probe also paused the stop's
+       own register reads, which made the 10 us stop last 33 us; it now
+       leaves the register port free between its reads. With ports 0 to 3
+       stopped in turn, 5, 4, 4 and 6 of 6 groups are judged, with worst
+       margins of 744.5, 908.5, 1190.5 and 1246.5 cycles (commit c0f2182),
+       all of them freed under rule 3, so the expiry path is not judged.
+       ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset that
+       follows and 1 after the restart, with every bit compared.
      - ``stop_restart``, ``many_expiries``
