@@ -384,37 +384,65 @@ testbench, and the two models are the Murphi models of the reorder protocol
        ``LINES`` + 1 descriptor entries are free, and neither document
        describes that drop.
      - minor
-     - Section 2.5 states the rule and its effect. A line that obeys
-       ``dsp_xoff`` must lose no fragment, so the rule is a design fault.
-       The design keeps the rule for now. A ``dsp_xoff`` that covered the
-       reserve for six lines would need at least 26 entries held back, so a
-       32-entry descriptor FIFO of about 2,450 cells, which the partition's
-       fixed outline at 52% utilization does not hold. With
-       ``+obeying_line`` port 0 line 1 in ``backpressure`` sends 16-byte
-       fragments and obeys ``dsp_xoff`` while lines 0 and 4 overflow, and
-       its ``ABORTS``, read through the register port, must not change. The
-       case fails on seeds 1 and 2, where the line loses 3 and 2 fragments
-       in that phase (its ``ABORTS`` reads 4 and 3 at the end of the run),
-       and it is left out of the default run.
-     - ``make check-flow-control``
+     - Partly fixed (commit 63ba8f6). The descriptor entries are counted
+       per line, ``dsp_xoff[l]`` also rises at 3 entries queued, and a start
+       is refused when it would take its line beyond 6 entries or when the
+       FIFO is full, as derived in section 2.5. A line that ignores
+       ``dsp_xoff`` now holds at most 6 entries. With ``+obeying_line``
+       port 0 line 1 in ``backpressure`` sends 16-byte fragments and obeys
+       ``dsp_xoff`` while lines 0 and 4 overflow, and with
+       ``+obeying_line=2`` the obeying line is line 2, whose 16-byte
+       fragment stalls the link. Its ``ABORTS``, read through the register
+       port, must not change. Both pass on seeds 1 and 2 (commit 3114d8e).
+       On the RTL before the fix, line 1 lost 3 and 2 fragments and line 2
+       lost 4 on each seed. The cover is not complete, because 16
+       entries do not hold 6 for each of six lines (36), so an obeying line
+       can still lose a start while the other lines hold more than 10
+       entries together. The passing runs have little margin: a probe of
+       the descriptor counts on commit c676c8c, not kept, saw the FIFO down
+       to 0 or 1 free entries, line 4's starts refused 1 or 2 times for a
+       full FIFO, line 0's refused 3 or 6 times at its share, and the
+       obeying line at 4 entries at most. Keeping the descriptors in the unused upper half of
+       SRAM 1 would hold them, and would also replace the flop FIFO of about
+       2,350 cells. That was not done. Synthesis of the partition gives
+       17,538 cells against 17,263 before (+275).
+     - ``make check-flow-control`` (lines 1 and 2, seeds 1 and 2)
    * - T21
      - The requirements ask for a released fragment's first word within 6
        core cycles, with no exemption for contention. With one copy of the
        last slot entry in the reader, a release whose entry was not in the
        copy read it from the slot table and took 7 cycles (46 of 151
        releases in ``workload``), and so did a release after an expiry
-       whose prefetch lost the slot table's port.
-     - serious, open
-     - Partly fixed. Every group holds its expected slot entry in registers,
-       so a release never reads the slot table and an expiry's read always
-       takes the port (commit b7c13cc). Uncontended releases and expiries
-       take 6 cycles (485 and 40 measured). A release or expiry decided
-       while pairs of another group are ahead of it at the packer still
-       takes up to 9 and 10 cycles (246 of 548 and 10 of 16 over 6),
-       because the egress carries one word a cycle. Meeting 6 there needs
-       the decision paced to the packer, which was not made.
+       whose prefetch lost the slot table's port. With entry registers
+       (commit b7c13cc) a release or expiry decided while pairs of another
+       group were ahead of it at the packer still took up to 9 and 10
+       cycles (246 of 548 and 10 of 16 over 6), and 18 releases that waited
+       for another group's turn took up to 46.
+     - serious, fixed
+     - The release decision is paced to the packer (commits 3aae3af and
+       3dbd984, section 5.2). A release or expiry of a group with an
+       empty reader context is decided only when its first pair, issued
+       next ahead of every other candidate, finds the packer free. The
+       release latency check at commit 3dbd984 measured every case at 6
+       cycles: 476 uncontended releases, 600 behind another group's
+       pairs, 380 with a commit in their cycle, 40, 16 and 2 expiries in
+       the same cases, and no release waiting for a turn. The release
+       wait check held the bound of section 3.3 on seeds 1 to 4 (worst
+       1732, 1620, 1717 and 1812 cycles against 1980), and the top's
+       synthesis grew from 48,288 to 48,793 cells. Both Murphi models
+       pass unchanged, since they fire the release rule at any time and
+       the pacing only delays it. Not measured: 34 fragments too short
+       to fill a word and 563 behind their own group's words, whose
+       releases are not paced so that a group's fragments stay back to
+       back. The latency is not kept while the egress holds the packer.
+       The spacing of six expiries in one cycle (section 5.2) is
+       estimated, not measured, and the wait bound of section 3.3 was
+       not derived again for groups whose fragments fit in one pair,
+       each of which can take a paced first pair out of turn.
      - ``make check-release-latency`` (cases by what is ahead of the
-       release)
+       release, turn waits held to the limit too, failing on any design
+       assertion), the twelve bench runs, ``make check-release-wait``,
+       reorder protocol and commit pipeline models
    * - T22
      - In ``one_line``'s eviction step (egress held, only groups 4, 6, 8
        and 10 holding victims), a probe saw a second eviction start in the

@@ -181,7 +181,8 @@ check-scan-flush-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/scan_chains.t
 # ----------------------------------------------------------------------------
 # Release latency on the RTL
 # ----------------------------------------------------------------------------
-# The bench's classes and the kit cells' stand-ins, without the top bench
+# The bench's classes and the kit cells' stand-ins, without the top bench.
+# The run goes on past a design assertion, so any %Error in its log fails it.
 LATENCY_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) \
                  $(filter-out tb/bond_tb.sv tb/egress_monitor.sv,$(shell cat tb/bench.f)) tb/release_latency_tb.sv
 
@@ -193,15 +194,18 @@ check-release-latency:
 	  || { tail -20 $(CHECKS)/release_latency/build.log; exit 1; }
 	@$(CHECKS)/release_latency/obj/release_latency_tb +verilator+error+limit+1000 > $(CHECKS)/release_latency/run.log 2>&1; status=$$?; \
 	  grep -hE 'releases|cycles:|not measured|LATENCY|BENCH FAIL' $(CHECKS)/release_latency/run.log; \
+	  grep -m 5 '%Error' $(CHECKS)/release_latency/run.log && exit 1; \
 	  grep -q 'LATENCY PASS' $(CHECKS)/release_latency/run.log && exit $$status; exit 1
 
 # ----------------------------------------------------------------------------
 # Flow control on the RTL
 # ----------------------------------------------------------------------------
-# backpressure with port 0 line 1 obeying dsp_xoff beside the two lines that
-# overflow. A run passes only on a clean exit whose last line, the
-# simulator's own closing lines (each led by "- ") set aside, is BENCH PASS.
-FLOW_CONTROL_RUN   := +test=backpressure +obeying_line +period_ns=7.0765
+# backpressure with port 0 line 1, then line 2 (the line that stalls the
+# link), obeying dsp_xoff beside the two lines that overflow. A run passes
+# only on a clean exit whose last line, the simulator's own closing lines
+# (each led by "- ") set aside, is BENCH PASS.
+FLOW_CONTROL_RUN   := +test=backpressure +period_ns=7.0765
+FLOW_CONTROL_LINES := 1 2
 FLOW_CONTROL_SEEDS := 1 2
 FLOW_CONTROL_WALL  := 1800
 FLOW_CONTROL_BENCH := tb/kit_cells.sv $(SRAM_MODELS) $(bond_engine_RTL) $(shell cat tb/bench.f)
@@ -215,14 +219,14 @@ check-flow-control-build:
 	  || { tail -20 $(CHECKS)/flow_control/build.log; exit 1; }
 
 check-flow-control: check-flow-control-build
-	@status=0; for seed in $(FLOW_CONTROL_SEEDS); do \
-	  log=$(CHECKS)/flow_control/backpressure_$$seed.log; \
-	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_RUN) +seed=$$seed \
-	    > $$log 2>&1 || status=1; \
-	  echo "seed $$seed"; \
+	@status=0; for line in $(FLOW_CONTROL_LINES); do for seed in $(FLOW_CONTROL_SEEDS); do \
+	  log=$(CHECKS)/flow_control/backpressure_line$${line}_$$seed.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_RUN) \
+	    +obeying_line=$$line +seed=$$seed > $$log 2>&1 || status=1; \
+	  echo "line $$line seed $$seed"; \
 	  grep -hE 'BENCH|^backpressure: port 0 line|%Error' $$log || tail -5 $$log; \
 	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Release wait on the RTL

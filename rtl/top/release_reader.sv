@@ -25,6 +25,10 @@ module release_reader import bond_pkg::*; (
   input  logic [7:0]             slot_waddr,
   input  logic [28:0]            slot_wentry,
   output logic [GROUPS-1:0]      next_free,
+  output logic [GROUPS-1:0]      reader_busy,
+  output logic                   pace_free,
+  output logic                   pace_bypass,
+  input  logic                   pace_hold,
   output logic [GROUPS-1:0]      entry_valid,
   output logic [GROUPS-1:0]      entry_wait,
   output logic                   taken_valid,
@@ -212,7 +216,8 @@ module release_reader import bond_pkg::*; (
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      next_free[g] = ~nxt_valid[g] & ~d1_hot[g] & ~d2_hot[g];
+      next_free[g]   = ~nxt_valid[g] & ~d1_hot[g] & ~d2_hot[g];
+      reader_busy[g] = act_valid[g] | nxt_valid[g];
     end
   end
 
@@ -289,7 +294,8 @@ module release_reader import bond_pkg::*; (
       src_landing[g]   = landing;
       act_last_pair[g] = ~act_release[g] | (act_index[g][6:1] == act_bytes[g][8:3]);
       act_cell_end[g]  = act_release[g] & (act_index[g][3:1] == 3'd7) & ~act_last_pair[g];
-      act_ready        = act_valid[g] & credit & ~(act_cell_end[g] & ~act_next_ok[g]) &
+      act_ready        = act_valid[g] & credit & ~(pace_hold & ~pace_bypass) &
+                         ~(act_cell_end[g] & ~act_next_ok[g]) &
                          ~((act_cell_end[g] | (act_last_pair[g] & act_release[g])) & ~free_room);
 
       src_last_pair[g] = landing ? land_last_pair : act_last_pair[g];
@@ -303,11 +309,15 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Issue select
   // ==========================================================================
-  // Urgent first pairs (a group leaving loss) go ahead of everything; then
-  // the group last served keeps the reader until its fragment ends; then the
-  // next group in rotation. So a fragment is interrupted only at a pair. The
-  // pick is one-hot and every field is muxed from per-group flags that are
-  // decoded beside the contexts, so no compare follows the select.
+  // A landing first pair goes ahead of everything, because the release
+  // decision was paced to this cycle. Then urgent first pairs (a group
+  // leaving loss); then the group last served keeps the reader until its
+  // fragment ends; then the next group in rotation. So a fragment is
+  // interrupted only at a pair. A release landing takes only its first pair
+  // out of turn and leaves the rotation where it was, so the rest of its
+  // fragment waits for its turn. The pick is one-hot and every field is
+  // muxed from per-group flags that are decoded beside the contexts, so no
+  // compare follows the select.
   // A turn is one fragment: a group whose next fragment follows at once goes
   // back into the rotation like any other, or one group with a backlog would
   // hold the reader while the others wait with valid expected slots.
@@ -320,6 +330,7 @@ module release_reader import bond_pkg::*; (
   logic [GROUPS-1:0]       urgent_hot;
   logic [GROUPS-1:0]       rotate_hot;
   logic                    keep_current;
+  logic                    land_pick;
 
   // Prefix ORs of logarithmic depth
   function automatic logic [GROUPS-1:0] group_seen(input logic [GROUPS-1:0] bits);
@@ -351,8 +362,11 @@ module release_reader import bond_pkg::*; (
     urgent_hot   = cand_urgent & ~(group_seen(cand_urgent) << 1);
     rotate_hot   = rotate_first[GROUPS-1:0] | rotate_first[2*GROUPS-1:GROUPS];
     keep_current = current_open & |(cand & current_hot);
+    land_pick    = land_direct & land_ready;
     issue        = |cand;
-    if (|cand_urgent) begin
+    if (land_pick) begin
+      sel_hot = land_hot;
+    end else if (|cand_urgent) begin
       sel_hot = urgent_hot;
     end else if (keep_current) begin
       sel_hot = current_hot;
@@ -595,7 +609,7 @@ module release_reader import bond_pkg::*; (
           nxt_valid[g] <= 1'b1;
         end
       end
-      if (issue) begin
+      if (issue & ~(land_pick & ~land_urgent)) begin
         current_hot   <= sel_hot;
         current_open  <= ~sel_last;
         above_current <= group_seen(sel_hot) << 1;
@@ -671,6 +685,82 @@ module release_reader import bond_pkg::*; (
 
   assign inflight = 2'(i1_valid) + 2'(i2_valid) + 2'(i3_valid);
 
+  // ==========================================================================
+  // Packer pacing
+  // ==========================================================================
+  // Every record carries an upper bound of its packer steps: one for each
+  // word, one more on a first pair for a loss or a start of frame, either of
+  // which can end an open frame with a word of its own, and one more on a
+  // frame's last pair for the residue flush. A merged word only saves a
+  // step. The bound is taken afresh from the records in flight every cycle,
+  // so what a record did not use is not carried on.
+  //
+  // A release decision passes when the pair that it issues in the next
+  // cycle finds the packer free. The pairs of other contexts are held then,
+  // and nothing lands in the decision cycle. The flag is registered, so the
+  // release choice sees a flop. While the egress holds the packer, no
+  // latency can be kept, so decisions and pairs pass as if unpaced and the
+  // loss timers and evictions keep their timing.
+  logic [2:0]       issue_steps;
+  logic [2:0]       i1_steps;
+  logic [2:0]       i2_steps;
+  logic [2:0]       i3_steps;
+  logic [2:0]       queue_steps [QUEUE_DEPTH];
+  logic [4:0]       queued_steps;
+  logic [2:0]       head_steps;
+  logic [2:0]       head_done;
+  logic [4:0]       ready_steps;
+  logic [4:0]       due_i2;
+  logic [4:0]       packer_due;
+  logic             pack_stall;
+  logic             pace_next;
+
+  always_comb begin
+    if (sel_words == 2'd0) begin
+      issue_steps = 3'd1;
+    end else begin
+      issue_steps = 3'(sel_words) + 3'(sel_first & (sel_lost | sel_sop)) +
+                    3'(sel_last & sel_eop);
+    end
+  end
+
+  // Cycles from now until the packer is done with every record in flight,
+  // records in the queue and at the pins first, then those one and two
+  // cycles from the pins
+  assign ready_steps = queued_steps + 5'(i3_valid ? i3_steps : 3'd0) - 5'(head_done);
+  assign due_i2      = i2_valid ? ((ready_steps > 5'd1) ? ready_steps : 5'd1) + 5'(i2_steps) :
+                                  ready_steps;
+  assign packer_due  = i1_valid ? ((due_i2 > 5'd2) ? due_i2 : 5'd2) + 5'(i1_steps) : due_i2;
+
+  // The pair issued now reaches the packer in 3 cycles, and a paced pair
+  // issued in the cycle after next must find it free. A stall costs a cycle.
+  assign pack_stall = pk_valid & ~out_ready;
+
+  always_comb begin
+    if (issue) begin
+      pace_next = (issue_steps == 3'd1) ? (packer_due <= 5'd4 - 5'(pack_stall)) :
+                  (issue_steps == 3'd2) ? (packer_due <= 5'd3 - 5'(pack_stall)) : 1'b0;
+    end else begin
+      pace_next = packer_due <= 5'd5 - 5'(pack_stall);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i1_steps  <= '0;
+      i2_steps  <= '0;
+      i3_steps  <= '0;
+      pace_free   <= 1'b0;
+      pace_bypass <= 1'b0;
+    end else begin
+      i1_steps  <= issue_steps;
+      i2_steps  <= i1_steps;
+      i3_steps  <= i2_steps;
+      pace_free   <= pace_next & ~ev_valid;
+      pace_bypass <= pack_stall;
+    end
+  end
+
   // Pair queue
   logic [META+63:0] queue [QUEUE_DEPTH];
   logic [1:0]       queue_read;
@@ -712,6 +802,27 @@ module release_reader import bond_pkg::*; (
       queue_empty <= (queue_count_next == 3'd0);
       queue_one   <= (queue_count_next == 3'd1);
       queue_many  <= (queue_count_next >= 3'd2);
+    end
+  end
+
+  // Step bounds of the queued records and steps taken on the head
+  assign head_steps = queue_empty ? i3_steps : queue_steps[queue_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_steps  <= '{default: '0};
+      queued_steps <= '0;
+      head_done    <= '0;
+    end else begin
+      if (i3_valid) begin
+        queue_steps[queue_write] <= i3_steps;
+      end
+      queued_steps <= queued_steps + 5'(i3_valid ? i3_steps : 3'd0) - 5'(queue_pop ? head_steps : 3'd0);
+      if (queue_pop) begin
+        head_done <= '0;
+      end else if (step) begin
+        head_done <= head_done + 3'd1;
+      end
     end
   end
 
@@ -1048,6 +1159,39 @@ module release_reader import bond_pkg::*; (
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // A paced release's first pair finds the packer free when it arrives
+  logic       d1_paced;
+  logic [2:0] paced_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_paced   <= 1'b0;
+      paced_pair <= '0;
+    end else begin
+      d1_paced   <= ev_valid & ev_release & ~reader_busy[ev_group] & ~pace_bypass;
+      paced_pair <= {paced_pair[1:0] & ~{2{pack_stall}}, land_pick & d1_paced & ~pack_stall};
+    end
+  end
+
+  property paced_pair_issued;
+    @(posedge clk) disable iff (!rst_n)
+      d1_paced |-> land_pick;
+  endproperty
+  assert property (paced_pair_issued);
+
+  property paced_pair_at_head;
+    @(posedge clk) disable iff (!rst_n)
+      paced_pair[2] & ~pack_stall |-> i3_valid && queue_empty && !flush && !word_sel && !lost_done;
+  endproperty
+  assert property (paced_pair_at_head);
+
+  // No record takes more packer steps than its bound
+  property step_bound;
+    @(posedge clk) disable iff (!rst_n)
+      step |-> head_done < head_steps;
+  endproperty
+  assert property (step_bound);
+
   property queue_room;
     @(posedge clk) disable iff (!rst_n)
       i3_valid |-> (queue_count < 3'(QUEUE_DEPTH)) || queue_pop;
@@ -1083,7 +1227,7 @@ module release_reader import bond_pkg::*; (
 
   property rotation_fair;
     @(posedge clk) disable iff (!rst_n)
-      issue & ~|cand_urgent & ~keep_current |-> !passed_over(cand, current_hot, sel_hot);
+      issue & ~land_pick & ~|cand_urgent & ~keep_current |-> !passed_over(cand, current_hot, sel_hot);
   endproperty
   assert property (rotation_fair);
 
