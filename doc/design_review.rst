@@ -361,8 +361,9 @@ testbench, and the two models are the Murphi models of the reorder protocol
        168 cells for the other lines. The bench's allowance for a cap drop
        follows the same rule: it is checked at the fragment's commit against
        the cells of the group's fragments that may be committed by then,
-       open assemblies left out. In ``backpressure`` this leaves 14
-       fragments open to the cap where the old bound left 36.
+       open assemblies left out. In ``backpressure`` this leaves 13
+       fragments open to the cap (commit f513933) where the old bound left
+       36 (commit 1269179).
      - ``backpressure``
    * - T19
      - Built as the sign-off command builds it, with long routines split
@@ -488,7 +489,7 @@ testbench, and the two models are the Murphi models of the reorder protocol
        own register reads, which made the 10 us stop last 33 us; it now
        leaves the register port free between its reads. With ports 0 to 3
        stopped in turn, 5, 4, 4 and 6 of 6 groups are judged, with worst
-       margins of 744.5, 908.5, 1190.5 and 1246.5 cycles (commit c0f2182),
+       margins of 696.5, 991.5, 1212.5 and 1262.5 cycles (commit f513933),
        all of them freed under rule 3, so the expiry path is not judged.
        ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset that
        follows and 1 after the restart, with every bit compared.
