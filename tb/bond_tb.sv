@@ -11,6 +11,11 @@ module bond_tb;
   // The expiry decision may come up to this many cycles before the timeout
   localparam int EXPIRY_LEAD = 15;
 
+  // link_up falls within this many core cycles of a port reset pin's fall,
+  // and of the last DSP clock edge before a stop, which is seen after 16
+  localparam real RESET_DETECT_CYCLES = 4.0;
+  localparam real STOP_DETECT_CYCLES  = 32.0;
+
   // ==========================================================================
   // Run options
   // ==========================================================================
@@ -530,9 +535,40 @@ module bond_tb;
     end
   endtask
 
+  // With +lost_rule_case the LOST count of the group with the highest
+  // declared lower bound is cleared just before the counters are read, as
+  // a design would leave it that failed to count its losses, so the
+  // model's rule on LOST must fail on that group alone.
+  task automatic clear_declared_losses();
+    int low;
+    int high;
+    int chosen;
+    int chosen_low;
+    chosen     = -1;
+    chosen_low = 0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_used[g]) begin
+        model.group_range(g, GR_LOST, low, high);
+        if (low > chosen_low) begin
+          chosen     = g;
+          chosen_low = low;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      tb_fail("lost rule case: no group has a declared loss to clear");
+      return;
+    end
+    u_reg.write(group_addr(chosen, GR_LOST), 32'h0);
+    $display("lost rule case: LOST of group %0d cleared, the model requires at least %0d", chosen, chosen_low);
+  endtask
+
   task automatic check_all_counters();
     model.match_pending();
     mark_falls();
+    if ($test$plusargs("lost_rule_case")) begin
+      clear_declared_losses();
+    end
     for (int g = 0; g < 16; g++) begin
       if (group_used[g] && !skip_state[g]) begin
         check_group_state(g);
@@ -615,6 +651,62 @@ module bond_tb;
     end
   endfunction
 
+  // Specification 4: when link_up falls, ABORTS of a line counts the
+  // fragment whose first word has left for the top and whose last word has
+  // not. The first word can leave once the first 16-word chunk, or the whole
+  // fragment, is on the bus (2.6), and every word leaves within LINK_SLACK of
+  // its last octet on the bus. A line's chunks leave in order, so a fall
+  // cuts at most one fragment a line.
+  function automatic void expect_link_aborts(int port, real fall_early_ns, real fall_late_ns);
+    tb_fragment fragment;
+    real        ready_ns;
+    real        slack_ns;
+    real        since_ns;
+    bit         certain;
+    bit         possible;
+    string      cuts;
+    slack_ns = LINK_SLACK / 1ns;
+    cuts     = "";
+
+    // fragments open at an earlier fall were cut there
+    since_ns = 0.0;
+    foreach (ports[port].restarts[i]) begin
+      if (ports[port].restarts[i] / 1ns < fall_early_ns && ports[port].restarts[i] / 1ns > since_ns) begin
+        since_ns = ports[port].restarts[i] / 1ns;
+      end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      certain  = 1'b0;
+      possible = 1'b0;
+      foreach (model.fragments[i]) begin
+        fragment = model.fragments[i];
+        if (fragment.port != port || fragment.line != l || !fragment.started || fragment.t_start / 1ns < since_ns) begin
+          continue;
+        end
+        if (fragment.t_chunk.size() > 0) begin
+          ready_ns = fragment.t_chunk[0] / 1ns;
+        end else if (fragment.ended) begin
+          ready_ns = fragment.t_end / 1ns;
+        end else begin
+          continue;
+        end
+        if (ready_ns > fall_late_ns || (fragment.ended && fragment.t_end / 1ns + slack_ns < fall_early_ns)) begin
+          continue;
+        end
+        possible = 1'b1;
+        if (ready_ns + slack_ns < fall_early_ns && (!fragment.ended || fragment.t_end / 1ns > fall_late_ns)) begin
+          certain = 1'b1;
+        end
+      end
+      model.expect_line(port, l, LR_ABORTS, certain, possible);
+      if (possible) begin
+        cuts = {cuts, $sformatf(" line %0d %0s", l, certain ? "1" : "0..1")};
+      end
+    end
+    $display("aborts: port %0d link down %0.1f..%0.1f ns,%0s", port, fall_early_ns, fall_late_ns,
+             cuts == "" ? " no fragment cut" : cuts);
+  endfunction
+
   // ==========================================================================
   // Port clock stop and port reset
   // ==========================================================================
@@ -629,27 +721,43 @@ module bond_tb;
 
     // stop seen by the core side
     // A stopped port holds its DSP side in reset, so bit 1 reads 1 as well
-    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h6, 32'h7,
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h6, '1,
                       $sformatf("port %0d PORT_STATUS while its DSP clock is stopped", port));
-    u_reg.read(REG_PORT_STATUS, value);
-    if (value[port]) begin
-      tb_fail($sformatf("PORT_STATUS shows port %0d up while its DSP clock is stopped", port));
-    end
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << port), '1,
+                      $sformatf("PORT_STATUS while port %0d's DSP clock is stopped", port));
 
     @(negedge core_clk);
     dsp_rst_n[port] = 1'b0;
     wait_ns(100.0);
     dsp_run[port] = 1'b1;
     wait_ns(hold_ns);
+
+    // clock back with the pin still low: DSP side in reset, clock seen
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, '1,
+                      $sformatf("port %0d PORT_STATUS in reset with its DSP clock running", port));
     @(negedge core_clk);
     dsp_rst_n[port] = 1'b1;
     ports[port].restart_lines(5);
     t_restart = now_ns();
     mark_outage(port, t_stop, t_restart);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_stop + 16.0 * core_period, t_stop + STOP_DETECT_CYCLES * core_period);
     $display("[%0.1f ns] port %0d: clock running and reset released", now_ns(), port);
+    wait_link_up(port, "the restart of its DSP clock");
+  endtask
+
+  // After a release the port reads link_up alone, and every port is up
+  task automatic wait_link_up(int port, string cause);
+    bit [31:0] value;
+    real       start;
+    start = now_ns();
+    do begin
+      u_reg.read(port_addr(port, PR_PORT_STATUS), value);
+    end while (!value[0] && now_ns() - start < 2000.0);
+    if (value != 32'h1) begin
+      tb_fail($sformatf("port %0d PORT_STATUS reads 0x%08h %0.1f ns after %0s, expected 0x00000001", port, value,
+                        now_ns() - start, cause));
+    end
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, $sformatf("PORT_STATUS after %0s of port %0d", cause, port));
   endtask
 
   // Port reset alone in mid-traffic with a register access and a bus word in
@@ -661,11 +769,8 @@ module bond_tb;
     t_assert = now_ns();
     mark_outage(port, t_assert, t_assert);
     wait_ns(hold_ns / 2.0);
-    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, 32'h3, $sformatf("port %0d PORT_STATUS in reset", port));
-    u_reg.read(REG_PORT_STATUS, value);
-    if (value[port]) begin
-      tb_fail($sformatf("PORT_STATUS shows port %0d up while it is in reset", port));
-    end
+    u_reg.expect_read(port_addr(port, PR_PORT_STATUS), 32'h2, '1, $sformatf("port %0d PORT_STATUS in reset", port));
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << port), '1, $sformatf("PORT_STATUS while port %0d is in reset", port));
     wait_ns(hold_ns / 2.0);
     while (u_reg.busy) begin
       @(negedge core_clk);
@@ -687,9 +792,7 @@ module bond_tb;
     join_none
     wait (forks_left[0] == 0);
     mark_outage(port, t_assert, t_release);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_assert, t_assert + RESET_DETECT_CYCLES * core_period);
     $display("[%0.1f ns] port %0d: reset from %0.1f ns to %0.1f ns", now_ns(), port, t_assert, t_release);
   endtask
 
@@ -720,9 +823,7 @@ module bond_tb;
     end
     ports[port].active[line] = 1'b1;
     mark_outage(port, t_assert, t_release);
-    for (int l = 0; l < LINES; l++) begin
-      model.expect_line(port, l, LR_ABORTS, 0, 2);
-    end
+    expect_link_aborts(port, t_assert, t_assert + RESET_DETECT_CYCLES * core_period);
   endtask
 
   // One payload word on a line alone on the bus, then a rest
@@ -1222,7 +1323,7 @@ module bond_tb;
     case (probe_phase[g])
       PROBE_LATER: begin
         waited = first_missing(g);
-        if (has_fate(waited, FATE_LOST)) begin
+        if (has_fate(waited, FATE_LOST) || has_fate(waited, FATE_MAYBE)) begin
           later_ns = later_commit_ns(g, waited);
           if (later_ns < 1.0e11) begin
             probe_phase[g] = PROBE_START;
@@ -1236,9 +1337,13 @@ module bond_tb;
           probe_id[g]    = int'(value[13:0]);
           start_seen[g]  = !value[17];
         end
+        // A move before the timer ran is a release, and the probe follows
+        // the group to the ID it waits on next
         if (int'(value[13:0]) != probe_id[g]) begin
-          probe_phase[g] = PROBE_DONE;
-        end else if (value[17]) begin
+          probe_id[g]   = int'(value[13:0]);
+          start_seen[g] = !value[17];
+        end
+        if (value[17]) begin
           if (start_seen[g]) begin
             start_low[g]  = probe_last[g];
             start_high[g] = u_reg.last_sample;
@@ -1249,7 +1354,15 @@ module bond_tb;
       end
       PROBE_EXPIRY: begin
         u_reg.read(group_addr(g, GR_STATE), value);
-        if (int'(value[13:0]) != probe_id[g]) begin
+        waited = fragment_of(g, probe_id[g]);
+
+        // a fragment certain to arrive filled the slot, so the probe follows
+        // the group to its next wait
+        if (int'(value[13:0]) != probe_id[g] && has_fate(waited, FATE_GOOD)) begin
+          probe_id[g]    = int'(value[13:0]);
+          start_seen[g]  = !value[17];
+          probe_phase[g] = value[17] ? PROBE_EXPIRY : PROBE_START;
+        end else if (int'(value[13:0]) != probe_id[g]) begin
           expiry_low[g]  = probe_last[g];
           expiry_high[g] = u_reg.last_sample;
           probe_phase[g] = PROBE_DONE;
@@ -1281,8 +1394,16 @@ module bond_tb;
       foreach (groups[i]) begin
         if (probe_phase[groups[i]] == PROBE_START || probe_phase[groups[i]] == PROBE_EXPIRY) begin
           polled = 1'b1;
+          probe_step(groups[i]);
+
+          // The register driver takes the first caller that finds it free
+          // on a falling edge, so without this pause the probe would take
+          // every access and hold off the stop's own reads, and with them
+          // the restart.
+          repeat (2) @(negedge core_clk);
+        end else begin
+          probe_step(groups[i]);
         end
-        probe_step(groups[i]);
       end
       if (!polled) begin
         cycles(4);
@@ -1316,6 +1437,17 @@ module bond_tb;
     return null;
   endfunction
 
+  // The fragment of a group's ID, null for an ID never sent
+  function automatic tb_fragment fragment_of(int group, int seq);
+    foreach (model.fragments[i]) begin
+      if (model.fragments[i].group == group && !model.fragments[i].extra && model.fragments[i].started &&
+          int'(model.fragments[i].seq) == seq) begin
+        return model.fragments[i];
+      end
+    end
+    return null;
+  endfunction
+
   function automatic real later_commit_ns(int group, tb_fragment waited);
     real later_ns;
     later_ns = 1.0e12;
@@ -1332,17 +1464,20 @@ module bond_tb;
   // ==========================================================================
   // Resume after a loss
   // ==========================================================================
-  // The timer of a group starts at the later of two arrivals at the top: the
-  // last chunk of the fragment it waits for, and the first later fragment
-  // committed. Both are known here only by their times on the bus, so each
-  // is moved by the shortest bus-to-egress time seen in the run, less the
-  // release path (5 cycles) for a commit or less commit and release (8) for
-  // a chunk. The margin is what is left of LOSS_TIMEOUT + 8 cycles when the
-  // group's first word after the stall leaves.
-  int    resume_measured;
+  // Specification 4 and 5.2: a group affected by a stop has the first word of
+  // its next fragment out within LOSS_TIMEOUT + 8 cycles of its timer's
+  // start. The probe brackets the start and the move of the expected ID
+  // between register reads. A group is judged when the probe saw its timer
+  // start and the ID it waited on was lost, whether the ID moved at the
+  // expiry or at once under rule 3. It is left out when its lost fragment
+  // starts a frame, since the rest of that frame is dropped and no word is
+  // due, and when an uncertain fragment may have filled the slot itself.
+  // The worst margin is a lower bound, taken from the earliest possible
+  // start; a miss is reported only when even the latest start misses.
+  int    resume_judged;
+  int    resume_expiry_only;
   int    resume_skipped;
-  int    resume_covered;
-  int    resume_exempt;
+  int    resume_rule3;
   real   resume_worst;
   string result_key;
 
@@ -1351,116 +1486,100 @@ module bond_tb;
     $display("result %0s %0s", result_key, fields);
   endfunction
 
-  // The spec times a group's first word after a loss from the start of its
-  // timer: at most LOSS_TIMEOUT + 8 cycles. Where the probe saw the timer
-  // start, that whole bound is judged, and the expected ID must not move
-  // early unless rule 3 allows it at that time; where it saw only the
-  // expiry, the first word must follow it within 8.
+  function automatic void skip_resume(int group, string label, string reason);
+    resume_skipped++;
+    $display("resume %0s group %0d: not judged (%0s)", label, group, reason);
+    result($sformatf("group=%0d class=unjudged reason=\"%0s\"", group, reason));
+  endfunction
+
   function automatic void measure_resume(int group, string label);
     tb_fragment waited;
     real        first_ns;
     real        late_low;
     real        late_high;
-    real        margin;
+    real        margin_low;
+    real        margin_high;
     real        after_start;
-    real        since_low;
-    real        since_high;
     bit         at_once;
-    string      reason;
-    waited = first_missing(group);
-    reason = "";
-    if (waited == null) begin
-      reason = "no loss";
-    end else if (waited.fate != FATE_LOST) begin
-      reason = "first missing fragment uncertain";
-    end else if (waited.sop) begin
-      reason = "the lost fragment starts a frame, no word is due";
-    end else if (probe_phase[group] != PROBE_DONE || expiry_high[group] == 0) begin
-      reason = "expiry not seen";
+    waited = null;
+    if (probe_phase[group] != PROBE_DONE || expiry_high[group] == 0) begin
+      skip_resume(group, label, "no move of the expected ID seen while its timer ran");
+      return;
     end
-    if (reason != "") begin
-      resume_skipped++;
-      $display("resume %0s group %0d: not measured (%0s)", label, group, reason);
-      result($sformatf("group=%0d class=unmeasured reason=\"%0s\"", group, reason));
+    waited = fragment_of(group, probe_id[group]);
+    if (waited == null) begin
+      skip_resume(group, label, $sformatf("ID %0d was never sent", probe_id[group]));
+      return;
+    end
+    if (waited.fate == FATE_GOOD) begin
+      skip_resume(group, label, $sformatf("ID %0d arrived and filled its slot", waited.seq));
+      return;
+    end
+    if (waited.sop) begin
+      skip_resume(group, label, $sformatf("lost ID %0d starts a frame, no word is due", waited.seq));
       return;
     end
     first_ns = u_egress.first_word_after(group, expiry_low[group]) / 1ns;
     if (first_ns == 0.0) begin
-      tb_fail($sformatf("resume %0s group %0d: no word after the expiry", label, group));
+      tb_fail($sformatf("resume %0s group %0d: no word after ID %0d was declared lost", label, group, waited.seq));
       return;
     end
-    resume_measured++;
     late_low  = (first_ns - expiry_high[group] / 1ns) / core_period;
     late_high = (first_ns - expiry_low[group] / 1ns) / core_period;
     at_once   = passed_by_all(group, probe_id[group], expiry_low[group], expiry_high[group]);
+
     if (start_seen[group]) begin
-      margin = (start_high[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
-      since_low  = (first_ns - start_high[group] / 1ns) / core_period;
-      since_high = (first_ns - start_low[group] / 1ns) / core_period;
-      $display("resume %0s group %0d: ID %0d lost, timer start %0.1f..%0.1f ns, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry, margin to timeout + 8 at least %0.1f cycles",
+      after_start = (expiry_high[group] - start_low[group]) / 1ns / core_period;
+      if (waited.fate != FATE_LOST && after_start < loss_timeout - EXPIRY_LEAD) begin
+        skip_resume(group, label, $sformatf("uncertain ID %0d moved before the timeout, by its arrival or rule 3", waited.seq));
+        return;
+      end
+      margin_low  = (start_low[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
+      margin_high = (start_high[group] / 1ns + (loss_timeout + 8) * core_period - first_ns) / core_period;
+      $display("resume %0s group %0d: ID %0d lost, timer start %0.1f..%0.1f ns, moved %0.1f..%0.1f ns%0s, first word %0.1f ns, margin to timeout + 8 %0.1f..%0.1f cycles",
                label, group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, expiry_low[group] / 1ns,
-               expiry_high[group] / 1ns, first_ns, late_low, late_high,
-               margin - (start_high[group] - start_low[group]) / 1ns / core_period);
-      if (margin < 0.0) begin
+               expiry_high[group] / 1ns, at_once ? " under rule 3" : "", first_ns, margin_low, margin_high);
+      if (margin_high < 0.0) begin
         tb_fail($sformatf("resume %0s group %0d: first word more than timeout + 8 cycles after the timer start", label, group));
       end
-      after_start = (expiry_high[group] - start_low[group]) / 1ns / core_period;
-      if (after_start < loss_timeout - EXPIRY_LEAD) begin
-        if (at_once) begin
-          $display("resume %0s group %0d: ID %0d declared lost at once %0.1f cycles at most after the timer start, every running line had started a later ID",
-                   label, group, probe_id[group], after_start);
-        end else begin
-          tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
-                            label, group, probe_id[group], after_start, EXPIRY_LEAD));
-        end
+      if (after_start < loss_timeout - EXPIRY_LEAD && !at_once) begin
+        tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
+                          label, group, probe_id[group], after_start, EXPIRY_LEAD));
       end
+      resume_judged++;
+      resume_rule3 += at_once;
+      if (margin_low < resume_worst) begin
+        resume_worst = margin_low;
+      end
+      result($sformatf("group=%0d class=judged id=%0d move=%0s start_ns=%0.1f..%0.1f first_word_ns=%0.1f bound_cycles=%0d margin_cycles=%0.1f..%0.1f",
+                       group, waited.seq, at_once ? "rule3" : "expiry", start_low[group] / 1ns, start_high[group] / 1ns,
+                       first_ns, loss_timeout + 8, margin_low, margin_high));
+    end else if (waited.fate != FATE_LOST) begin
+      skip_resume(group, label, $sformatf("uncertain ID %0d, timer start not seen", waited.seq));
+      return;
     end else begin
-      margin = 8.0 - late_high;
-      $display("resume %0s group %0d: ID %0d lost, timer already running, expiry %0.1f..%0.1f ns, first word %0.1f ns: %0.1f..%0.1f cycles after the expiry",
-               label, group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high);
+      resume_expiry_only++;
+      $display("resume %0s group %0d: ID %0d lost, timer already running, moved %0.1f..%0.1f ns%0s, first word %0.1f ns: %0.1f..%0.1f cycles after the move",
+               label, group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, at_once ? " under rule 3" : "",
+               first_ns, late_low, late_high);
+      result($sformatf("group=%0d class=move_only id=%0d move=%0s first_word_ns=%0.1f after_move_cycles=%0.1f..%0.1f",
+                       group, waited.seq, at_once ? "rule3" : "expiry", first_ns, late_low, late_high));
     end
 
-    // Rule 3 of the loss timer moves the expected ID before any expiry, to
-    // an ID that a running line has only started. That fragment restarts the
-    // timer with each chunk and is never declared lost, so its first word
-    // waits for its last chunk and the timeout bound does not apply.
-    if (at_once) begin
-      resume_exempt++;
-      result($sformatf("group=%0d class=exempt id=%0d moved_ns=%0.1f..%0.1f first_word_ns=%0.1f reason=\"declared lost at once under rule 3, next fragment still arriving\"",
-                       group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns));
-    end else begin
-      resume_covered++;
-      if (margin < resume_worst) begin
-        resume_worst = margin;
-      end
-      if (start_seen[group]) begin
-        result($sformatf("group=%0d class=covered id=%0d basis=start start_ns=%0.1f..%0.1f first_word_ns=%0.1f after_start_cycles=%0.1f..%0.1f bound_cycles=%0d margin_cycles=%0.1f",
-                         group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, first_ns, since_low, since_high,
-                         loss_timeout + 8, margin));
-      end else begin
-        result($sformatf("group=%0d class=covered id=%0d basis=expiry expiry_ns=%0.1f..%0.1f first_word_ns=%0.1f after_expiry_cycles=%0.1f..%0.1f bound_cycles=8 margin_cycles=%0.1f",
-                         group, waited.seq, expiry_low[group] / 1ns, expiry_high[group] / 1ns, first_ns, late_low, late_high,
-                         margin));
-      end
-    end
-
-    // After an immediate loss the next ID may still be on its way, so only
-    // an expiry must be followed by a word within 8 cycles.
-    if (at_once) begin
-      $display("resume %0s group %0d: rule 3 held when the expected ID moved, no word due within 8 cycles", label, group);
-    end else if (late_low > 8.0) begin
+    // Rule 3 may move the ID to one that a running line has only started,
+    // so only an expiry must be followed by a word within 8 cycles
+    if (!at_once && late_low > 8.0) begin
       tb_fail($sformatf("resume %0s group %0d: first word at least %0.1f cycles after the expiry", label, group, late_low));
     end
   endfunction
 
-  // The worst margin counts only groups that left loss by an expiry
   function automatic void report_resume(string label);
-    $display("resume %0s: %0d groups measured, %0d not measured, %0d judged by the timeout, %0d freed under rule 3, worst margin %0s",
-             label, resume_measured, resume_skipped, resume_covered, resume_exempt,
-             resume_covered > 0 ? $sformatf("%0.1f cycles", resume_worst) : "none");
-    result($sformatf("resume covered=%0d exempt=%0d unmeasured=%0d worst_margin_cycles=%0s",
-                     resume_covered, resume_exempt, resume_skipped,
-                     resume_covered > 0 ? $sformatf("%0.1f", resume_worst) : "none"));
+    $display("resume %0s: %0d groups judged from their timer start (%0d moved under rule 3), %0d seen from the move only, %0d not judged, worst margin to timeout + 8 %0s",
+             label, resume_judged, resume_rule3, resume_expiry_only, resume_skipped,
+             resume_judged > 0 ? $sformatf("%0.1f cycles", resume_worst) : "none");
+    result($sformatf("resume judged=%0d rule3=%0d move_only=%0d unjudged=%0d worst_margin_cycles=%0s",
+                     resume_judged, resume_rule3, resume_expiry_only, resume_skipped,
+                     resume_judged > 0 ? $sformatf("%0.1f", resume_worst) : "none"));
   endfunction
 
   // ==========================================================================
@@ -1532,13 +1651,15 @@ module bond_tb;
   // Admission allowance
   // ==========================================================================
   // A fragment that is not expected next is dropped when a chunk of it finds
-  // the free cells at CELL_RESERVE or its group holding GROUP_CAP cells, and
-  // a held fragment can be evicted once no cell is free (Specification,
-  // 3.5). The bench bounds from above what a group holds: a chunk counts
-  // from the moment its last octet is on the bus, and its fragment until its
-  // last octet has left the egress or a later frame of its group has begun
+  // the free cells at CELL_RESERVE, or when at its commit its cells would
+  // take its group's committed cells past GROUP_CAP, and a committed
+  // fragment can be evicted once no cell is free (Specification, 3.5). The
+  // bench bounds from above what a group holds: a chunk counts from the
+  // moment its last octet is on the bus, and its fragment until its last
+  // octet has left the egress or a later frame of its group has begun
   // there, and never before its last chunk can have reached the top. The
-  // fragment's own earlier chunks count against the cap as well.
+  // cap counts only fragments that may be committed at the commit, those
+  // whose last octet was on the bus by then, open assemblies not at all.
   // FREE_CELLS is read about every 8 cycles, in which each link brings at
   // most two chunks, so a sample within NEAR_CELLS of a level may hide it.
   localparam int NEAR_CELLS = 8;
@@ -1620,6 +1741,7 @@ module bond_tb;
     realtime    to;
     realtime    last;
     int         others;
+    int         committed;
     bit         by_cap;
     bit         by_reserve;
     bit         by_eviction;
@@ -1655,9 +1777,19 @@ module bond_tb;
           if (others + k + 1 > admission_bound[g]) begin
             admission_bound[g] = others + k + 1;
           end
-          by_cap     |= (others + k >= CAP_RESET);
           by_reserve |= free_at_most(from, to, RESERVE_RESET + NEAR_CELLS);
         end
+
+        // cap at the commit, on committed fragments only
+        from      = members[m].t_end;
+        to        = from + LINK_SLACK;
+        committed = 0;
+        foreach (members[n]) begin
+          if (n != m && members[n].ended && members[n].t_end <= to && (gone[n] == 0 || gone[n] > from)) begin
+            committed += fragment_cells(members[n]);
+          end
+        end
+        by_cap = (committed + fragment_cells(members[m]) > CAP_RESET);
         by_eviction = free_at_most(chunk_time(members[m], 0), (gone[m] != 0) ? gone[m] : last, NEAR_CELLS);
         admission_cap[g]     += by_cap;
         admission_reserve[g] += by_reserve;
@@ -2255,6 +2387,11 @@ module bond_tb;
     model.fix_group(0, GR_LOST, 1, 1);
     model.fix_group(0, GR_DROPPED, 1, 1);
 
+    // TC-CRC errors on a line of each other port, counted by the model
+    corrupt_on_line(8, 1, 0);
+    corrupt_on_line(9, 2, 1);
+    corrupt_on_line(7, 3, 1);
+
     // sync loss in the middle of a packet
     ports[0].encoder[1].sync_loss_pending = 1'b1;
     model.expect_line(0, 1, LR_SYNC_LOSSES, 1, 1);
@@ -2369,6 +2506,7 @@ module bond_tb;
     quiesce(60000.0);
     report_traffic();
     check_all_counters();
+    check_crc_counts();
     check_range(port_addr(0, PR_BAD_LINE_WORDS), 7, 7, "port 0 BAD_LINE_WORDS");
     check_range(port_addr(1, PR_BAD_LINE_WORDS), 5, 5, "port 1 BAD_LINE_WORDS");
     check_range(port_addr(2, PR_BAD_LINE_WORDS), 0, 0, "port 2 BAD_LINE_WORDS");
@@ -2380,6 +2518,51 @@ module bond_tb;
       for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
         u_reg.write(line_addr(0, l, c), 32'hFFFF_FFFF);
         u_reg.expect_read(line_addr(0, l, c), 32'h0, '1, $sformatf("port 0 line %0d counter %0d after clear", l, c));
+      end
+    end
+  endtask
+
+  // The next packet of a line carries the group's next ID with a bad TC-CRC
+  function automatic void corrupt_on_line(int group, int port, int line);
+    line_encoder encoder;
+    tb_fragment  fragment;
+    encoder                     = ports[port].encoder[line];
+    source[group].corrupt_count = 1;
+    fragment                    = source[group].next_fragment(port, line);
+    encoder.forced.push_back(fragment);
+  endfunction
+
+  // CRC_ERRORS of every mapped line summed per port, read against the
+  // model's counts. check_all_counters has judged each line already; a port
+  // whose lines were sent no bad TC-CRC would leave its check empty.
+  task automatic check_crc_counts();
+    bit [31:0] value;
+    int        low;
+    int        high;
+    int        read_sum;
+    int        low_sum;
+    int        high_sum;
+    for (int p = 0; p < 4; p++) begin
+      read_sum = 0;
+      low_sum  = 0;
+      high_sum = 0;
+      for (int g = 0; g < 16; g++) begin
+        if (!group_used[g]) begin
+          continue;
+        end
+        foreach (group_port[g][i]) begin
+          if (group_port[g][i] == p) begin
+            model.line_range(p, group_line[g][i], LR_CRC_ERRORS, low, high);
+            u_reg.read(line_addr(p, group_line[g][i], LR_CRC_ERRORS), value);
+            read_sum += int'(value);
+            low_sum  += low;
+            high_sum += high;
+          end
+        end
+      end
+      $display("errors: port %0d CRC_ERRORS %0d over its mapped lines, model %0d..%0d", p, read_sum, low_sum, high_sum);
+      if (high_sum == 0) begin
+        tb_fail($sformatf("errors: port %0d was sent no bad TC-CRC, so its CRC_ERRORS check is empty", p));
       end
     end
   endtask
@@ -3261,13 +3444,13 @@ module bond_tb;
     source[group].frag_max  = 61;
   endfunction
 
-  // Group 0 has both its lines on port 1. Line 1 now sends fragments of
-  // 512 octets and line 0 fragments of 64, and port 1 is reset again once
-  // a long one has 260 octets in codewords on line 1 and is still far from
-  // its end. Its first chunks have then left for the top, so ABORTS of the
-  // line must count the link going down. Line 0 is kept short because with
-  // long fragments on both lines, one trial reset 2 us into a line 1
-  // fragment left the count at 0 in the unchanged design.
+  // Group 0 has both its lines on port 1, and both now send fragments of
+  // 512 octets. Port 1 is reset again once a fragment on line 1 has had its
+  // first chunk on the bus for LINK_SLACK and is still far from its end.
+  // Its first word has then left for the top, so ABORTS of the line must
+  // count the link going down (Specification, 4). Before its first chunk is
+  // complete, 2.8 us into a fragment at 188.4 Mb/s and about 1 us on a line
+  // with half the bus, a reset leaves ABORTS unchanged.
   task automatic fall_again();
     bit [31:0]  aborts_before;
     bit [31:0]  aborts_after;
@@ -3278,7 +3461,7 @@ module bond_tb;
     bit         found;
     int         cut_seq;
 
-    source[0].line_choices[16] = '{64};
+    source[0].line_choices[16] = '{512};
     source[0].line_choices[17] = '{512};
     u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_before);
     found = 1'b0;
@@ -3287,13 +3470,14 @@ module bond_tb;
       @(posedge dsp_tick[1]);
       open_one = ports[1].encoder[1].open_fragment();
       if (open_one != null) begin
-        found = ports[1].encoder[1].octets_to_end() > 100 && ports[1].encoder[1].packet_index >= 260;
+        found = ports[1].encoder[1].octets_to_end() > 100 && open_one.t_chunk.size() > 0 &&
+                $realtime - open_one.t_chunk[0] > LINK_SLACK;
       end
     end
     cut_seq = found ? int'(open_one.seq) : -1;
     if (found) begin
-      $display("ids_behind: port 1 line 1 ID %0d open for %0.1f ns, %0d octets placed", cut_seq,
-               now_ns() - open_one.t_start / 1ns, ports[1].encoder[1].packet_index);
+      $display("ids_behind: port 1 line 1 ID %0d open for %0.1f ns, first chunk on the bus %0.1f ns ago", cut_seq,
+               now_ns() - open_one.t_start / 1ns, now_ns() - open_one.t_chunk[0] / 1ns);
     end
     if (!found) begin
       tb_fail("ids_behind: no long fragment open on port 1 line 1");
@@ -3303,13 +3487,12 @@ module bond_tb;
     mark_group_window(0, t_assert, t_release + 16000.0);
     model.fix_group(0, GR_LOST, 1, 16);
     model.fix_group(0, GR_DROPPED, 0, 40);
-    model.expect_line(1, 1, LR_ABORTS, int'(aborts_before) + 1, int'(aborts_before) + 2);
     u_reg.read(line_addr(1, 1, LR_ABORTS), aborts_after);
     $display("ids_behind: port 1 line 1 ABORTS %0d before the reset that cut ID %0d, %0d after it", aborts_before,
              cut_seq, aborts_after);
-    if (aborts_after == aborts_before) begin
-      tb_fail($sformatf("ids_behind: port 1 line 1 ABORTS stays at %0d after a reset cut ID %0d on the link",
-                        aborts_before, cut_seq));
+    if (aborts_after != aborts_before + 1) begin
+      tb_fail($sformatf("ids_behind: port 1 line 1 ABORTS goes from %0d to %0d at a reset that cut ID %0d on the link",
+                        aborts_before, aborts_after, cut_seq));
     end
     source[0].line_choices[16] = '{512};
     source[0].line_choices[17] = '{64};
@@ -4149,6 +4332,19 @@ module bond_tb;
     end
   endfunction
 
+  // Held fillers of ports 1 to 3 send idle codewords only, which take five
+  // sixths of the bus from the race lines and set the length of every race
+  // step. They leave the bus during the directed races.
+  function automatic void filler_bus(bit on);
+    for (int p = 1; p < 4; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        if (is_filler(p, l)) begin
+          ports[p].active[l] = on;
+        end
+      end
+    end
+  endfunction
+
   // A filler line with an open packet, or one above a cell if big_only
   function automatic bit fillers_open(bit big_only = 1'b0);
     tb_fragment fragment;
@@ -4581,6 +4777,7 @@ module bond_tb;
     wait_ns(6000.0);
 
     // expiry against a late fill, at both parities of the timeout
+    filler_bus(1'b0);
     offsets = '{-16, -4, -2, 0, 2, 4, 16};
     for (int parity = 0; parity < 2; parity++) begin
       set_timeout(160 + parity);
@@ -4589,17 +4786,25 @@ module bond_tb;
       end
     end
     set_timeout(TIMEOUT_RESET);
+    $display("[%0.1f ns] races: expiry races done", now_ns());
 
     // one ID on two ports
     for (int offset = -4; offset <= 4; offset++) begin
       race_duplicate(offset);
     end
+    $display("[%0.1f ns] races: duplicate races done", now_ns());
 
     // port reset against the last word
     for (int offset = 0; offset <= 48; offset += 4) begin
       race_port_reset(offset);
     end
     race_port_reset(200);
+    $display("[%0.1f ns] races: port reset races done", now_ns());
+
+    // Port 1's fillers come back to SYNC after its resets, 195 octets at a
+    // sixth of the bus, before the fill
+    filler_bus(1'b1);
+    wait_ns(9000.0);
 
     // eviction against the expiry. Each offset costs a fill and a drain of
     // the whole buffer, about 1 s of run time, so the default offsets are
@@ -4618,6 +4823,8 @@ module bond_tb;
       set_timeout(EVICTION_TIMEOUT + (i % 2));
       race_eviction(EVICTION_TIMEOUT + (i % 2), eviction_from + i);
     end
+
+    $display("[%0.1f ns] races: eviction races done", now_ns());
 
     // The last fragments of the fill may have been dropped, and a group
     // skips such an ID only once a later one arrives. The fillers therefore
@@ -4647,6 +4854,7 @@ module bond_tb;
       end
     end while (waiting && now_ns() - start < 40000.0);
     set_timeout(TIMEOUT_RESET);
+    $display("[%0.1f ns] races: fillers restarted", now_ns());
     $display("races: eviction against expiry, n+1 kept %0d times, evicted before the expiry %0d times",
              eviction_kept, eviction_evicted);
     if (eviction_kept == 0 || eviction_evicted == 0) begin
@@ -4695,6 +4903,36 @@ module bond_tb;
       last_dropped = dropped;
     end
   endtask
+
+  // ==========================================================================
+  // Eviction beside an expiry
+  // ==========================================================================
+  // With +evict_apart_case the group state is told, for the one cycle of the
+  // first expiry or skip after checking starts, that an eviction clears a
+  // slot of the same group. The design never does this, and its assertion
+  // evict_apart must stop the run at the next edge.
+  logic [3:0] evict_case_group;
+
+  initial begin
+    if ($test$plusargs("evict_apart_case")) begin
+      wait (checking);
+      forever begin
+        @(negedge core_clk);
+        if (core_rst_n && (dut.u_group_state.engine_fire || dut.u_group_state.skip_fire)) begin
+          break;
+        end
+      end
+      evict_case_group = dut.u_group_state.ev_group;
+      force dut.u_group_state.evict_group = evict_case_group;
+      force dut.u_group_state.evict_clear = 1'b1;
+      $display("[%0.1f ns] evict apart case: eviction of group %0d forced beside its expiry or skip", now_ns(),
+               evict_case_group);
+      @(negedge core_clk);
+      release dut.u_group_state.evict_clear;
+      release dut.u_group_state.evict_group;
+      $display("[%0.1f ns] evict apart case: force released, the assertion did not stop the run", now_ns());
+    end
+  end
 
   // ==========================================================================
   // Debug listing
@@ -4801,11 +5039,11 @@ module bond_tb;
       port_reset_ticks[p] = 0;
     end
     core_reset_cycles = 0;
-    resume_measured   = 0;
-    resume_skipped    = 0;
-    resume_covered    = 0;
-    resume_exempt     = 0;
-    resume_worst      = 1.0e9;
+    resume_judged      = 0;
+    resume_expiry_only = 0;
+    resume_skipped     = 0;
+    resume_rule3       = 0;
+    resume_worst       = 1.0e9;
     result_key        = "";
     for (int g = 0; g < 16; g++) begin
       probe_phase[g] = PROBE_IDLE;
