@@ -13,39 +13,35 @@ Upstream PTM Bonding Engine: Integration Notes
 
 The engine is delivered as one hard block, ``bond_engine``, which contains
 four placed copies of the partition ``bond_port``. The chip sees only the
-ports of ``bond_engine``. The hand-off layouts are partition layout r13 and
-top layout r18, both on the frozen RTL. Every figure in this document comes
-from one of the runs listed below, and names its run by the short name in
-the first column.
+ports of ``bond_engine``. The hand-off layouts are partition layout r21 and
+top layout r26, both built from commit 2d517a1. Every figure in this
+document comes from one of the runs listed below, and names its run by the
+short name in the first column.
 
 ==============  ===============  ============================================================
 Run             Layout           Content and result
 ==============  ===============  ============================================================
-partition run   bond_port r13    Full sign-off run, sources of commit 1b68a23. Signed off,
-                                 29 checks passed.
-top run         bond_engine r18  Full sign-off run, sources of commit 1b68a23. 27 checks
-                                 passed, timing, IR, power and clocks among them. DRC found
-                                 0 violations, but its check failed on a stale pending row.
-                                 Mutants, levels and record are open.
-top rerun       bond_engine r18  Full sign-off run at commit fad3b49, still running when this
-                                 was written. Its timing and IR items so far give the same
-                                 figures as the top run.
-checks run      r13 and r18      The project's floorplan, clock, reset, flat timing and scan
-                                 flush checks at commit b254a01 (run record r15).
+partition run   bond_port r21    Full sign-off run at commit 9c15e16 with the record written.
+                                 Signed off, 29 checks passed.
+top run         bond_engine r26  Full sign-off run at commit 9c15e16 with the record written,
+                                 after the partition run in the same build folder.
+                                 @TOP_RESULT@
+checks run      r21 and r26      The project's own checks (``make -k checks``) at commit
+                                 9c15e16 on copies of both layouts: floorplan, clocks, flat
+                                 and reset timing, reset X, scan flush, release latency, flow
+                                 control, views and the partition's abstract.
 ==============  ===============  ============================================================
 
-The repository's current RTL is newer than the frozen one. It carries the
-changes of review rows T13 (the release reader's rotation) and T21 (the
-per-group entry registers of the release path and the release decision
-paced to the packer) and the timing fixes of
-run records r17 and r19. Those changes are all in the top, and the
-partition's RTL is unchanged. The current RTL is not signed off, so the
-figures handed over here are those of layouts r13 and r18.
+Commit 9c15e16 is commit 2d517a1 with the top's slack and record rows taken
+off the pending list. The layouts carry the fixes of review rows T13 (the
+release reader's rotation), T21 (per-group entry registers and the release
+decision paced to the packer) and, in part, T20 (descriptor entries counted
+per line). The top's core reset reaches each unit through a register of its
+own (*Upstream PTM Bonding Engine: Design Specification*, section 4).
 
 The views below are built by ``make views`` from the routed databases into
 ``build/views/bond_engine/`` and, for the partition, ``build/views/bond_port/``.
-None of them is kept in the repository, and they must be built from the
-databases of layouts r13 and r18.
+None of them is kept in the repository.
 
 =====================  ======================================================
 View                   File in ``build/views/bond_engine/``
@@ -63,18 +59,13 @@ SDC                    ``bond_engine_{func,shift}.sdc``
 Each SDC is written from ``constraints/bond_engine.sdc`` on the extracted
 layout with its mode set, so it stands alone. Its port budgets name the
 register that was nearest the mean clock arrival at the slow and fast
-corners, and it must be written again after any change to the layout. Note
-that an SDC written from the current constraints carries the reset bounds
-of section 7.2, not those that r18 was signed off with. The Liberty views
-are written one corner at a time from the functional SDC without its input
-drivers, and hold the functional mode only. The SPEF files differ from
-nominal in capacitance alone (12%), as the flow's timing reads them.
-
-``make check-views-bond_engine`` reads the views back into a timing session
-and compares the worst slack of every clock with the routed database. In
-layout r18 the 116 DSP pins on the south edge reach 0.5 um below the die,
-since their Metal4 shapes are centred on the edge. The GDS and the LEF
-therefore extend to y = -0.5 um, and that check fails on it.
+corners, and it must be written again after any change to the layout. The
+Liberty views are written one corner at a time from the functional SDC
+without its input drivers, and hold the functional mode only. The SPEF
+files differ from nominal in capacitance alone (12%), as the flow's timing
+reads them. ``make check-views-bond_engine`` and
+``check-views-bond_port`` read the views back into a timing session and
+compare them with the routed databases; @VIEWS_RESULT@
 
 2 Outline and Pins
 ==================
@@ -82,36 +73,35 @@ therefore extend to y = -0.5 um, and that check fails on it.
 2.1 Outline
 -----------
 
-The outlines are listed below, as the top run and the partition run
-measured them. The four partitions sit in a row along the south edge of the
-top, at y = 45.36 um and x = 30.24, 1133.28, 2236.32 and 3339.36 um, with
-channels of 29.76 um between them.
+The outlines are listed below, from the final DEFs. The four partitions sit
+in a row along the south edge of the top, at y = 45.36 um and x = 30.24,
+1133.28, 2236.32 and 3339.36 um, with channels of 29.76 um between them.
 
 ===========  ======  ==========================  ==========================  ===========
 Block        Layout  Die (um)                    Core (um)                   Die area
 ===========  ======  ==========================  ==========================  ===========
-bond_engine  r18     4442.88 x 1999.62           4382.40 x 1939.14           8.884 mm2
-bond_port    r13     1073.28 x 1081.08           1065.60 x 1073.52           1.160 mm2
+bond_engine  r26     4442.88 x 1999.62           4382.40 x 1939.14           8.884 mm2
+bond_port    r21     1073.28 x 1081.08           1065.60 x 1073.52           1.160 mm2
 ===========  ======  ==========================  ==========================  ===========
 
 2.2 Pin Map
 -----------
 
 Every signal pin of the top is on Metal4, 0.2 um wide, at a pitch of at
-least 0.96 um. The north pins lie inside the die, and the south pins are
-centred on the edge (section 1). The pin groups of layout r18 are listed
-below, taken from the PINS section of its final DEF. The x range is that of
-the pin centres.
+least 0.96 um, and lies inside the die. The pin groups of layout r26 are
+listed below, taken from the PINS section of its final DEF. The x range is
+that of the pin centres, and the north pins stand at y = 1999.26 um, the
+south pins at y = 0.50 um.
 
 ======================  =====  =====  ============================  =============
 Group                   Side   Pins   Ports                         x (um)
 ======================  =====  =====  ============================  =============
-Egress                  north  43     ``eg_*``                      2120.6-2161.0
-Clock, reset and mode   north  5      ``core_clk``, ``core_rst_n``  2193.6-2258.9
-                                      ``scan_clk``, ``scan_en``
-                                      ``test_mode``
-Scan                    north  20     ``scan_in``, ``scan_out``     2171.5-2271.4
-Register port           north  79     ``reg_*``                     2281.9-2402.9
+Egress                  north  43     ``eg_*``                      1722.2-1762.6
+Clock, reset, mode      north  25     ``core_clk``, ``core_rst_n``  2171.5-2271.4
+and scan                              ``test_mode``, ``scan_clk``
+                                      ``scan_en``, ``scan_in``
+                                      ``scan_out``
+Register port           north  79     ``reg_*``                     2281.9-2498.9
 DSP port 0              south  29     ``dsp0_*``                    507.4-626.4
 DSP port 1              south  29     ``dsp1_*``                    1610.4-1729.4
 DSP port 2              south  29     ``dsp2_*``                    2713.4-2832.5
@@ -139,32 +129,30 @@ come from the card's synthesizer with its own low-skew source. Each
 its port's south group and may stop at any time. The block detects a stop
 within 16 core cycles. ``scan_clk`` (25 MHz) is used only in scan shift.
 
-The measured trees are listed below. The flat figures come from the clock
-report of the checks run, which times the top with the partitions'
+The measured trees are listed below. The figures come from the clock
+report of the checks run, which times the top flat with the partitions'
 netlists and the flow's extraction. The limits are those of
 *Upstream PTM Bonding Engine: Design Specification*, sections 6.3 and 6.4.
 
 ============  ======  ======  ================  =========  =========================
 Clock         Corner  Sinks   Insertion (ns)    Skew (ns)  Limits (skew, insertion)
 ============  ======  ======  ================  =========  =========================
-core_clk      slow    19946   3.128-3.440       0.312      0.6, 5.1
-core_clk      typ     19946   1.996-2.214       0.218      0.6, 5.1
-core_clk      fast    19946   1.363-1.541       0.178      0.6, 5.1
-dspN_clk      slow    1854    2.394-2.492       0.097      0.6, 3.5
-dspN_clk      typ     1854    1.517-1.594       0.076      0.6, 3.5
-dspN_clk      fast    1854    1.033-1.097       0.063      0.6, 3.5
+core_clk      slow    20436   3.769-4.153       0.383      0.6, 5.1
+core_clk      typ     20436   2.388-2.716       0.329      0.6, 5.1
+core_clk      fast    20436   1.627-1.906       0.279      0.6, 5.1
+dspN_clk      slow    1895    2.610-2.661       0.050      0.6, 3.5
+dspN_clk      typ     1895    1.651-1.689       0.038      0.6, 3.5
+dspN_clk      fast    1895    1.127-1.156       0.029      0.6, 3.5
 ============  ======  ======  ================  =========  =========================
 
 The ``core_clk`` sinks are those of all five blocks, the SRAM clock pins
-included. The four DSP trees agree within 1 ps. In the top run, the top's
-own 11364 registers see ``core_clk`` at 2.943 to 3.259 ns (mean 3.060 ns)
-at the slow corner and 1.278 to 1.447 ns (mean 1.341 ns) at the fast
-corner. The partition run gives 1.213 to 1.273 ns for the partition's core
-side and 2.169 to 2.254 ns for its DSP side at the slow corner, counted
-from the partition's pins. The egress and register budgets of section 7
-are taken at the top's mean arrival. The chip's registers on those ports
-must be clocked at that arrival, or the difference comes out of the
-budgets of section 8.
+included. The four DSP trees agree within 1 ps. Counted from the
+partition's own pins, the partition's core side sees ``core_clk`` at 1.251
+to 1.302 ns and its DSP side ``dsp_clk`` at 2.528 to 2.579 ns at the slow
+corner. @TOP_ARRIVAL@ The egress and register budgets of section 7 are
+taken at the top's mean arrival. The chip's registers on those ports must be
+clocked at that arrival, or the difference comes out of the budgets of
+section 8.
 
 4 Resets
 ========
@@ -183,13 +171,17 @@ Registers*, section 6. Each reset alone does the following.
 * A stop of ``dspN_clk`` acts as ``dspN_rst_n`` from its detection, and the
   DSP side stays in reset until the clock runs again.
 
-Each block synchronizes its own resets with two stages. ``dspN_rst_n`` is
-synchronized to ``core_clk`` and has no asynchronous assertion, so
-``core_clk`` must run for a port reset to take effect. The core side is
-cleared first, and only then is the DSP side reset asynchronously. The DSP
-side is released through a two-stage ``dspN_clk`` synchronizer once the pin
-is high again and the clock runs. In ``test_mode`` every synchronizer is
-bypassed by its raw pin.
+Each block synchronizes its own resets with two stages. In the top, the
+synchronized ``core_rst_n`` reaches each of 12 units through a register of
+its own, which the synchronizer clears and the next edge sets, so every
+unit leaves reset in the same cycle, three ``core_clk`` edges after the pin
+rises. ``dspN_rst_n`` is synchronized to ``core_clk`` and has no
+asynchronous assertion, so ``core_clk`` must run for a port reset to take
+effect. The core side is cleared first, and only then is the DSP side reset
+asynchronously. The DSP side is released through a two-stage ``dspN_clk``
+synchronizer once the pin is high again and the clock runs. In
+``test_mode`` every synchronizer and unit register is bypassed by its raw
+pin.
 
 The timing of the raw resets is given in section 7.2. The chip's own route
 to the reset pins is outside the block's timing.
@@ -199,21 +191,20 @@ to the reset pins is outside the block's timing.
 
 The block has full scan with muxed scan flops in ten chains, each with its
 own ``scan_in`` and ``scan_out`` port. No chain mixes clock domains. The
-chains of layouts r13 and r18 are listed below, as the checks run traced
-them from each ``scan_in`` to its ``scan_out``. Their lengths add up to the
-register counts of the partition run (3993) and the top run (11364).
+chains of layouts r21 and r26 are listed below, as the flow stitched them
+and the checks run's scan flush traced them.
 
 ==============  ============  ============  ==============
 Chain           Block         Clock         Scan flops
 ==============  ============  ============  ==============
 2N              partition N   ``core_clk``  2141
-2N + 1          partition N   ``dspN_clk``  1852
-8               top           ``core_clk``  5682
-9               top           ``core_clk``  5682
+2N + 1          partition N   ``dspN_clk``  1893
+8               top           ``core_clk``  5927
+9               top           ``core_clk``  5927
 ==============  ============  ============  ==============
 
 Chains 0 to 7 reach the partitions through buffers in the top. The block
-holds 27,336 scan flops in all. ``scan_en`` high selects shift and switches
+holds 27,990 scan flops in all. ``scan_en`` high selects shift and switches
 every clock root to ``scan_clk``, and ``test_mode`` high bypasses the reset
 synchronizers. Shift is timed at 40 ns with both pins high, and the checks
 run's scan flush passes on all ten chains of the final netlists. Capture

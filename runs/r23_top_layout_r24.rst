@@ -92,3 +92,12 @@ a candidate, and commit 48c917a sets it in functional mode only.
 
 The full sign-off run of layout r24 was started from commit 587e6fa (commit
 1269179 with the top's slack and record rows taken off the pending list).
+
+That run was stopped at 01:26, in its DRC, to give its cores to the full
+run of layout r26 (run r24), whose single-threaded DRC deck sets the length
+of a top run. Every check that had finished passed: lock, design, size,
+placement, structure, grid, antenna, crossings, equiv, bench, coverage,
+macros, electrical, parasitics, slack, corners, power, exceptions, clocks,
+constrained, sdc, gatesim, routing, ir and lvs. The rtl, mutants, drc,
+levels, goals and record checks did not finish, so layout r24 is not
+signed off.
