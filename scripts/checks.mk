@@ -278,13 +278,21 @@ check-lost-rule-case: check-flow-control-build
 	    && grep -qx 'BENCH FAIL: 1 failures in test stop_restart' $$log
 
 # stop_restart with an eviction of the expiring group forced into the group
-# state in the cycle of the first expiry or skip. Passes only when the
-# evict_apart assertion stops the run at the line that states it.
+# state in the cycle of the first expiry or skip, by a module bound into the
+# bench for this build alone, since the bench itself never reaches into the
+# design. Passes only when the evict_apart assertion stops the run at the
+# line that states it.
 EVICT_APART_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +evict_apart_case
 
-check-evict-apart-case: check-flow-control-build
-	@log=$(CHECKS)/flow_control/evict_apart_case.log; \
-	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(EVICT_APART_RUN) > $$log 2>&1; status=$$?; \
+check-evict-apart-case:
+	@rm -rf $(CHECKS)/evict_apart
+	@mkdir -p $(CHECKS)/evict_apart
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/evict_apart/obj -o bond_tb \
+	  $(FLOW_CONTROL_BENCH) tests/cases/evict_apart_force.sv > $(CHECKS)/evict_apart/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/evict_apart/build.log; exit 1; }
+	@log=$(CHECKS)/evict_apart/evict_apart_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/evict_apart/obj/bond_tb $(EVICT_APART_RUN) > $$log 2>&1; status=$$?; \
 	  grep -hE '^\[.*evict apart case|BENCH|%Error' $$log || tail -5 $$log; \
 	  line=$$(grep -n 'assert property (evict_apart)' rtl/top/group_state.sv | cut -d: -f1); \
 	  [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q "group_state.sv:$$line: Assertion failed" $$log \

@@ -4905,36 +4905,6 @@ module bond_tb;
   endtask
 
   // ==========================================================================
-  // Eviction beside an expiry
-  // ==========================================================================
-  // With +evict_apart_case the group state is told, for the one cycle of the
-  // first expiry or skip after checking starts, that an eviction clears a
-  // slot of the same group. The design never does this, and its assertion
-  // evict_apart must stop the run at the next edge.
-  logic [3:0] evict_case_group;
-
-  initial begin
-    if ($test$plusargs("evict_apart_case")) begin
-      wait (checking);
-      forever begin
-        @(negedge core_clk);
-        if (core_rst_n && (dut.u_group_state.engine_fire || dut.u_group_state.skip_fire)) begin
-          break;
-        end
-      end
-      evict_case_group = dut.u_group_state.ev_group;
-      force dut.u_group_state.evict_group = evict_case_group;
-      force dut.u_group_state.evict_clear = 1'b1;
-      $display("[%0.1f ns] evict apart case: eviction of group %0d forced beside its expiry or skip", now_ns(),
-               evict_case_group);
-      @(negedge core_clk);
-      release dut.u_group_state.evict_clear;
-      release dut.u_group_state.evict_group;
-      $display("[%0.1f ns] evict apart case: force released, the assertion did not stop the run", now_ns());
-    end
-  end
-
-  // ==========================================================================
   // Debug listing
   // ==========================================================================
   // +dump=G lists every fragment and frame of group G at the end of the run
