@@ -251,22 +251,16 @@ them is the estimate given after the table.
 Block        Layout  Run             Rail  Drop                Of the 1.5%   Of the 3%
                                                                share         limit
 ===========  ======  ==============  ====  ==================  ============  ===========
-bond_engine  r18     top run         VDD   0.199% (2.38 mV)    13%           6.6%
-bond_engine  r18     top run         VSS   0.120% (1.44 mV)    8.0%          4.0%
-bond_port    r13     partition run   VDD   0.111% (1.33 mV)    7.4%          3.7%
-bond_port    r13     partition run   VSS   0.112% (1.35 mV)    7.5%          3.7%
+@TOP_IR_ROWS@
+bond_port    r21     partition run   VDD   0.085% (1.02 mV)    5.7%          2.8%
+bond_port    r21     partition run   VSS   0.085% (1.02 mV)    5.6%          2.8%
 ===========  ======  ==============  ====  ==================  ============  ===========
 
-The drops of the two levels add, to 0.31% on VDD and 0.23% on VSS, about a
-tenth of the 3% limit. The top rerun's IR step gives the same 0.20% and
-0.12%.
+@TOP_IR_SUM@
 
 Power is estimated at the typical corner (1.20 V, 25 C) from the activity
-of the workload run (105 us), which runs without cell delays and so leaves
-out glitch power. The partition takes 28.08 mW (partition run), of which
-10.36 mW is clock power. The block takes 170.6 mW (top run), which counts
-each partition at its own 28.08 mW, so the top's own logic and SRAMs take
-about 58.3 mW. At 1.2 V the block draws about 142 mA.
+of the workload run, which runs without cell delays and so leaves out
+glitch power. The partition takes 28.36 mW (partition run). @TOP_POWER@
 
 7 Timing Constraints
 ====================
@@ -283,31 +277,33 @@ and ``test_mode`` at 0. The shift mode defines ``scan_clk`` at 40 ns with
 1.2 ns setup uncertainty, holds ``scan_en`` and ``test_mode`` at 1 and the
 DSP clocks at 0, and times every port on ``scan_clk``. The port budgets of
 the top's functional mode are listed below, with the worst slack at the
-pins in the top run over the slow and fast corners.
+pins in the flow's timing of layout r26 (the top on the partitions' views
+and its own extraction) at the slow corner for setup and the fast corner
+for hold.
 
 ====================================  ================  ===========  ============  ==========  ==========
 Ports                                 Reference         Input delay  Output delay  Setup       Hold
                                                         max / min    max / min     slack (ns)  slack (ns)
 ====================================  ================  ===========  ============  ==========  ==========
-``dspN_data``, ``_line``, ``_valid``  ``dspN_clk`` at   9.2 / 2.0                  +3.577      +1.184
+``dspN_data``, ``_line``, ``_valid``  ``dspN_clk`` at   9.2 / 2.0                  +3.742      +1.526
                                       the pin
-``dspN_xoff``                         as above                       9.2 / 0.0     +1.324      +1.139
-``eg_ready``                          ``core_clk`` at   3.2 / 0.0                  +0.565      n/a
+``dspN_xoff``                         as above                       9.2 / 0.0     +1.101      +1.234
+``eg_ready``                          ``core_clk`` at   3.2 / 0.0                  +0.612      +0.232
                                       mean arrival
-``eg_*`` outputs                      as above                       3.2 / 0.0     +1.686      +0.400
-``reg_*`` inputs                      as above          3.5 / 0.0                  +0.792      +0.171
-``reg_ack``, ``reg_rdata``            as above                       3.5 / 0.0     +1.107      +0.401
-``scan_in``, ``scan_out`` in func     chain's clock at  2.0 / 0.0    2.0 / 0.0     +1.097      +0.299
+``eg_*`` outputs                      as above                       3.2 / 0.0     +2.114      +0.083
+``reg_*`` inputs                      as above          3.5 / 0.0                  +0.852      +0.227
+``reg_ack``, ``reg_rdata``            as above                       3.5 / 0.0     +1.177      +0.096
+``scan_in``, ``scan_out`` in func     chain's clock at  2.0 / 0.0    2.0 / 0.0     +0.516      +0.221
                                       mean arrival      or 5.5 / 0   or 5.5 / 0
 ====================================  ================  ===========  ============  ==========  ==========
 
 The scan ports take 2.0 ns on the core chains and 5.5 ns on the DSP
 chains. In shift every scan and functional port of the top has 10 ns at
-each end, and 14 ns at a partition pin. The partition's own functional budgets are
-3.5 ns on its link and configuration ports and 9.4 ns on ``dsp_xoff``,
-which keeps 0.2 ns for the top's clock and data wires between the die edge
-and the partition. The partition run counts 12 timing exceptions and the
-top run 9.
+each end, and 14 ns at a partition pin. The partition's own functional
+budgets are 3.5 ns on its link and configuration ports and 9.4 ns on
+``dsp_xoff``, which keeps 0.2 ns for the top's clock and data wires between
+the die edge and the partition. The partition run counts 10 timing
+exceptions. @TOP_EXCEPTIONS@
 
 The worst slacks of each level are listed below, from the partition run
 and the top run. The top is timed on the partitions' Liberty views.
@@ -315,54 +311,46 @@ and the top run. The top is timed on the partitions' Liberty views.
 ===========  ======  =====  ===================  =================
 Block        Layout  Mode   Setup, slow (ns)     Hold, fast (ns)
 ===========  ======  =====  ===================  =================
-bond_engine  r18     func   +0.072               +0.101
-bond_engine  r18     shift  +1.352               +0.102
-bond_port    r13     func   +0.822               +0.103
-bond_port    r13     shift  +1.907               +0.117
+@TOP_SLACK_ROWS@
+bond_port    r21     func   +0.584               +0.079
+bond_port    r21     shift  +17.803              +0.094
 ===========  ======  =====  ===================  =================
+
+The checks run times the top flat with the partitions' netlists and the
+flow's extraction. It reads +0.034 ns setup at the slow corner (a clock
+gate enable in link 0's assembler) and +0.067 ns hold at the fast corner
+in functional mode, and +20.573 ns and +0.067 ns in shift.
 
 7.2 Reset Timing
 ----------------
 
-The constraints that r13 and r18 were signed off with (commit 1b68a23)
-bound every raw reset at each level to one core period from that level's
-own pins, in both modes, and cut hold from them. The current constraints
-split the functional bound at the partition pin, 4.0 ns for the top's
-route and 3.0 ns behind the partition pin, and time the resets in shift as
-inputs on ``scan_clk`` (0 to 10 ns at the top's pins, 0 to 14 ns at a
-partition pin). *Upstream PTM Bonding Engine: Design Specification*,
-section 6.5, derives both. The paths of the signed-off layouts are listed
-below at the slow corner, as the top run and the partition run time them.
-The time used is the arrival at the partition pin for the top's route, and
-the arrival plus the recovery or setup time for a synchronizer.
+The constraints split the functional bound of the raw resets at the
+partition pin, 4.0 ns for the top's route and 3.0 ns behind the partition
+pin, and time the resets in shift as inputs on ``scan_clk`` (0 to 10 ns at
+the top's pins, 0 to 14 ns at a partition pin). *Upstream PTM Bonding
+Engine: Design Specification*, section 6.5, derives both. Recovery and
+removal of every reset tree pass at both corners in both modes in the
+checks run, flat and per level. The tightest figures are listed below, in
+``runs/reset_timing_r26.txt`` with every tree.
 
-=========  ======  ===============================================  ==========  =======
-Share      Layout  Path                                             Used (ns)   Bound
-=========  ======  ===============================================  ==========  =======
-Top        r18     ``core_rst_n`` to ``u_port0/core_rst_n``         2.846       4.0 ns
-Top        r18     ``core_rst_n`` to the top's synchronizer         3.291       7.0765
-Partition  r13     ``core_rst_n`` to its synchronizers, recovery    0.665       3.0 ns
-Partition  r13     ``dsp_rst_n`` to its ``core_clk`` synchronizer,  1.394       3.0 ns
-                   setup
-=========  ======  ===============================================  ==========  =======
-
-The top's ``dspN_rst_n`` routes keep at least 6.605 ns of the one-period
-bound at the partition pins. ``core_rst_n`` therefore reaches the last
-synchronizer within 2.846 + 0.665 = 3.51 ns, inside one core period and
-inside both shares. In shift the checks run's flat timing misses the old
-one-period bound by 1.129 ns, so the longest reset tree with its recovery
-takes about 8.2 ns. The tester window of the current constraints leaves
-28.8 ns for it. In functional mode, recovery and removal of every
-synchronized reset pass at both corners in the reset timing results of
-layouts r13 and r18.
+=================================================  =========  ======  ==========
+Reset tree (root)                                  Check      Corner  Slack (ns)
+=================================================  =========  ======  ==========
+Top flat: ``u_reset_fanout.copy[0]`` (665 pins)    recovery   slow    +0.214
+Top flat: ``u_reset_fanout.copy[1]`` (665 pins)    removal    fast    +0.294
+Top flat: partition core synchronizers (1851)      removal    fast    +0.345
+Top flat: partition DSP synchronizers (1312)       removal    fast    +0.384
+Top flat, shift: ``dsp3_rst_n`` (1314 pins)        removal    fast    +0.357
+Partition alone, shift: ``core_rst_n`` (1856)      removal    fast    +0.148
+Partition alone, shift: ``dsp_rst_n`` (1314)       removal    fast    +0.177
+=================================================  =========  ======  ==========
 
 8 Budgets at the Pads
 =====================
 
 The chip's pads, board and neighbours must fit into the budgets below,
-given at the block's pins. They are those that the block was signed off
-with, apart from the shift-mode window of the resets, which comes from the
-current constraints (section 7.2).
+given at the block's pins. They are those that layouts r21 and r26 were
+built and signed off with.
 
 ``dspN_data``, ``dspN_line``, ``dspN_valid``
    Valid no later than 9.2 ns after the ``dspN_clk`` edge at the block's
@@ -372,14 +360,14 @@ current constraints (section 7.2).
 
 ``dspN_xoff``
    The block drives it within 14.153 - 0.4246 - 9.2 = 4.53 ns of the
-   ``dspN_clk`` edge at its pin, with 1.32 ns to spare in the top run. That
+   ``dspN_clk`` edge at its pin, with 1.10 ns to spare in layout r26. That
    leaves 9.2 ns for the pads, the board and the DSP's setup on its own
    clock.
 
 ``eg_*``
    3.2 ns of each core period for the chip's side, in both directions,
-   counted from the block's mean register clock (3.060 ns after the
-   ``core_clk`` pin at the slow corner, 1.341 ns at the fast corner). The
+   counted from the block's mean register clock (@TOP_MEAN_SLOW@ ns after the
+   ``core_clk`` pin at the slow corner, @TOP_MEAN_FAST@ ns at the fast corner). The
    minimum delays are 0 ns, so the chip's inputs to the block must not
    change before that edge, and the chip's capturing registers may need no
    hold time beyond it.
@@ -407,26 +395,28 @@ the reset timeout of 20 us this sets a payload limit of 457 octets for
 lossless operation during a DSP stop (*Upstream PTM Bonding Engine: Design
 Specification*, section 3.4).
 
-Two limits of the frozen RTL, and so of layouts r13 and r18, are fixed only
-in the current RTL. A release whose slot entry was not in the reader's
-single copy took 7 core cycles from decision to first word instead of 6
-(46 of 151 releases in the workload run, review row T21). The release
-reader's rotation went to the lowest candidate group, so under a backlog a
-group kept the reader across fragments. In the backpressure run other
-groups waited up to 140 us for a frame whose slot was valid (review row
-T13).
+A line that obeys ``dsp_xoff`` keeps every fragment only while the other
+lines of its port hold 10 descriptor entries or fewer together, since the
+16 entries do not hold the share of 6 for each of six lines (review row
+T20, partly fixed). The DSP must stop a line within 16 bus words of the
+line's ``dsp_xoff`` bit rising (*Upstream PTM Bonding Engine: Ports and
+Registers*, section 3.1).
+
+A released fragment's first word leaves 6 core cycles after the release
+decision while ``eg_ready`` is high. A group's next fragment that follows
+its own words in the reader leaves after them, back to back, and is not
+held to that figure (*Upstream PTM Bonding Engine: Design Specification*,
+section 5.2).
 
 10 Not Covered
 ==============
 
 The following items are not covered by the runs above.
 
-* The top's DRC, mutation, levels and record items of the top run are not
-  passed, and the top rerun had not finished when this was written.
 * DRC density was not checked at either level.
 * IR drop is static, with ideal supplies at the block's pins. No dynamic
   drop was computed, and power leaves out glitches.
-* The view check fails on the south pins (section 1).
-* The signed-off layouts were not timed with the current reset constraints
-  by the sign-off command. Section 7.2 gives their paths against both.
 * The reset timing results cover the slow and fast corners only.
+* The stop/restart runs on the final netlists are those of the checks run
+  (section 11); with port 2 stopped the loss count on the running ports is
+  undecided by one fragment.

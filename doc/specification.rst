@@ -996,16 +996,17 @@ constraints hold its own share, as listed below.
 =========  ========================================  =======  =====================================
 Share      Path                                      Bound    Used at the slow corner
 =========  ========================================  =======  =====================================
-Top        reset port to partition pin               4.0 ns   2.87 ns (layout r18, ``core_rst_n``)
-Partition  partition pin to synchronizer, recovery   3.0 ns   0.70 ns (layout r13, ``core_rst_n``)
+Top        reset port to partition pin               4.0 ns   1.46 ns (layout r26, ``core_rst_n``)
+Partition  partition pin to synchronizer, recovery   3.0 ns   1.79 ns (layout r21, ``core_rst_n``)
 =========  ========================================  =======  =====================================
 
 The shares add up to 7.0 ns, so the flat bound is met whenever both levels
 meet their own. The top's route runs from the middle of the north edge to
-the outer partitions, about 3.6 mm. It took 1.1 ns after routing and
-2.87 ns after the repair rounds, which strung small buffers on it, so the
-top's share leaves 1.1 ns above the worst seen. The partition's share leaves
-2.3 ns for its synchronizers to move away from the pin.
+the outer partitions, about 3.6 mm. It takes 1.46 ns on layout r26, and
+took 2.87 ns on layout r18 after repair rounds that strung small buffers on
+it, so the top's share leaves 1.1 ns above the worst seen. The partition's
+share leaves 1.2 ns on layout r21, whose synchronizers stand 1.58 ns of
+wire and buffers from the pin.
 
 In shift mode every raw reset drives the registers through the bypassed
 synchronizers, and only ``scan_clk`` runs, so a bound of one core period
@@ -1015,8 +1016,8 @@ therefore timed as inputs on ``scan_clk`` with that window at the top, and
 with 0 to 14 ns at a partition pin, which adds the top's share. Recovery
 and removal are checked at every register at both corners. Of the 40 ns
 period, 1.2 ns of uncertainty and the tester's 10 ns leave 28.8 ns for the
-longest reset tree and its recovery time, about 8.2 ns flat on layouts r18
-and r13. Removal needs the shortest tree to outlast the register's clock
+longest reset tree and its recovery time, about 8.2 ns flat on layouts r26
+and r21 (8.2 ns on r18 and r13 too). Removal needs the shortest tree to outlast the register's clock
 latency above the mean latency and its removal time.
 
 7 Memories and the SRAM Read Path
