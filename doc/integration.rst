@@ -65,7 +65,14 @@ without its input drivers, and hold the functional mode only. The SPEF
 files differ from nominal in capacitance alone (12%), as the flow's timing
 reads them. ``make check-views-bond_engine`` and
 ``check-views-bond_port`` read the views back into a timing session and
-compare them with the routed databases; @VIEWS_RESULT@
+compare them with the routed databases; on layouts r21 and r26 every clock's worst
+slack agreed exactly in both modes at both corners, and the LEF's pins,
+sides and supplies and the GDS's top cell and outline passed. The check
+fails on endpoints that the routed databases leave unconstrained as well:
+in functional mode the partitions' raw reset pins, which the partition's
+timing view gives no check, and in shift the partitions' ``dsp_clk`` pins
+and the ``dspN_xoff`` outputs, since the top times the partitions through
+their functional views, whose DSP side has no clock in shift.
 
 2 Outline and Pins
 ==================
