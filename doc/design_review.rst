@@ -303,7 +303,9 @@ testbench, and the two models are the Murphi models of the reorder protocol
        which the line's ``FRAGMENTS`` shows, and the group's previous egress
        word. The ``backpressure`` run judges every fragment that leaves
        right after its predecessor ID against it. On four seeds the worst
-       waits are 1721, 1705, 1721 and 1557 cycles against 1980. The first
+       waits are 1721, 1705, 1721 and 1557 cycles against 1980, and with
+       the paced release of T21 (commit 0203b98) 1717, 1620, 1684 and 1689
+       cycles. The first
        version of the check failed because the simulator put the polls of
        every line into one shared history (see T19); the polls now go
        through local copies.
