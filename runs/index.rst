@@ -242,3 +242,12 @@ own violation count. Each run has a short record beside this file.
      - none left after repair
      - 0
      - 51.9% at placement (partition); 81.4% of the top's core
+   * - r25
+     - both
+     - clean rebuild of r21 and r26 from commit 6286257
+     - identical DEFs and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same GDS geometry
