@@ -23,9 +23,10 @@ Run             Layout           Content and result
 ==============  ===============  ============================================================
 partition run   bond_port r21    Full sign-off run at commit 9c15e16 with the record written.
                                  Signed off, 29 checks passed.
-top run         bond_engine r26  Full sign-off run at commit 9c15e16 with the record written,
+top run         bond_engine r26  Full sign-off run at commit e239fa2 with the record written,
                                  after the partition run in the same build folder.
-                                 @TOP_RESULT@
+                                 Had not finished when this was written; every check that had
+                                 finished had passed.
 checks run      r21 and r26      The project's own checks (``make -k checks``) at commit
                                  9c15e16 on copies of both layouts: floorplan, clocks, flat
                                  and reset timing, reset X, scan flush, release latency, flow
@@ -33,7 +34,8 @@ checks run      r21 and r26      The project's own checks (``make -k checks``) a
 ==============  ===============  ============================================================
 
 Commit 9c15e16 is commit 2d517a1 with the top's slack and record rows taken
-off the pending list. The layouts carry the fixes of review rows T13 (the
+off the pending list, and commit e239fa2 adds the top's reset unit to the
+design list that the sign-off command reads. The layouts carry the fixes of review rows T13 (the
 release reader's rotation), T21 (per-group entry registers and the release
 decision paced to the packer) and, in part, T20 (descriptor entries counted
 per line). The top's core reset reaches each unit through a register of its
@@ -156,7 +158,7 @@ The ``core_clk`` sinks are those of all five blocks, the SRAM clock pins
 included. The four DSP trees agree within 1 ps. Counted from the
 partition's own pins, the partition's core side sees ``core_clk`` at 1.251
 to 1.302 ns and its DSP side ``dsp_clk`` at 2.528 to 2.579 ns at the slow
-corner. @TOP_ARRIVAL@ The egress and register budgets of section 7 are
+corner. The top's own registers' mean arrival is given by the top run. The egress and register budgets of section 7 are
 taken at the top's mean arrival. The chip's registers on those ports must be
 clocked at that arrival, or the difference comes out of the budgets of
 section 8.
@@ -258,16 +260,16 @@ them is the estimate given after the table.
 Block        Layout  Run             Rail  Drop                Of the 1.5%   Of the 3%
                                                                share         limit
 ===========  ======  ==============  ====  ==================  ============  ===========
-@TOP_IR_ROWS@
+bond_engine  r26     top run         both  not finished        n/a           n/a
 bond_port    r21     partition run   VDD   0.085% (1.02 mV)    5.7%          2.8%
 bond_port    r21     partition run   VSS   0.085% (1.02 mV)    5.6%          2.8%
 ===========  ======  ==============  ====  ==================  ============  ===========
 
-@TOP_IR_SUM@
+The top's drop is given by the top run.
 
 Power is estimated at the typical corner (1.20 V, 25 C) from the activity
 of the workload run, which runs without cell delays and so leaves out
-glitch power. The partition takes 28.36 mW (partition run). @TOP_POWER@
+glitch power. The partition takes 28.36 mW (partition run). The block's power is given by the top run.
 
 7 Timing Constraints
 ====================
@@ -310,7 +312,7 @@ each end, and 14 ns at a partition pin. The partition's own functional
 budgets are 3.5 ns on its link and configuration ports and 9.4 ns on
 ``dsp_xoff``, which keeps 0.2 ns for the top's clock and data wires between
 the die edge and the partition. The partition run counts 10 timing
-exceptions. @TOP_EXCEPTIONS@
+exceptions. 
 
 The worst slacks of each level are listed below, from the partition run
 and the top run. The top is timed on the partitions' Liberty views.
@@ -318,7 +320,8 @@ and the top run. The top is timed on the partitions' Liberty views.
 ===========  ======  =====  ===================  =================
 Block        Layout  Mode   Setup, slow (ns)     Hold, fast (ns)
 ===========  ======  =====  ===================  =================
-@TOP_SLACK_ROWS@
+bond_engine  r26     func   +0.034 (flow)        +0.067 (flow)
+bond_engine  r26     shift  +24.600 (flow)       +0.066 (flow)
 bond_port    r21     func   +0.584               +0.079
 bond_port    r21     shift  +17.803              +0.094
 ===========  ======  =====  ===================  =================
@@ -373,8 +376,8 @@ built and signed off with.
 
 ``eg_*``
    3.2 ns of each core period for the chip's side, in both directions,
-   counted from the block's mean register clock (@TOP_MEAN_SLOW@ ns after the
-   ``core_clk`` pin at the slow corner, @TOP_MEAN_FAST@ ns at the fast corner). The
+   counted from the block's mean register clock, which the top run gives
+   (section 3). The
    minimum delays are 0 ns, so the chip's inputs to the block must not
    change before that edge, and the chip's capturing registers may need no
    hold time beyond it.
