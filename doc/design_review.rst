@@ -453,8 +453,15 @@ testbench, and the two models are the Murphi models of the reorder protocol
        port 3's request for group 5's expected fragment was still high. Two
        fragments were dropped where one covered the seven missing cells.
      - minor, open
-     - Section 3.5 does not forbid it. The request looks one cycle late in
-       falling; this was seen once in a probe and not judged further.
+     - Section 3.5 evicts only when an expected fragment finds no free
+       cell, and a freed cell can be allocated from the cycle after it
+       rejoins the free list. It does not say whether the eviction's
+       trigger may act on the previous cycle's request, as the reserve
+       check acts on the previous cycle's count. Read against the first
+       rule, the second eviction drops one fragment more than needed, in a
+       rare case (egress held, every victim in four groups). It was seen
+       once in a probe; no test holds it, and the layouts of record carry
+       it.
      - ``one_line`` (eviction step), ``make check-even-eviction``
    * - T23
      - The bench allowed 0 to 2 ``ABORTS`` on every line of a port at each
