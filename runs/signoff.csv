@@ -14,16 +14,16 @@ bond_engine,synth_cells,44981
 bond_engine,timed_endpoints,67924
 bond_engine,wire_length_um,7.21025e+06
 bond_port,bench_min_port_mbps,1130.5
-bond_port,cell_area_um2,425753
+bond_port,cell_area_um2,435968
 bond_port,core_area_um2,1.14394e+06
 bond_port,die_area_um2,1.1603e+06
 bond_port,excepted_endpoints,410
 bond_port,exceptions,10
-bond_port,hold_slack_ns,0.050997
+bond_port,hold_slack_ns,0.079481
 bond_port,max_delays_ns,10.0765
 bond_port,period_ns,7.0765
-bond_port,power_mw,28.151
-bond_port,setup_slack_ns,0.685538
-bond_port,synth_cells,17261
-bond_port,timed_endpoints,22543
-bond_port,wire_length_um,1.14744e+06
+bond_port,power_mw,28.3623
+bond_port,setup_slack_ns,0.583952
+bond_port,synth_cells,17536
+bond_port,timed_endpoints,22789
+bond_port,wire_length_um,1.14587e+06
