@@ -29,6 +29,7 @@
     "rtl/top/reg_port.sv",
     "rtl/top/release_reader.sv",
     "rtl/top/reorder_buffer.sv",
+    "rtl/top/reset_fanout.sv",
     "rtl/top/slot_table.sv",
     "rtl/top/bond_engine.sv"
   ],
