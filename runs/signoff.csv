@@ -1,18 +1,18 @@
 name,figure,value
 bond_engine,bench_min_port_mbps,1130.5
-bond_engine,cell_area_um2,1.41505e+06
+bond_engine,cell_area_um2,1.45175e+06
 bond_engine,core_area_um2,8.49809e+06
 bond_engine,die_area_um2,8.88407e+06
-bond_engine,excepted_endpoints,20568
-bond_engine,exceptions,9
-bond_engine,hold_slack_ns,0.101495
-bond_engine,max_delays_ns,7.0765
+bond_engine,excepted_endpoints,70
+bond_engine,exceptions,8
+bond_engine,hold_slack_ns,0.069392
+bond_engine,max_delays_ns,11.0765
 bond_engine,period_ns,7.0765
-bond_engine,power_mw,170.617
-bond_engine,setup_slack_ns,0.072153
-bond_engine,synth_cells,44981
-bond_engine,timed_endpoints,67924
-bond_engine,wire_length_um,7.21025e+06
+bond_engine,power_mw,184.123
+bond_engine,setup_slack_ns,0.141005
+bond_engine,synth_cells,49295
+bond_engine,timed_endpoints,70816
+bond_engine,wire_length_um,7.28176e+06
 bond_port,bench_min_port_mbps,1130.5
 bond_port,cell_area_um2,435968
 bond_port,core_area_um2,1.14394e+06
