@@ -25,8 +25,7 @@ partition run   bond_port r21    Full sign-off run at commit 9c15e16 with the re
                                  Signed off, 29 checks passed.
 top run         bond_engine r26  Full sign-off run at commit e239fa2 with the record written,
                                  after the partition run in the same build folder.
-                                 Had not finished when this was written; every check that had
-                                 finished had passed.
+                                 Signed off, 30 checks passed.
 checks run      r21 and r26      The project's own checks (``make -k checks``) at commit
                                  9c15e16 on copies of both layouts: floorplan, clocks, flat
                                  and reset timing, reset X, scan flush, release latency, flow
@@ -158,7 +157,7 @@ The ``core_clk`` sinks are those of all five blocks, the SRAM clock pins
 included. The four DSP trees agree within 1 ps. Counted from the
 partition's own pins, the partition's core side sees ``core_clk`` at 1.251
 to 1.302 ns and its DSP side ``dsp_clk`` at 2.528 to 2.579 ns at the slow
-corner. The top's own registers' mean arrival is given by the top run. The egress and register budgets of section 7 are
+corner. The top's own 11,854 registers see ``core_clk`` at a mean of 3.714 ns at the slow corner and 1.642 ns at the fast corner (top run). The egress and register budgets of section 7 are
 taken at the top's mean arrival. The chip's registers on those ports must be
 clocked at that arrival, or the difference comes out of the budgets of
 section 8.
@@ -260,16 +259,17 @@ them is the estimate given after the table.
 Block        Layout  Run             Rail  Drop                Of the 1.5%   Of the 3%
                                                                share         limit
 ===========  ======  ==============  ====  ==================  ============  ===========
-bond_engine  r26     top run         both  not finished        n/a           n/a
+bond_engine  r26     top run         VDD   0.171% (2.05 mV)    11.4%         5.7%
+bond_engine  r26     top run         VSS   0.167% (2.00 mV)    11.1%         5.6%
 bond_port    r21     partition run   VDD   0.085% (1.02 mV)    5.7%          2.8%
 bond_port    r21     partition run   VSS   0.085% (1.02 mV)    5.6%          2.8%
 ===========  ======  ==============  ====  ==================  ============  ===========
 
-The top's drop is given by the top run.
+The drops of the two levels add, to 0.26% on VDD and 0.25% on VSS, about a tenth of the 3% limit or less.
 
 Power is estimated at the typical corner (1.20 V, 25 C) from the activity
 of the workload run, which runs without cell delays and so leaves out
-glitch power. The partition takes 28.36 mW (partition run). The block's power is given by the top run.
+glitch power. The partition takes 28.36 mW (partition run). The block takes 184.1 mW (top run), which counts each partition at its own run's power. At 1.2 V it draws about 153 mA.
 
 7 Timing Constraints
 ====================
@@ -312,7 +312,7 @@ each end, and 14 ns at a partition pin. The partition's own functional
 budgets are 3.5 ns on its link and configuration ports and 9.4 ns on
 ``dsp_xoff``, which keeps 0.2 ns for the top's clock and data wires between
 the die edge and the partition. The partition run counts 10 timing
-exceptions. 
+exceptions. The top run counts 8.
 
 The worst slacks of each level are listed below, from the partition run
 and the top run. The top is timed on the partitions' Liberty views.
@@ -320,8 +320,8 @@ and the top run. The top is timed on the partitions' Liberty views.
 ===========  ======  =====  ===================  =================
 Block        Layout  Mode   Setup, slow (ns)     Hold, fast (ns)
 ===========  ======  =====  ===================  =================
-bond_engine  r26     func   +0.034 (flow)        +0.067 (flow)
-bond_engine  r26     shift  +24.600 (flow)       +0.066 (flow)
+bond_engine  r26     func   +0.141               +0.069
+bond_engine  r26     shift  +20.726              +0.069
 bond_port    r21     func   +0.584               +0.079
 bond_port    r21     shift  +17.803              +0.094
 ===========  ======  =====  ===================  =================
@@ -376,8 +376,8 @@ built and signed off with.
 
 ``eg_*``
    3.2 ns of each core period for the chip's side, in both directions,
-   counted from the block's mean register clock, which the top run gives
-   (section 3). The
+   counted from the block's mean register clock (3.714 ns after the
+   ``core_clk`` pin at the slow corner, 1.642 ns at the fast corner). The
    minimum delays are 0 ns, so the chip's inputs to the block must not
    change before that edge, and the chip's capturing registers may need no
    hold time beyond it.

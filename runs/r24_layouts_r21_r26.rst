@@ -105,3 +105,12 @@ Both layouts went to their full sign-off runs from commit 9c15e16 (commit
 2d517a1 with the top's slack and record rows taken off the pending list),
 the partition first, in a worktree whose build folder held copies of the
 layouts.
+
+Both runs passed. The partition's gave SIGNOFF PASS with 29 checks (setup
++0.584 ns, hold +0.079 ns). The top's first run, from commit 9c15e16, was
+stopped once its mutation check had failed to read the RTL, whose design list
+lacked the new reset unit; the run from commit e239fa2, with the list fixed,
+gave SIGNOFF PASS with 30 checks: setup +0.141 ns at the slow corner, hold
++0.069 ns at the fast corner, shift +20.726 / +0.069 ns, IR drop 0.171% and
+0.167%, 184.1 mW, 47,309 cells of its own against 45,000 planned, mutants
+26 of 30 and 15 of 20, DRC and LVS clean (``runs/signoff_bond_engine_r26.txt``).
