@@ -312,11 +312,15 @@ ci: ci-function ci-place ci-equiv ci-early check-floorplan-bond_port check-floor
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean build, then the project's own checks
 # ----------------------------------------------------------------------------
+# SIGNOFF_FLAGS passes options to both runs: --release for a release, -j for
+# a share of the cores
+SIGNOFF_FLAGS ?=
+
 signoff-bond_port: bond_port
-	$(SIGNOFF) run signoff/bond_port.toml
+	$(SIGNOFF) run signoff/bond_port.toml $(SIGNOFF_FLAGS)
 
 signoff-bond_engine: bond_engine signoff-bond_port
-	$(SIGNOFF) run signoff/bond_engine.toml
+	$(SIGNOFF) run signoff/bond_engine.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-bond_port signoff-bond_engine
 	$(MAKE) -k checks
