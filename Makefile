@@ -241,6 +241,12 @@ $(VIEWS)/bond_port/bond_port_%.lib: $(OUT)/bond_port/abstract/bond_port_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The partition's shift views, from which a top times its partitions in
+# shift: there the DSP side is clocked by scan_clk, which the functional
+# views do not show
+SHIFT_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS)/bond_port/bond_port_shift_$(corner).lib)
+.SECONDARY: $(foreach corner,$(CORNERS),$(OUT)/bond_port/abstract/bond_port_shift_$(corner).lib)
+
 # The top's abstract, each timing view in a session of its own
 $(VIEWS)/bond_engine/bond_engine.lef: $(OUT)/bond_engine/6_final.odb flow/stages/views.tcl $(FLOW_LIB) \
     flow/bond_engine/setup.tcl
@@ -259,7 +265,8 @@ bond_engine: bond_engine-final
 
 gds:     $(foreach block,$(BLOCKS),$(VIEWS)/$(block)/$(block).gds)
 lef:     $(foreach block,$(BLOCKS),$(VIEWS)/$(block)/$(block).lef)
-lib:     $(foreach block,$(BLOCKS),$(foreach corner,$(CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).lib))
+lib:     $(foreach block,$(BLOCKS),$(foreach corner,$(CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).lib)) \
+         $(SHIFT_VIEWS)
 netlist: $(foreach block,$(BLOCKS),$(foreach name,$(block)_synth $(block) $(block)_pg,$(VIEWS)/$(block)/$(name).v))
 spef:    $(foreach block,$(BLOCKS),$(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(block)/$(block)_$(corner).spef))
 sdc:     $(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(block)/$(block)_$(mode).sdc))

@@ -64,16 +64,23 @@ corners, and it must be written again after any change to the layout. The
 Liberty views are written one corner at a time from the functional SDC
 without its input drivers, and hold the functional mode only. The SPEF
 files differ from nominal in capacitance alone (12%), as the flow's timing
-reads them. ``make check-views-bond_engine`` and
-``check-views-bond_port`` read the views back into a timing session and
-compare them with the routed databases; on layouts r21 and r26 every clock's worst
-slack agreed exactly in both modes at both corners, and the LEF's pins,
-sides and supplies and the GDS's top cell and outline passed. The check
-fails on endpoints that the routed databases leave unconstrained as well:
-in functional mode the partitions' raw reset pins, which the partition's
-timing view gives no check, and in shift the partitions' ``dsp_clk`` pins
-and the ``dspN_xoff`` outputs, since the top times the partitions through
-their functional views, whose DSP side has no clock in shift.
+reads them. In shift the partition's DSP side runs on ``scan_clk``, which
+its functional views do not show, so a top that times shift must read the
+partition's shift views (``bond_port_shift_{slow,typ,fast}.lib`` in
+``build/views/bond_port/``). ``make check-views-bond_engine`` and
+``check-views-bond_port`` read the views back into a timing session, the
+top in shift on those shift views, and compare them with the routed
+databases. On layouts r21 and r26 (checks run from the commit that added
+the shift views), every clock's worst slack agreed exactly in both modes at
+both corners, no endpoint was unconstrained, and the LEF's pins, sides and
+supplies and the GDS's top cell and outline passed. Nine endpoints in
+functional mode have a bounded setup path and no hold check, because the
+raw resets' hold side is a false path: the eight reset pins of the
+partitions at the top (setup slack 2.54 ns or more against the top's 4.0 ns
+share) and the partition's ``dsp_rst_n`` synchronizer input (1.19 ns). The
+read-back lists them and sets them aside, and
+``make check-views-reset-case`` shows that it fails on them once the
+resets' path delay bounds are taken out of the SDC.
 
 2 Outline and Pins
 ==================

@@ -53,14 +53,17 @@ proc partition_file {partition suffix} {
   return [need_file $::env(VIEWS_DIR)/$partition/$partition$suffix]
 }
 
+# In shift a partition's DSP side runs on scan_clk, which only its shift
+# view shows
 proc liberty_files {corner} {
   set stem $::corner_stem($corner)
   set files [glob $::platform/lib/sg13g2_stdcell_$stem.lib]
   foreach macro $::level_macros {
     lappend files {*}[glob $::kit_ref/sg13g2_sram/lib/${macro}_$stem.lib]
   }
+  set view [expr {$::mode eq "func" ? "_$corner.lib" : "_${::mode}_$corner.lib"}]
   foreach partition $::level_partitions {
-    lappend files [partition_file $partition _$corner.lib]
+    lappend files [partition_file $partition $view]
   }
   return $files
 }
@@ -146,8 +149,40 @@ foreach line [split $setup_report \n] {
     lappend open "$name ($section)"
   }
 }
+# A raw reset's hold side is a false path, so an endpoint that it alone
+# reaches through a setup check is listed although its setup is bounded.
+# Such an endpoint is set aside only with a bounded setup path and every
+# startpoint a raw reset port.
+set reset_only {}
+set still_open {}
+foreach item $open {
+  set name [lindex [split $item] 0]
+  set pin  [get_pins -quiet $name]
+  set bounded 0
+  if {[llength $pin]} {
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    set resets [lmap start $starts {
+      expr {[llength [get_ports -quiet [get_full_name $start]]] && [string match *rst_n [get_full_name $start]] ? $start : [continue]}
+    }]
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {[llength $starts] && [llength $resets] == [llength $starts] && [llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      set bounded [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+    }
+  }
+  if {$bounded} {
+    lappend reset_only "$name (setup [format %.3f $slack] ns, hold false from the raw reset)"
+  } else {
+    lappend still_open $item
+  }
+}
+set open $still_open
+foreach item $reset_only {
+  puts "      set aside: $item"
+}
+
 # The layout only records them, and the views are judged
-set summary "endpoints  $source: [llength $open] unconstrained or unclocked, [llength $unloaded] unloaded inputs set aside"
+set summary "endpoints  $source: [llength $open] unconstrained or unclocked, [llength $unloaded] unloaded inputs and [llength $reset_only] raw reset endpoints set aside"
 if {$source eq "layout"} {
   puts "      $summary"
 } else {

@@ -409,7 +409,11 @@ CHECK_VIEWS := $(addprefix check-views-,$(BLOCKS))
 views_run = BLOCK=$(1) MODE=$(2) SOURCE=$(3) VIEWS_DIR=$(4) OUT=$(OUT) TABLE=$(5) \
   $(CHECK_RUN) scripts/check_views.tcl > $(6) 2>&1
 
-$(CHECK_VIEWS): check-views-%: views
+# The layout's session reads the partition's shift views where the flow
+# left them
+SHIFT_ABSTRACT := $(foreach corner,slow fast,$(OUT)/bond_port/abstract/bond_port_shift_$(corner).lib)
+
+$(CHECK_VIEWS): check-views-%: views $(SHIFT_ABSTRACT)
 	@mkdir -p $(CHECKS)/$*
 	@status=0; for mode in $(VIEW_MODES); do for source in layout views; do \
 	  log=$(CHECKS)/$*/views_$${mode}_$$source.log; \
@@ -433,8 +437,25 @@ check-views-case: views
 	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
+# The read-back sets a raw reset's endpoints aside only while their setup is
+# bounded: it must fail on the top's functional constraints without the raw
+# resets' path delay bounds
+check-views-reset-case: views
+	@rm -rf $(CHECKS)/cases/views_reset
+	@mkdir -p $(CHECKS)/cases/views_reset/bond_engine
+	@ln -s $$(realpath $(VIEWS)/bond_port) $(CHECKS)/cases/views_reset/bond_port
+	@for file in $(VIEWS)/bond_engine/*; do ln -s $$(realpath $$file) $(CHECKS)/cases/views_reset/bond_engine/; done
+	@rm $(CHECKS)/cases/views_reset/bond_engine/bond_engine_func.sdc
+	@sed -f tests/cases/reset_budget_removed.sed $(VIEWS)/bond_engine/bond_engine_func.sdc \
+	  > $(CHECKS)/cases/views_reset/bond_engine/bond_engine_func.sdc
+	@! cmp -s $(VIEWS)/bond_engine/bond_engine_func.sdc $(CHECKS)/cases/views_reset/bond_engine/bond_engine_func.sdc
+	@$(call views_run,bond_engine,func,layout,$(VIEWS),$(CHECKS)/cases/views_reset/layout.txt,$(CHECKS)/cases/views_reset/layout.log)
+	@! $(call views_run,bond_engine,func,views,$(CHECKS)/cases/views_reset,$(CHECKS)/cases/views_reset/layout.txt,$(CHECKS)/cases/views_reset/views.log)
+	@grep '^FAIL  endpoints  views: [1-9][0-9]* unconstrained' $(CHECKS)/cases/views_reset/views.log
+	@grep -q '^      u_port0/core_rst_n ' $(CHECKS)/cases/views_reset/views.log
+
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
-              check-stop-restart-case check-views-case check-lost-rule-case check-evict-apart-case
+              check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -445,5 +466,5 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case check-lost-rule-case check-evict-apart-case $(CHECK_VIEWS) check-views-case \
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case $(CHECK_VIEWS) check-views-case check-views-reset-case \
         checks-cases checks report-abstract
