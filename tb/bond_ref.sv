@@ -256,6 +256,8 @@ class bond_ref;
     end
     frames[group][index].matched       = 1'b1;
     frames[group][index].matched_error = error;
+    frames[group][index].cut           = error_word;
+    frames[group][index].octets_out    = data_length;
     frames[group][index].t_first_word  = first_word;
     next_match[group] = index + 1;
   endfunction

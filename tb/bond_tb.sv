@@ -3159,55 +3159,145 @@ module bond_tb;
     result($sformatf("corrupt_frames=%0d", model.corrupt_frames));
   endtask
 
-  // Fragments of the running ports that the engine did not release. Every
-  // ID of a group is released, skipped or dropped, and the bench knows each
-  // fragment's port but not which IDs went out, so RELEASED bounds the loss:
-  // the fragments certain to arrive plus those of the stopped port that may
-  // have left, less RELEASED. The bound is exact where no fragment of the
-  // stopped port was uncertain.
+  // Fragments of the running ports that the engine did not release. Egress
+  // settles a fragment where its frame shows it: every fragment of a frame
+  // that left whole was released, and so was every one that lies wholly
+  // within the octets ahead of an error word. The fragment that starts at
+  // the error word was skipped, since a group that keeps a running line
+  // never leaves sync here. The rest are settled by RELEASED, which counts
+  // released IDs. What it leaves after the fragments seen at egress decides
+  // them only when it covers all of them or leaves no choice between ports.
+  localparam int SETTLED_WHOLE  = 0;
+  localparam int SETTLED_BEFORE = 1;
+  localparam int SETTLED_AT     = 2;
+  localparam int SETTLED_NONE   = 3;
+
+  function automatic void settle_by_egress(int group, ref int settled[int]);
+    tb_frame frame;
+    int      offset;
+    int      size;
+    foreach (model.frames[group][i]) begin
+      frame  = model.frames[group][i];
+      offset = 0;
+      foreach (frame.fragments[k]) begin
+        size = frame.fragments[k].payload.size();
+        if (!frame.matched) begin
+          settled[frame.fragments[k].serial] = SETTLED_NONE;
+        end else if (frame.octets_out >= frame.octets.size()) begin
+          settled[frame.fragments[k].serial] = SETTLED_WHOLE;
+        end else if (offset + size <= frame.octets_out) begin
+          settled[frame.fragments[k].serial] = SETTLED_BEFORE;
+        end else if (offset == frame.octets_out && frame.cut) begin
+          settled[frame.fragments[k].serial] = SETTLED_AT;
+        end else begin
+          settled[frame.fragments[k].serial] = SETTLED_NONE;
+        end
+        offset += size;
+      end
+    end
+  endfunction
+
   task automatic report_other_losses(int stopped);
     bit [31:0]  value;
-    int         running;
-    int         stopped_good;
-    int         stopped_maybe;
-    int         bound;
-    int         total;
     tb_fragment fragment;
-    total = 0;
+    tb_fragment open[$];
+    int         settled[int];
+    int         how;
+    int         whole;
+    int         ahead;
+    int         at_error;
+    int         running;
+    int         shown;
+    int         others;
+    int         left;
+    int         fewest;
+    int         most;
+    int         lost;
+    int         unsettled;
+    int         total_lost;
+    int         total_unsettled;
+    string      text;
+
+    model.match_pending();
+    total_lost      = 0;
+    total_unsettled = 0;
     for (int g = 0; g < 16; g++) begin
       if (!group_used[g]) begin
         continue;
       end
-      running       = 0;
-      stopped_good  = 0;
-      stopped_maybe = 0;
+      settled.delete();
+      settle_by_egress(g, settled);
+      running  = 0;
+      whole    = 0;
+      ahead    = 0;
+      at_error = 0;
+      shown    = 0;
+      others   = 0;
+      open.delete();
+
+      // fragments settled at egress
       foreach (model.fragments[i]) begin
         fragment = model.fragments[i];
         if (fragment.group != g || !fragment.started || fragment.extra || fragment.t_start < model.epoch) begin
           continue;
         end
-        if (fragment.port != stopped) begin
-          running += fragment.fate == FATE_GOOD;
-        end else if (fragment.fate == FATE_GOOD) begin
-          stopped_good++;
-        end else if (fragment.fate == FATE_MAYBE) begin
-          stopped_maybe++;
+        how = settled.exists(fragment.serial) ? settled[fragment.serial] : SETTLED_NONE;
+        if (how == SETTLED_WHOLE || how == SETTLED_BEFORE) begin
+          shown++;
+        end
+        if (fragment.port != stopped && fragment.fate == FATE_GOOD) begin
+          running++;
+          whole    += how == SETTLED_WHOLE;
+          ahead    += how == SETTLED_BEFORE;
+          at_error += how == SETTLED_AT;
+          if (how == SETTLED_NONE) begin
+            open.push_back(fragment);
+          end
+        end else if (how == SETTLED_NONE && fragment.fate != FATE_LOST) begin
+          others++;
+        end
+        if (fragment.port == stopped && fragment.fate == FATE_MAYBE) begin
+          $display("stop_restart: group %0d uncertain ID %0d of port %0d, frame %0d: %0s", g, fragment.seq,
+                   stopped, fragment.frame_index,
+                   (how == SETTLED_AT) ? "skipped, its frame ends with an error word at its first octet" :
+                   (how == SETTLED_NONE) ? "not settled at egress" : "released, its octets left");
         end
       end
+
+      // the rest by RELEASED
       u_reg.read(group_addr(g, GR_RELEASED), value);
-      bound = running + stopped_good + stopped_maybe - int'(value);
-      if (bound < 0) begin
-        bound = 0;
+      left   = int'(value) - shown;
+      fewest = open.size() - ((left < open.size()) ? left : open.size());
+      most   = open.size() - ((left > others) ? left - others : 0);
+      if (left < 0 || left > open.size() + others) begin
+        tb_fail($sformatf("stop_restart: group %0d RELEASED %0d against %0d fragments seen at egress and %0d unsettled",
+                          g, int'(value), shown, open.size() + others));
+        fewest = 0;
+        most   = open.size();
       end
-      if (bound > 0) begin
-        $display("stop_restart: group %0d released %0d of %0d fragments of running ports, %0d good and %0d uncertain of port %0d, so up to %0d of the running ports' may be lost",
-                 g, int'(value), running, stopped_good, stopped_maybe, stopped, bound);
+      lost      = at_error + fewest;
+      unsettled = most - fewest;
+      $display("stop_restart: group %0d: %0d fragments of running ports, %0d in frames out whole, %0d before an error word, %0d by RELEASED, %0d lost at an error word, %0d lost by RELEASED, %0d unsettled (RELEASED %0d, %0d seen at egress, %0d others unsettled)",
+               g, running, whole, ahead, open.size() - most, at_error, fewest, unsettled, int'(value), shown, others);
+      if (unsettled > 0) begin
+        text = "";
+        foreach (open[k]) begin
+          text = {text, $sformatf(" %0d (port %0d, frame %0d)", open[k].seq, open[k].port, open[k].frame_index)};
+        end
+        $display("stop_restart: group %0d: released or not among%0s and %0d others", g, text, others);
       end
-      total += bound;
+      result($sformatf("group=%0d running=%0d whole=%0d before_error=%0d by_count=%0d lost_at_error=%0d lost_by_count=%0d unsettled=%0d",
+                       g, running, whole, ahead, open.size() - most, at_error, fewest, unsettled));
+      total_lost      += lost;
+      total_unsettled += unsettled;
     end
-    result($sformatf("lost_other_ports_at_most=%0d", total));
-    if (total > 0) begin
-      tb_fail($sformatf("stop_restart: up to %0d fragments of the running ports were not released", total));
+    result($sformatf("lost_other_ports=%0d unsettled_other_ports=%0d", total_lost, total_unsettled));
+    if (total_lost > 0) begin
+      tb_fail($sformatf("stop_restart: %0d fragments of the running ports were lost", total_lost));
+    end
+    if (total_unsettled > 0) begin
+      tb_fail($sformatf("stop_restart: %0d fragments of the running ports may be lost, neither egress nor RELEASED settles them",
+                        total_unsettled));
     end
   endtask
 
