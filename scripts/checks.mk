@@ -324,7 +324,7 @@ cell_functions = yosys -q -l $(1)/cells.log \
 # $(call netlist_bench,FOLDER,NETLISTS)
 netlist_bench = rm -rf $(1)/obj; \
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-  -j 4 --threads 1 --top-module bond_tb --Mdir $(1)/obj -o bond_tb \
+  -j $(THREADS) --threads 1 --top-module bond_tb --Mdir $(1)/obj -o bond_tb \
   $(1)/cells.v $(NETLIST_BENCH) $(2) $(shell cat tb/bench.f) > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; exit 1; }
 
