@@ -22,6 +22,7 @@ class bond_ref;
   int          error_words_seen[16];
   int          octets_seen[16];
   int          corrupt_frames;
+  tb_frame     received[16][$];
 
   // ==========================================================================
   // Counter expectations
@@ -50,6 +51,7 @@ class bond_ref;
       good_frames_seen[g]  = 0;
       error_words_seen[g]  = 0;
       octets_seen[g]       = 0;
+      received[g].delete();
     end
     corrupt_frames = 0;
   endfunction
@@ -169,6 +171,7 @@ class bond_ref;
     frame.complete      = error_word;
     frame.t_first_word  = first_word;
     pending[group].push_back(frame);
+    received[group].push_back(frame);
   endfunction
 
   function void match_pending();
@@ -256,8 +259,6 @@ class bond_ref;
     end
     frames[group][index].matched       = 1'b1;
     frames[group][index].matched_error = error;
-    frames[group][index].cut           = error_word;
-    frames[group][index].octets_out    = data_length;
     frames[group][index].t_first_word  = first_word;
     next_match[group] = index + 1;
   endfunction

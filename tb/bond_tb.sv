@@ -3172,22 +3172,37 @@ module bond_tb;
   localparam int SETTLED_AT     = 2;
   localparam int SETTLED_NONE   = 3;
 
+  // The egress frame of a sent frame is the one whose data, up to an error
+  // word, is a prefix of it. Octets 2 and 3 carry the frame's index, so no
+  // other frame shares the prefix.
   function automatic void settle_by_egress(int group, ref int settled[int]);
     tb_frame frame;
+    tb_frame out;
+    int      data;
     int      offset;
     int      size;
     foreach (model.frames[group][i]) begin
-      frame  = model.frames[group][i];
+      frame = model.frames[group][i];
+      out   = null;
+      foreach (model.received[group][r]) begin
+        data = model.received[group][r].complete ? model.received[group][r].octets.size() - 1 :
+                                                   model.received[group][r].octets.size();
+        if (data >= 4 && data <= frame.octets.size() &&
+            model.is_prefix(model.received[group][r].octets, frame.octets, data)) begin
+          out = model.received[group][r];
+          break;
+        end
+      end
       offset = 0;
       foreach (frame.fragments[k]) begin
         size = frame.fragments[k].payload.size();
-        if (!frame.matched) begin
+        if (out == null) begin
           settled[frame.fragments[k].serial] = SETTLED_NONE;
-        end else if (frame.octets_out >= frame.octets.size()) begin
+        end else if (data >= frame.octets.size()) begin
           settled[frame.fragments[k].serial] = SETTLED_WHOLE;
-        end else if (offset + size <= frame.octets_out) begin
+        end else if (offset + size <= data) begin
           settled[frame.fragments[k].serial] = SETTLED_BEFORE;
-        end else if (offset == frame.octets_out && frame.cut) begin
+        end else if (offset == data && out.complete) begin
           settled[frame.fragments[k].serial] = SETTLED_AT;
         end else begin
           settled[frame.fragments[k].serial] = SETTLED_NONE;
@@ -3218,7 +3233,6 @@ module bond_tb;
     int         total_unsettled;
     string      text;
 
-    model.match_pending();
     total_lost      = 0;
     total_unsettled = 0;
     for (int g = 0; g < 16; g++) begin

@@ -12,8 +12,6 @@ class tb_frame;
   bit                complete;
   bit                matched;
   bit                matched_error;
-  bit                cut;
-  int                octets_out;
   realtime           t_first_word;
 
   function new(int group, int index);
@@ -23,8 +21,6 @@ class tb_frame;
     this.complete      = 1'b0;
     this.matched       = 1'b0;
     this.matched_error = 1'b0;
-    this.cut           = 1'b0;
-    this.octets_out    = 0;
     this.t_first_word  = 0;
   endfunction
 
