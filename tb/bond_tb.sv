@@ -3161,12 +3161,12 @@ module bond_tb;
 
   // Fragments of the running ports that the engine did not release. Egress
   // settles a fragment where its frame shows it: every fragment of a frame
-  // that left whole was released, and so was every one that lies wholly
-  // within the octets ahead of an error word. The fragment that starts at
-  // the error word was skipped, since a group that keeps a running line
-  // never leaves sync here. The rest are settled by RELEASED, which counts
-  // released IDs. What it leaves after the fragments seen at egress decides
-  // them only when it covers all of them or leaves no choice between ports.
+  // that left whole was released, and so was every one with an octet ahead
+  // of an error word. The fragment after the last of these was skipped,
+  // since a group that keeps a running line never leaves sync here. The
+  // rest are settled by RELEASED, which counts released IDs. What it leaves
+  // after the fragments seen at egress decides them only when it covers all
+  // of them or leaves no choice between ports.
   localparam int SETTLED_WHOLE  = 0;
   localparam int SETTLED_BEFORE = 1;
   localparam int SETTLED_AT     = 2;
@@ -3174,7 +3174,8 @@ module bond_tb;
 
   // The egress frame of a sent frame is the one whose data, up to an error
   // word, is a prefix of it. Octets 2 and 3 carry the frame's index, so no
-  // other frame shares the prefix.
+  // other frame shares the prefix. The error word discards the packer's
+  // residue, so up to three octets of the last fragment out never leave.
   function automatic void settle_by_egress(int group, ref int settled[int]);
     tb_frame frame;
     tb_frame out;
@@ -3200,9 +3201,10 @@ module bond_tb;
           settled[frame.fragments[k].serial] = SETTLED_NONE;
         end else if (data >= frame.octets.size()) begin
           settled[frame.fragments[k].serial] = SETTLED_WHOLE;
-        end else if (offset + size <= data) begin
+        end else if (offset < data) begin
           settled[frame.fragments[k].serial] = SETTLED_BEFORE;
-        end else if (offset == data && out.complete) begin
+        end else if (out.complete && k > 0 && offset - frame.fragments[k - 1].payload.size() < data &&
+                     offset - data <= 3) begin
           settled[frame.fragments[k].serial] = SETTLED_AT;
         end else begin
           settled[frame.fragments[k].serial] = SETTLED_NONE;
@@ -3273,7 +3275,7 @@ module bond_tb;
         if (fragment.port == stopped && fragment.fate == FATE_MAYBE) begin
           $display("stop_restart: group %0d uncertain ID %0d of port %0d, frame %0d: %0s", g, fragment.seq,
                    stopped, fragment.frame_index,
-                   (how == SETTLED_AT) ? "skipped, its frame ends with an error word at its first octet" :
+                   (how == SETTLED_AT) ? "skipped, its frame ends with an error word where it would start" :
                    (how == SETTLED_NONE) ? "not settled at egress" : "released, its octets left");
         end
       end
@@ -3291,7 +3293,7 @@ module bond_tb;
       end
       lost      = at_error + fewest;
       unsettled = most - fewest;
-      $display("stop_restart: group %0d: %0d fragments of running ports, %0d in frames out whole, %0d before an error word, %0d by RELEASED, %0d lost at an error word, %0d lost by RELEASED, %0d unsettled (RELEASED %0d, %0d seen at egress, %0d others unsettled)",
+      $display("stop_restart: group %0d: %0d fragments of running ports, %0d in frames out whole, %0d out before an error word, %0d by RELEASED, %0d lost at an error word, %0d lost by RELEASED, %0d unsettled (RELEASED %0d, %0d seen at egress, %0d others unsettled)",
                g, running, whole, ahead, open.size() - most, at_error, fewest, unsettled, int'(value), shown, others);
       if (unsettled > 0) begin
         text = "";
