@@ -298,6 +298,28 @@ check-evict-apart-case:
 	  [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q "group_state.sv:$$line: Assertion failed" $$log \
 	    && ! grep -q 'BENCH PASS' $$log
 
+# stop_restart with port 2 stopped and one fragment of a running port sent
+# with a bad TC-CRC that the bench's model does not know of, by a module bound
+# into the bench for this build alone. Passes only when the run fails with
+# that fragment's group reporting one fragment lost and none unsettled.
+OTHER_LOSS_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=2 +other_loss_case
+
+check-other-losses-case:
+	@rm -rf $(CHECKS)/other_losses
+	@mkdir -p $(CHECKS)/other_losses
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/other_losses/obj -o bond_tb \
+	  $(FLOW_CONTROL_BENCH) tests/cases/other_loss_corrupt.sv > $(CHECKS)/other_losses/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/other_losses/build.log; exit 1; }
+	@log=$(CHECKS)/other_losses/other_losses_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/other_losses/obj/bond_tb $(OTHER_LOSS_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^\[.*other loss case|^stop_restart: group|BENCH|%Error' $$log || tail -5 $$log; \
+	  group=$$(sed -n 's/^\[.*\] other loss case: group \([0-9]*\) .*/\1/p' $$log); \
+	  [ $$status -ne 0 ] && [ -n "$$group" ] \
+	    && grep -qE "^stop_restart: group $$group: .* (1 lost at an error word, 0|0 lost at an error word, 1) lost by RELEASED, 0 unsettled" $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports were lost$$' $$log \
+	    && ! grep -q 'neither egress nor RELEASED settles' $$log
+
 # ----------------------------------------------------------------------------
 # Stop and restart on the final netlists
 # ----------------------------------------------------------------------------
@@ -434,7 +456,8 @@ check-views-case: views
 	@grep '^FAIL  endpoints  views add [1-9]' $(CHECKS)/cases/views/views.log
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
-              check-stop-restart-case check-views-case check-lost-rule-case check-evict-apart-case
+              check-stop-restart-case check-views-case check-lost-rule-case check-evict-apart-case \
+              check-other-losses-case
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -445,5 +468,6 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case check-lost-rule-case check-evict-apart-case $(CHECK_VIEWS) check-views-case \
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case \
+        $(CHECK_VIEWS) check-views-case \
         checks-cases checks report-abstract
