@@ -22,6 +22,7 @@ class bond_ref;
   int          error_words_seen[16];
   int          octets_seen[16];
   int          corrupt_frames;
+  tb_frame     received[16][$];
 
   // ==========================================================================
   // Counter expectations
@@ -50,6 +51,7 @@ class bond_ref;
       good_frames_seen[g]  = 0;
       error_words_seen[g]  = 0;
       octets_seen[g]       = 0;
+      received[g].delete();
     end
     corrupt_frames = 0;
   endfunction
@@ -169,6 +171,7 @@ class bond_ref;
     frame.complete      = error_word;
     frame.t_first_word  = first_word;
     pending[group].push_back(frame);
+    received[group].push_back(frame);
   endfunction
 
   function void match_pending();
