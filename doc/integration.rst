@@ -434,6 +434,5 @@ The following items are not covered by the runs above.
 * IR drop is static, with ideal supplies at the block's pins. No dynamic
   drop was computed, and power leaves out glitches.
 * The reset timing results cover the slow and fast corners only.
-* The stop/restart runs on the final netlists are those of the checks run
-  (section 11); with port 2 stopped the loss count on the running ports is
-  undecided by one fragment.
+* The stop/restart runs on the final netlists judge no expiry against the
+  resume bound, since every judged group left loss under rule 3.
