@@ -407,7 +407,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
        full FIFO, line 0's refused 3 or 6 times at its share, and the
        obeying line at 4 entries at most. Keeping the descriptors in the unused upper half of
        SRAM 1 would hold them, and would also replace the flop FIFO of about
-       2,350 cells. That was not done. Synthesis of the partition gives
+       2,350 cells. That was not done, since it shares the SRAM's ports with
+       the line data and needs new layouts of both levels. A flop FIFO of 36
+       entries would add about 2,900 cells by the same measure, an estimate
+       that puts the partition near 60% utilization at its fixed outline,
+       outside the floorplan's band of 50 to 54%. Synthesis of the partition gives
        17,538 cells against 17,263 before (+275).
      - ``make check-flow-control`` (lines 1 and 2, seeds 1 and 2)
    * - T21

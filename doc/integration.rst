@@ -30,6 +30,10 @@ checks run      r21 and r26      The project's own checks (``make -k checks``) a
                                  9c15e16 on copies of both layouts: floorplan, clocks, flat
                                  and reset timing, reset X, scan flush, release latency, flow
                                  control, views and the partition's abstract.
+release run     r21 and r26      ``make signoff`` with ``signoff run --release`` in a fresh
+                                 clone of commit b056408 (release 1.0), which rebuilt both
+                                 layouts bit for bit. Both levels signed off (30 and 31
+                                 checks) and every own check passed.
 ==============  ===============  ============================================================
 
 Commit 9c15e16 is commit 2d517a1 with the top's slack and record rows taken
@@ -70,8 +74,7 @@ partition's shift views (``bond_port_shift_{slow,typ,fast}.lib`` in
 ``build/views/bond_port/``). ``make check-views-bond_engine`` and
 ``check-views-bond_port`` read the views back into a timing session, the
 top in shift on those shift views, and compare them with the routed
-databases. On layouts r21 and r26 (checks run from the commit that added
-the shift views), every clock's worst slack agreed exactly in both modes at
+databases. On layouts r21 and r26 (release run), every clock's worst slack agreed exactly in both modes at
 both corners, no endpoint was unconstrained, and the LEF's pins, sides and
 supplies and the GDS's top cell and outline passed. Nine endpoints in
 functional mode have a bounded setup path and no hold check, because the

@@ -251,3 +251,12 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - n/a
      - same GDS geometry
+   * - r26
+     - both
+     - release 1.0: ``make signoff`` from clean clones of commits 11a0ec1 and b056408, identical layouts r21 and r26
+     - +0.584 (partition), +0.141 (top), sign-off
+     - 0 (both)
+     - +0.079 (partition), +0.069 (top), sign-off
+     - n/a
+     - 0 (sign-off drc)
+     - same GDS geometry
