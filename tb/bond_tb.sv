@@ -4021,9 +4021,10 @@ module bond_tb;
   // which must lose nothing; then held low with every port running on
   // 512-byte fragments until the reader contexts and the expected fragments
   // hold every cell and the links stall. Port 0 then fills its line buffers:
-  // lines that obey dsp_xoff lose nothing, while lines 0 and 4 ignore it and
-  // overflow. Drops are allowed only as the admission rules, the loss timer
-  // and the overflow give them, never a corrupt frame or a lost cell.
+  // lines that obey dsp_xoff lose nothing, while lines 0 and 4, or the lines
+  // that +overflow_lines names, ignore it and overflow. Drops are allowed
+  // only as the admission rules, the loss timer and the overflow give them,
+  // never a corrupt frame or a lost cell.
   //
   // Layout: the pairs, with groups 0, 7, 8 and 10 split so that all 16 groups
   // run. Port 0 lines 0, 2 and 4 are then groups of their own (0, 8 and 13).
@@ -4043,6 +4044,13 @@ module bond_tb;
   // behind it.
   localparam int OBEYING_DEFAULT = 1;
   localparam int OBEYING_BYTES = 16;
+
+  // +overflow_lines names the lines that ignore dsp_xoff, one digit each.
+  // A named line other than 0 and 4 falls silent with the obeying line once
+  // the egress is held and then sends 16-byte frames as line 0 does, so that
+  // it fills the descriptor FIFO rather than its buffer. A named line 2 stalls
+  // the link with a 16-byte fragment, as it does when it obeys.
+  localparam string OVERFLOW_DEFAULT = "04";
 
   // Group of a mapped line, -1 if none
   function automatic int line_group(int port, int line);
@@ -4072,10 +4080,12 @@ module bond_tb;
     real       t_open;
     int        fewest;
     int        sent;
-    int        started[2];
+    int        started;
     longint    xoff_lines;
     bit [31:0] value;
-    int        overflow_lines[2] = '{0, 4};
+    string     overflow_text;
+    int        overflow_lines[$];
+    int        short_lines[$];
     bit [31:0] obeying_aborts;
     bit        obeying;
     int        obeying_line;
@@ -4086,6 +4096,22 @@ module bond_tb;
     end
     if (obeying && !(obeying_line inside {1, 2, 3, 5})) begin
       tb_fail($sformatf("backpressure: line %0d cannot be the obeying line", obeying_line));
+    end
+    if (!$value$plusargs("overflow_lines=%s", overflow_text)) begin
+      overflow_text = OVERFLOW_DEFAULT;
+    end
+    for (int i = 0; i < overflow_text.len(); i++) begin
+      int l;
+      l = overflow_text[i] - "0";
+      if (!(l inside {[0:LINES-1]}) || (obeying && l == obeying_line) || l inside {overflow_lines}) begin
+        tb_fail($sformatf("backpressure: line %0s cannot overflow beside obeying line %0d", overflow_text.substr(i, i),
+                          obeying_line));
+        continue;
+      end
+      overflow_lines.push_back(l);
+      if (!(l inside {0, 4})) begin
+        short_lines.push_back(l);
+      end
     end
     layout_pairs();
     foreach (SPLIT_GROUPS[i]) begin
@@ -4157,6 +4183,9 @@ module bond_tb;
     if (obeying) begin
       ports[0].encoder[obeying_line].hold = 1'b1;
     end
+    foreach (short_lines[i]) begin
+      ports[0].encoder[short_lines[i]].hold = 1'b1;
+    end
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
       xoff_lines -= ports[0].xoff_cycles[l];
@@ -4170,7 +4199,7 @@ module bond_tb;
     if (obeying) begin
       u_reg.read(line_addr(0, obeying_line, LR_ABORTS), obeying_aborts);
     end
-    if (obeying && obeying_line == 2) begin
+    if ((obeying && obeying_line == 2) || 2 inside {short_lines}) begin
       source[line_group(0, 2)].line_choices[2] = '{OBEYING_BYTES};
     end
     ports[0].encoder[2].hold = 1'b0;
@@ -4184,10 +4213,13 @@ module bond_tb;
     $display("[%0.1f ns] backpressure: port 0 dsp_xoff 0x%0h, %0.1f us after egress stopped", t_xoff, dsp_xoff[0],
              (t_xoff - t_full) / 1000.0);
 
-    // Lines 0 and 4 send and ignore xoff. Line 0 sends frames of 16 bytes,
-    // which fill the descriptor FIFO rather than its buffer. Without
+    // The overflow lines send and ignore xoff. Line 0 sends frames of 16
+    // bytes, which fill the descriptor FIFO rather than its buffer. Without
     // +obeying_line the other lines are held meanwhile.
     source[0].line_choices[0] = '{16};
+    foreach (short_lines[i]) begin
+      source[line_group(0, short_lines[i])].line_choices[short_lines[i]] = '{16};
+    end
     if (obeying) begin
       source[line_group(0, obeying_line)].line_choices[obeying_line] = '{OBEYING_BYTES};
       if (obeying_line != 2 && (dsp_xoff[0][obeying_line] || ports[0].encoder[obeying_line].open_fragment() != null)) begin
@@ -4195,7 +4227,7 @@ module bond_tb;
       end
     end
     for (int l = 0; l < LINES; l++) begin
-      ports[0].encoder[l].hold = !(l inside {0, 4} || (obeying && l == obeying_line));
+      ports[0].encoder[l].hold = !(l inside {overflow_lines} || (obeying && l == obeying_line));
     end
     foreach (overflow_lines[i]) begin
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b1;
@@ -4205,6 +4237,10 @@ module bond_tb;
       ports[0].xoff_ignored[overflow_lines[i]] = 1'b0;
     end
     source[0].line_choices[0] = '{512};
+    foreach (short_lines[i]) begin
+      ports[0].encoder[short_lines[i]].hold = 1'b1;
+      source[line_group(0, short_lines[i])].line_choices[short_lines[i]] = '{512};
+    end
     if (obeying) begin
       ports[0].encoder[obeying_line].hold = 1'b1;
       source[line_group(0, obeying_line)].line_choices[obeying_line] = '{512};
@@ -4238,18 +4274,21 @@ module bond_tb;
     end
 
     // A fragment whose line waited under xoff can outlast the loss timeout.
-    // Lines that obeyed xoff keep ABORTS at 0.
+    // Lines that obeyed xoff keep ABORTS at 0. Lines 0 and 4 alone on the bus
+    // certainly overflow in the window. With more lines ignoring xoff each
+    // has a smaller share of the bus and need not reach its limits, so only
+    // the upper bound holds.
     for (int g = 0; g < 16; g++) begin
       mark_group_window(g, t_full, t_open);
     end
     foreach (overflow_lines[i]) begin
-      started[i] = 0;
+      started = 0;
       foreach (model.fragments[f]) begin
-        started[i] += (model.fragments[f].port == 0 && model.fragments[f].line == overflow_lines[i] &&
-                       model.fragments[f].started && model.fragments[f].t_start / 1ns >= t_xoff &&
-                       model.fragments[f].t_start / 1ns <= t_open);
+        started += (model.fragments[f].port == 0 && model.fragments[f].line == overflow_lines[i] &&
+                    model.fragments[f].started && model.fragments[f].t_start / 1ns >= t_xoff &&
+                    model.fragments[f].t_start / 1ns <= t_open);
       end
-      model.expect_line(0, overflow_lines[i], LR_ABORTS, 1, started[i]);
+      model.expect_line(0, overflow_lines[i], LR_ABORTS, short_lines.size() == 0, started);
     end
     quiesce(80000.0, 1'b1);
     foreach (overflow_lines[i]) begin
