@@ -228,6 +228,24 @@ check-flow-control: check-flow-control-build
 	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
 	done; done; exit $$status
 
+# backpressure with port 0 line 1 obeying dsp_xoff beside four lines (0, 3,
+# 4 and 5) and then all five other lines ignoring it, so that the other
+# lines can hold more than the 10 descriptor entries that leave the obeying
+# line its starts. Same build and pass rule as check-flow-control.
+FLOW_CONTROL_FULL_RUN      := $(FLOW_CONTROL_RUN) +obeying_line=1
+FLOW_CONTROL_FULL_OVERFLOW := 0345 02345
+FLOW_CONTROL_FULL_SEEDS    := 1 2
+
+check-flow-control-full: check-flow-control-build
+	@status=0; for lines in $(FLOW_CONTROL_FULL_OVERFLOW); do for seed in $(FLOW_CONTROL_FULL_SEEDS); do \
+	  log=$(CHECKS)/flow_control/backpressure_full_$${lines}_$$seed.log; start=$$(date +%s); \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(FLOW_CONTROL_FULL_RUN) \
+	    +overflow_lines=$$lines +seed=$$seed > $$log 2>&1 || status=1; \
+	  echo "overflow lines $$lines seed $$seed: wall time $$(( $$(date +%s) - start )) s"; \
+	  grep -hE 'BENCH|^backpressure: port 0 line|%Error' $$log || tail -5 $$log; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Release wait on the RTL
 # ----------------------------------------------------------------------------
@@ -480,6 +498,9 @@ checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-sc
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
               check-other-losses-case
 
+# Listed misses: tests that the design is known to fail, kept out of checks
+misses: check-flow-control-full
+
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
         check-release-latency check-flow-control check-release-wait check-even-eviction check-stop-restart-netlist \
@@ -491,4 +512,4 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
-        checks-cases checks report-abstract
+        check-flow-control-full checks-cases checks misses report-abstract
