@@ -2126,6 +2126,12 @@ module bond_tb;
   // then sends its expected fragment of 512 octets. It must reach the top
   // with egress still held, and when port 3 can reach fewer than its 8
   // cells a fragment of an even group must be evicted for it.
+  //
+  // With +eviction_count the evictions are also held to the cells that the
+  // expected fragment misses. An eviction is due only while the fragment
+  // finds no free cell, so one victim of v cells covers v missing cells and
+  // the even groups' DROPPED may rise by ceil(missing / v) at most, v being
+  // the fewest cells of any filler fragment that can be a victim.
   localparam int EVEN_FILLERS[4] = '{4, 6, 8, 10};
 
   // Lines left free by groups 0 to 3 and group 5
@@ -2145,6 +2151,9 @@ module bond_tb;
     int         dropped_after;
     int         free_before;
     int         reachable;
+    int         needed;
+    int         victim_cells;
+    int         allowed;
     real        fill_start;
     real        start;
     bit         busy;
@@ -2251,6 +2260,25 @@ module bond_tb;
     if (reachable < 8 && dropped_after == dropped_before) begin
       tb_fail($sformatf("one_line: %0d cells reachable from port 3 and no fragment of an even group evicted for group 5's expected fragment",
                         reachable));
+    end
+    if ($test$plusargs("eviction_count")) begin
+      needed       = (fragment.payload.size() + 63) / 64;
+      victim_cells = needed;
+      foreach (EVEN_FILLERS[i]) begin
+        foreach (source[EVEN_FILLERS[i]].issued[f]) begin
+          // the group's first fragment synchronizes it and is never a victim
+          if (f > 0 && (source[EVEN_FILLERS[i]].issued[f].payload.size() + 63) / 64 < victim_cells) begin
+            victim_cells = (source[EVEN_FILLERS[i]].issued[f].payload.size() + 63) / 64;
+          end
+        end
+      end
+      allowed = (needed > reachable) ? (needed - reachable + victim_cells - 1) / victim_cells : 0;
+      $display("one_line: group 5's fragment needs %0d cells with %0d reachable, victims of %0d cells or more, %0d evictions allowed, %0d counted in DROPPED",
+               needed, reachable, victim_cells, allowed, dropped_after - dropped_before);
+      if (dropped_after - dropped_before > allowed) begin
+        tb_fail($sformatf("one_line: %0d fragments of the even groups evicted for group 5's expected fragment, which missed %0d cells and needed %0d evictions",
+                          dropped_after - dropped_before, needed - reachable, allowed));
+      end
     end
 
     // open egress and drain
