@@ -279,6 +279,21 @@ check-even-eviction: check-flow-control-build
 	  grep -hE 'BENCH|^one_line:|%Error' $$log || tail -5 $$log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]
 
+# The same step with the evictions held to the cells that group 5's expected
+# fragment misses, on two seeds
+EVICTION_COUNT_RUN   := $(EVEN_EVICTION_RUN) +eviction_count
+EVICTION_COUNT_SEEDS := 1 2
+
+check-eviction-count: check-flow-control-build
+	@status=0; for seed in $(EVICTION_COUNT_SEEDS); do \
+	  log=$(CHECKS)/flow_control/eviction_count_$$seed.log; start=$$(date +%s); \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(EVICTION_COUNT_RUN) +seed=$$seed \
+	    > $$log 2>&1 || status=1; \
+	  echo "seed $$seed: wall time $$(( $$(date +%s) - start )) s"; \
+	  grep -hE 'BENCH|^one_line:.*(free cells|needs)|%Error' $$log || tail -5 $$log; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Bench rules seen to fail
 # ----------------------------------------------------------------------------
@@ -499,7 +514,7 @@ checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-sc
               check-other-losses-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
-misses: check-flow-control-full
+misses: check-flow-control-full check-eviction-count
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -512,4 +527,4 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
-        check-flow-control-full checks-cases checks misses report-abstract
+        check-flow-control-full check-eviction-count checks-cases checks misses report-abstract
