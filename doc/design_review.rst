@@ -413,7 +413,9 @@ testbench, and the two models are the Murphi models of the reorder protocol
        that puts the partition near 60% utilization at its fixed outline,
        outside the floorplan's band of 50 to 54%. Synthesis of the partition gives
        17,538 cells against 17,263 before (+275).
-     - ``make check-flow-control`` (lines 1 and 2, seeds 1 and 2)
+     - ``make check-flow-control`` (lines 1 and 2, seeds 1 and 2) passes;
+       ``make check-flow-control-full`` fails with all five other lines
+       ignoring ``dsp_xoff`` and is a listed miss
    * - T21
      - The requirements ask for a released fragment's first word within 6
        core cycles, with no exemption for contention. With one copy of the
@@ -464,9 +466,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
        check acts on the previous cycle's count. Read against the first
        rule, the second eviction drops one fragment more than needed, in a
        rare case (egress held, every victim in four groups). It was seen
-       once in a probe; no test holds it, and the layouts of record carry
-       it.
-     - ``one_line`` (eviction step), ``make check-even-eviction``
+       once in a probe. ``make check-eviction-count`` holds the rule and
+       fails on seed 1 (two evictions for 7 missing cells), and the layouts
+       of record carry the fault.
+     - ``one_line`` (eviction step), ``make check-even-eviction`` passes;
+       ``make check-eviction-count`` fails and is a listed miss
    * - T23
      - The bench allowed 0 to 2 ``ABORTS`` on every line of a port at each
        port reset or clock stop, a range found by trial. One trial that
