@@ -31,6 +31,7 @@ Commit     Start     Layouts to GDS      Sign-off      Own checks   Result
 =========  ========  ==================  ============  ===========  =================
 11a0ec1    04:41     15 min              PASS, PASS    2 failed     exit 2, 6,832 s
 b056408    05:59     15 min              PASS, PASS    all passed   exit 0, 8,278 s
+b056408    14:34     14 min              PASS, PASS    all passed   exit 0, 4,203 s
 =========  ========  ==================  ============  ===========  =================
 
 At commit 11a0ec1 the checks ``views`` and ``stop_restart`` failed, as
@@ -38,7 +39,11 @@ At commit 11a0ec1 the checks ``views`` and ``stop_restart`` failed, as
 partition's shift views and set aside the raw reset endpoints whose setup
 is bounded, and the bench of commit 522e61b decides the running ports'
 losses from egress (run record ``stop_restart_r26.rst``, section 3). Commit
-b056408 has both, with an empty pending list, and is release 1.0.
+b056408 has both, with an empty pending list, and is release 1.0. The
+third run repeated the second on the next day, in a fresh clone after the
+machine had restarted with every build folder gone, beside bench runs of
+four threads at most. It gave the same layouts, sign-off figures and
+check figures as the second.
 
 2 Layouts
 =========
@@ -72,6 +77,23 @@ Mutants, control         18 of 20        15 of 20
 Run time (s)             1,563           2,833
 =======================  ==============  ==============
 
+The sign-off command's worst slack per mode and corner, from the
+``report.json`` of each level in the third run, is listed below in
+nanoseconds. The functional mode times ``core_clk`` and the DSP clocks,
+and shift times ``scan_clk`` alone.
+
+=====================  ================  ================
+Mode, corner           ``bond_port``     ``bond_engine``
+                       setup / hold      setup / hold
+=====================  ================  ================
+func, slow             +0.584 / +0.279   +0.141 / +0.290
+func, typical          +1.634 / +0.155   +1.825 / +0.157
+func, fast             +2.210 / +0.079   +2.429 / +0.069
+shift, slow            +17.803 / +0.304  +20.726 / +0.290
+shift, typical         +20.481 / +0.173  +23.883 / +0.157
+shift, fast            +21.999 / +0.094  +25.632 / +0.069
+=====================  ================  ================
+
 4 Own checks
 ============
 
@@ -79,7 +101,11 @@ The checks of commit b056408 passed in the same build folder. The main
 figures are listed below.
 
 * Flat timing: +0.034 ns setup at the slow corner and +0.067 ns hold at
-  the fast corner in functional mode, +20.573 ns setup in shift.
+  the fast corner in functional mode, +20.573 ns setup in shift. Per clock
+  in the third run, the worst setup at the slow corner and hold at the
+  fast one were +0.034 / +0.067 ns for ``core_clk``, +0.369 / +0.127 ns
+  for the DSP clocks (``dsp3_clk``'s setup at a port's reset synchronizer)
+  and +20.573 / +0.067 ns for ``scan_clk``.
 * Views read back: every clock's worst slack equals the routed database's,
   no endpoint is unconstrained in either mode at either level, and nine
   raw reset endpoints with a bounded setup path are set aside.
@@ -95,6 +121,9 @@ figures are listed below.
 5 Not Covered
 =============
 
-The run times depend on the machine and its load. The partition's sign-off
-ran beside the top's layout, and the checks ran beside a CI run. No run
-was made on another machine.
+The run times depend on the machine and its load. In the second run the
+partition's sign-off ran beside the top's layout, and the checks ran beside
+a CI run, which explains most of its 8,278 s against the third run's
+4,203 s. All three runs were made on one machine, so no figure has been
+shown to repeat on another. The listed misses (``make -k misses``) are not
+part of ``make signoff`` and were not run by these runs.
