@@ -39,6 +39,7 @@ module bond_tb;
   logic [3:0]  dsp_rst_n;
   logic        test_mode;
   logic        scan_en;
+  logic        scan_clk = 1'b0;
   logic        checking;
 
   // ==========================================================================
@@ -105,7 +106,7 @@ module bond_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_clk   (1'b0),
+    .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (10'h000),
@@ -2683,6 +2684,127 @@ module bond_tb;
     check_range(port_addr(0, PR_BAD_LINE_WORDS), 0, 0, "port 0 BAD_LINE_WORDS after a scan_en pulse with the clocks low");
   endtask
 
+  // ==========================================================================
+  // Test mode and shift
+  // ==========================================================================
+  task automatic wait_ports_up(string step);
+    bit [31:0] value;
+    real       start;
+    start = now_ns();
+    do begin
+      u_reg.read(REG_PORT_STATUS, value);
+    end while (value[3:0] != 4'hF && now_ns() - start < 5000.0);
+    if (value[3:0] != 4'hF) begin
+      tb_fail($sformatf("%0s: PORT_STATUS 0x%0h, the ports did not come up", step, value));
+    end
+  endtask
+
+  // Test mode passes every reset pin around its synchronizer. With the pins
+  // high and the functional clocks running the ports stay up, and each port
+  // reset pin still takes its own port down while it is low.
+  task automatic check_test_mode();
+    wait_ports_up("test mode");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    cycles(64);
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, "PORT_STATUS in test mode");
+
+    for (int p = 0; p < 4; p++) begin
+      @(negedge core_clk);
+      dsp_rst_n[p] = 1'b0;
+      cycles(16);
+      u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << p), '1,
+                        $sformatf("PORT_STATUS in test mode with port %0d's reset pin low", p));
+      @(negedge core_clk);
+      dsp_rst_n[p] = 1'b1;
+      wait_ports_up($sformatf("test mode, port %0d reset released", p));
+    end
+
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    cycles(64);
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, "PORT_STATUS after test mode");
+  endtask
+
+  // In shift every clock root takes scan_clk. A netlist's chains then fill
+  // from scan_in, which is held at 0, and the RTL captures its idle state,
+  // so either way every dsp_xoff bit is low once more edges have passed
+  // than a DSP-side chain holds flops. The reset leaves every bit high, so a
+  // DSP side that sees no scan_clk edge keeps them high.
+  localparam int    SHIFT_EDGES   = 3072;
+  localparam real   SCAN_PERIOD   = 40.0;
+
+  task automatic check_scan_shift();
+    int high_ports;
+    checking = 1'b0;
+
+    // functional clocks low, every reset asserted through the bypass
+    @(negedge core_clk);
+    dsp_run = 4'h0;
+    wait (dsp_clk == 4'h0);
+    @(negedge core_clk);
+    test_mode  = 1'b1;
+    core_rst_n = 1'b0;
+    dsp_rst_n  = 4'h0;
+    #(1ns);
+    scan_en = 1'b1;
+    wait_ns(SCAN_PERIOD);
+    core_rst_n = 1'b1;
+    dsp_rst_n  = 4'hF;
+    wait_ns(SCAN_PERIOD);
+    for (int p = 0; p < 4; p++) begin
+      if (dsp_xoff[p] !== '1) begin
+        tb_fail($sformatf("shift: port %0d dsp_xoff 0x%0h after the reset, before any scan_clk edge", p, dsp_xoff[p]));
+      end
+    end
+
+    repeat (SHIFT_EDGES) begin
+      wait_ns(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      wait_ns(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+    high_ports = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (dsp_xoff[p] !== '0) begin
+        tb_fail($sformatf("shift: port %0d dsp_xoff 0x%0h after %0d scan_clk edges, expected 0", p, dsp_xoff[p],
+                          SHIFT_EDGES));
+        high_ports++;
+      end
+    end
+    if (high_ports == 0) begin
+      $display("[%0.1f ns] shift: dsp_xoff low on every port after %0d scan_clk edges", now_ns(), SHIFT_EDGES);
+    end
+
+    // back to functional mode through a full reset
+    core_rst_n = 1'b0;
+    dsp_rst_n  = 4'h0;
+    wait_ns(SCAN_PERIOD);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    #(1ns);
+    test_mode = 1'b0;
+    dsp_run   = 4'hF;
+    reset_all();
+  endtask
+
+  // A bus cycle without dsp_valid carries no word, whatever it shows. Each
+  // idle bus holds sync octets for line 0 with dsp_valid low, which a line
+  // in HUNT would take for a candidate sync octet if it read them.
+  task automatic check_idle_bus();
+    for (int p = 0; p < 4; p++) begin
+      ports[p].enabled   = 1'b0;
+      ports[p].idle_line = 0;
+      ports[p].idle_data = {SYNC_DATA, SYNC_DATA};
+    end
+    wait_ns(2000.0);
+    for (int p = 0; p < 4; p++) begin
+      u_reg.expect_read(line_addr(p, 0, LR_STATUS), 32'h0, '1,
+                        $sformatf("port %0d line 0 LINE_STATUS with sync octets on its idle bus", p));
+      ports[p].idle_line = -1;
+    end
+  endtask
+
   task automatic check_reset_values();
     bit [31:0] value;
     u_reg.expect_read(REG_ID, ID_VALUE, '1, "ID");
@@ -2951,7 +3073,10 @@ module bond_tb;
     source[8].one_fragment_frames = 1'b1;
 
     reset_all();
+    check_test_mode();
+    check_scan_shift();
     check_scan_enable_pulse();
+    check_idle_bus();
     cycles(8);
     check_reset_values();
     check_read_write();

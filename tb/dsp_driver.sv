@@ -118,6 +118,10 @@ module dsp_driver (
         if (state.measuring && !dsp_xoff[l]) begin
           state.measured_words++;
         end
+      end else if (state.idle_line >= 0) begin
+        dsp_valid <= 1'b0;
+        dsp_data  <= state.idle_data;
+        dsp_line  <= 4'(state.idle_line);
       end else begin
         dsp_valid <= 1'b0;
         dsp_data  <= 16'($urandom);

@@ -22,6 +22,8 @@ class dsp_port;
   int            bad_line_words;
   int            bad_line_spacing;
   int            bad_line_countdown;
+  int            idle_line;
+  bit [15:0]     idle_data;
 
   // statistics
   bit            measuring;
@@ -52,6 +54,8 @@ class dsp_port;
     bad_line_words     = 0;
     bad_line_spacing   = 16;
     bad_line_countdown = 0;
+    idle_line          = -1;
+    idle_data          = 16'h0000;
     measuring          = 1'b0;
     measured_words     = 0;
     measured_cycles    = 0;
