@@ -2167,6 +2167,14 @@ module bond_tb;
     source[5].line_choices[48]    = '{512};
     ports[3].encoder[0].source    = null;
     ports[3].active[0]            = 1'b1;
+    add_line(7, 0, 5);
+    u_reg.write(line_map_addr(0, 5), {27'h0, 1'b1, 4'd7});
+    u_reg.write(group_addr(7, GR_CFG), {23'h0, 5'(group_window[7]), 3'h0, 1'b1});
+    source[7].one_fragment_frames = 1'b1;
+    source[7].running             = 1'b1;
+    source[7].line_choices[5]     = '{512};
+    ports[0].encoder[5].source    = null;
+    ports[0].active[5]            = 1'b1;
 
     // group 5 synchronized on its next ID
     fragment = source[5].next_fragment(3, 0);
@@ -2177,6 +2185,17 @@ module bond_tb;
     if (!group_on_next(5, value)) begin
       tb_fail($sformatf("one_line: group 5 state 0x%08h after its first fragment, expected 0x%04h synchronized", value,
                         source[5].next_seq));
+    end
+
+    // group 7 synchronized on its next ID
+    fragment = source[7].next_fragment(0, 5);
+    ports[0].encoder[5].forced.push_back(fragment);
+    wait_fragment_end(fragment, 10000.0);
+    wait_ns(3000.0);
+    u_reg.read(group_addr(7, GR_STATE), value);
+    if (!group_on_next(7, value)) begin
+      tb_fail($sformatf("one_line: group 7 state 0x%08h after its first fragment, expected 0x%04h synchronized", value,
+                        source[7].next_seq));
     end
 
     // held egress, a full buffer
@@ -2254,6 +2273,8 @@ module bond_tb;
                         reachable));
     end
 
+    expected_on_port_0();
+
     // open egress and drain
     u_reg.write(REG_CELL_RESERVE, 32'd16);
     u_reg.write(REG_GROUP_CAP, 32'd32);
@@ -2275,6 +2296,72 @@ module bond_tb;
     report_traffic();
     check_all_counters();
     check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Eviction for port 0
+  // ==========================================================================
+  // With egress still held, group 7 on port 0 line 5 then sends expected
+  // fragments of 512 octets, each once the one before has reached the top,
+  // so that the cells held grow by 8 with each. Each port asks for an
+  // eviction on its own, so port 0's fragments must reach the top as port
+  // 3's did, and one of them must take a victim once they need more cells
+  // than port 0 could reach when they started.
+  task automatic expected_on_port_0();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    bit [31:0]  previous;
+    bit [31:0]  fragments_before;
+    int         dropped_before;
+    int         dropped_after;
+    int         reachable;
+    int         needed;
+    real        start;
+
+    start = now_ns();
+    u_reg.read(REG_FREE_CELLS, value);
+    do begin
+      previous = value;
+      cycles(200);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (value != previous && now_ns() - start < 20000.0);
+    reachable      = int'(value[8:0]) - (bond_pkg::PORTS - 1);
+    needed         = 0;
+    dropped_before = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_before += int'(value);
+    end
+    dropped_after = dropped_before;
+
+    while (dropped_after == dropped_before && needed <= reachable) begin
+      u_reg.read(line_addr(0, 5, LR_FRAGMENTS), fragments_before);
+      fragment = source[7].next_fragment(0, 5);
+      ports[0].encoder[5].forced.push_back(fragment);
+      needed += 8;
+      start   = now_ns();
+      wait_fragment_end(fragment, 30000.0);
+      do begin
+        cycles(32);
+        u_reg.read(line_addr(0, 5, LR_FRAGMENTS), value);
+      end while (value == fragments_before && now_ns() - start < 35000.0);
+      dropped_after = 0;
+      foreach (EVEN_FILLERS[i]) begin
+        u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), previous);
+        dropped_after += int'(previous);
+      end
+      $display("one_line: %0d cells reachable from port 0, %0d taken by group 7, its expected fragment %0s at the top %0.1f us after its start, DROPPED of the even groups %0d to %0d",
+               reachable, needed, value == fragments_before ? "not" : "ended", (now_ns() - start) / 1000.0,
+               dropped_before, dropped_after);
+      if (value == fragments_before) begin
+        tb_fail("one_line: group 7's expected fragment on port 0 waited with egress held");
+        break;
+      end
+    end
+    if (dropped_after == dropped_before) begin
+      tb_fail($sformatf("one_line: %0d cells reachable from port 0, %0d taken by group 7's expected fragments and no fragment of an even group evicted",
+                        reachable, needed));
+    end
   endtask
 
   // ==========================================================================
