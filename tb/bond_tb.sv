@@ -39,6 +39,7 @@ module bond_tb;
   logic [3:0]  dsp_rst_n;
   logic        test_mode;
   logic        scan_en;
+  logic        scan_clk = 1'b0;
   logic        checking;
 
   // ==========================================================================
@@ -105,7 +106,7 @@ module bond_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_clk   (1'b0),
+    .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (10'h000),
@@ -2175,6 +2176,14 @@ module bond_tb;
     source[5].line_choices[48]    = '{512};
     ports[3].encoder[0].source    = null;
     ports[3].active[0]            = 1'b1;
+    add_line(7, 0, 5);
+    u_reg.write(line_map_addr(0, 5), {27'h0, 1'b1, 4'd7});
+    u_reg.write(group_addr(7, GR_CFG), {23'h0, 5'(group_window[7]), 3'h0, 1'b1});
+    source[7].one_fragment_frames = 1'b1;
+    source[7].running             = 1'b1;
+    source[7].line_choices[5]     = '{512};
+    ports[0].encoder[5].source    = null;
+    ports[0].active[5]            = 1'b1;
 
     // group 5 synchronized on its next ID
     fragment = source[5].next_fragment(3, 0);
@@ -2185,6 +2194,17 @@ module bond_tb;
     if (!group_on_next(5, value)) begin
       tb_fail($sformatf("one_line: group 5 state 0x%08h after its first fragment, expected 0x%04h synchronized", value,
                         source[5].next_seq));
+    end
+
+    // group 7 synchronized on its next ID
+    fragment = source[7].next_fragment(0, 5);
+    ports[0].encoder[5].forced.push_back(fragment);
+    wait_fragment_end(fragment, 10000.0);
+    wait_ns(3000.0);
+    u_reg.read(group_addr(7, GR_STATE), value);
+    if (!group_on_next(7, value)) begin
+      tb_fail($sformatf("one_line: group 7 state 0x%08h after its first fragment, expected 0x%04h synchronized", value,
+                        source[7].next_seq));
     end
 
     // held egress, a full buffer
@@ -2281,6 +2301,8 @@ module bond_tb;
       end
     end
 
+    expected_on_port_0();
+
     // open egress and drain
     u_reg.write(REG_CELL_RESERVE, 32'd16);
     u_reg.write(REG_GROUP_CAP, 32'd32);
@@ -2302,6 +2324,72 @@ module bond_tb;
     report_traffic();
     check_all_counters();
     check_free_cells();
+  endtask
+
+  // ==========================================================================
+  // Eviction for port 0
+  // ==========================================================================
+  // With egress still held, group 7 on port 0 line 5 then sends expected
+  // fragments of 512 octets, each once the one before has reached the top,
+  // so that the cells held grow by 8 with each. Each port asks for an
+  // eviction on its own, so port 0's fragments must reach the top as port
+  // 3's did, and one of them must take a victim once they need more cells
+  // than port 0 could reach when they started.
+  task automatic expected_on_port_0();
+    tb_fragment fragment;
+    bit [31:0]  value;
+    bit [31:0]  previous;
+    bit [31:0]  fragments_before;
+    int         dropped_before;
+    int         dropped_after;
+    int         reachable;
+    int         needed;
+    real        start;
+
+    start = now_ns();
+    u_reg.read(REG_FREE_CELLS, value);
+    do begin
+      previous = value;
+      cycles(200);
+      u_reg.read(REG_FREE_CELLS, value);
+    end while (value != previous && now_ns() - start < 20000.0);
+    reachable      = int'(value[8:0]) - (bond_pkg::PORTS - 1);
+    needed         = 0;
+    dropped_before = 0;
+    foreach (EVEN_FILLERS[i]) begin
+      u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), value);
+      dropped_before += int'(value);
+    end
+    dropped_after = dropped_before;
+
+    while (dropped_after == dropped_before && needed <= reachable) begin
+      u_reg.read(line_addr(0, 5, LR_FRAGMENTS), fragments_before);
+      fragment = source[7].next_fragment(0, 5);
+      ports[0].encoder[5].forced.push_back(fragment);
+      needed += 8;
+      start   = now_ns();
+      wait_fragment_end(fragment, 30000.0);
+      do begin
+        cycles(32);
+        u_reg.read(line_addr(0, 5, LR_FRAGMENTS), value);
+      end while (value == fragments_before && now_ns() - start < 35000.0);
+      dropped_after = 0;
+      foreach (EVEN_FILLERS[i]) begin
+        u_reg.read(group_addr(EVEN_FILLERS[i], GR_DROPPED), previous);
+        dropped_after += int'(previous);
+      end
+      $display("one_line: %0d cells reachable from port 0, %0d taken by group 7, its expected fragment %0s at the top %0.1f us after its start, DROPPED of the even groups %0d to %0d",
+               reachable, needed, value == fragments_before ? "not" : "ended", (now_ns() - start) / 1000.0,
+               dropped_before, dropped_after);
+      if (value == fragments_before) begin
+        tb_fail("one_line: group 7's expected fragment on port 0 waited with egress held");
+        break;
+      end
+    end
+    if (dropped_after == dropped_before) begin
+      tb_fail($sformatf("one_line: %0d cells reachable from port 0, %0d taken by group 7's expected fragments and no fragment of an even group evicted",
+                        reachable, needed));
+    end
   endtask
 
   // ==========================================================================
@@ -2711,6 +2799,127 @@ module bond_tb;
     check_range(port_addr(0, PR_BAD_LINE_WORDS), 0, 0, "port 0 BAD_LINE_WORDS after a scan_en pulse with the clocks low");
   endtask
 
+  // ==========================================================================
+  // Test mode and shift
+  // ==========================================================================
+  task automatic wait_ports_up(string step);
+    bit [31:0] value;
+    real       start;
+    start = now_ns();
+    do begin
+      u_reg.read(REG_PORT_STATUS, value);
+    end while (value[3:0] != 4'hF && now_ns() - start < 5000.0);
+    if (value[3:0] != 4'hF) begin
+      tb_fail($sformatf("%0s: PORT_STATUS 0x%0h, the ports did not come up", step, value));
+    end
+  endtask
+
+  // Test mode passes every reset pin around its synchronizer. With the pins
+  // high and the functional clocks running the ports stay up, and each port
+  // reset pin still takes its own port down while it is low.
+  task automatic check_test_mode();
+    wait_ports_up("test mode");
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    cycles(64);
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, "PORT_STATUS in test mode");
+
+    for (int p = 0; p < 4; p++) begin
+      @(negedge core_clk);
+      dsp_rst_n[p] = 1'b0;
+      cycles(16);
+      u_reg.expect_read(REG_PORT_STATUS, 32'hF & ~(32'h1 << p), '1,
+                        $sformatf("PORT_STATUS in test mode with port %0d's reset pin low", p));
+      @(negedge core_clk);
+      dsp_rst_n[p] = 1'b1;
+      wait_ports_up($sformatf("test mode, port %0d reset released", p));
+    end
+
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    cycles(64);
+    u_reg.expect_read(REG_PORT_STATUS, 32'hF, '1, "PORT_STATUS after test mode");
+  endtask
+
+  // In shift every clock root takes scan_clk. A netlist's chains then fill
+  // from scan_in, which is held at 0, and the RTL captures its idle state,
+  // so either way every dsp_xoff bit is low once more edges have passed
+  // than a DSP-side chain holds flops. The reset leaves every bit high, so a
+  // DSP side that sees no scan_clk edge keeps them high.
+  localparam int    SHIFT_EDGES   = 3072;
+  localparam real   SCAN_PERIOD   = 40.0;
+
+  task automatic check_scan_shift();
+    int high_ports;
+    checking = 1'b0;
+
+    // functional clocks low, every reset asserted through the bypass
+    @(negedge core_clk);
+    dsp_run = 4'h0;
+    wait (dsp_clk == 4'h0);
+    @(negedge core_clk);
+    test_mode  = 1'b1;
+    core_rst_n = 1'b0;
+    dsp_rst_n  = 4'h0;
+    #(1ns);
+    scan_en = 1'b1;
+    wait_ns(SCAN_PERIOD);
+    core_rst_n = 1'b1;
+    dsp_rst_n  = 4'hF;
+    wait_ns(SCAN_PERIOD);
+    for (int p = 0; p < 4; p++) begin
+      if (dsp_xoff[p] !== '1) begin
+        tb_fail($sformatf("shift: port %0d dsp_xoff 0x%0h after the reset, before any scan_clk edge", p, dsp_xoff[p]));
+      end
+    end
+
+    repeat (SHIFT_EDGES) begin
+      wait_ns(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      wait_ns(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+    high_ports = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (dsp_xoff[p] !== '0) begin
+        tb_fail($sformatf("shift: port %0d dsp_xoff 0x%0h after %0d scan_clk edges, expected 0", p, dsp_xoff[p],
+                          SHIFT_EDGES));
+        high_ports++;
+      end
+    end
+    if (high_ports == 0) begin
+      $display("[%0.1f ns] shift: dsp_xoff low on every port after %0d scan_clk edges", now_ns(), SHIFT_EDGES);
+    end
+
+    // back to functional mode through a full reset
+    core_rst_n = 1'b0;
+    dsp_rst_n  = 4'h0;
+    wait_ns(SCAN_PERIOD);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    #(1ns);
+    test_mode = 1'b0;
+    dsp_run   = 4'hF;
+    reset_all();
+  endtask
+
+  // A bus cycle without dsp_valid carries no word, whatever it shows. Each
+  // idle bus holds sync octets for line 0 with dsp_valid low, which a line
+  // in HUNT would take for a candidate sync octet if it read them.
+  task automatic check_idle_bus();
+    for (int p = 0; p < 4; p++) begin
+      ports[p].enabled   = 1'b0;
+      ports[p].idle_line = 0;
+      ports[p].idle_data = {SYNC_DATA, SYNC_DATA};
+    end
+    wait_ns(2000.0);
+    for (int p = 0; p < 4; p++) begin
+      u_reg.expect_read(line_addr(p, 0, LR_STATUS), 32'h0, '1,
+                        $sformatf("port %0d line 0 LINE_STATUS with sync octets on its idle bus", p));
+      ports[p].idle_line = -1;
+    end
+  endtask
+
   task automatic check_reset_values();
     bit [31:0] value;
     u_reg.expect_read(REG_ID, ID_VALUE, '1, "ID");
@@ -2979,7 +3188,10 @@ module bond_tb;
     source[8].one_fragment_frames = 1'b1;
 
     reset_all();
+    check_test_mode();
+    check_scan_shift();
     check_scan_enable_pulse();
+    check_idle_bus();
     cycles(8);
     check_reset_values();
     check_read_write();
