@@ -3162,10 +3162,115 @@ module bond_tb;
              port, line, second.seq, second.payload.size(), bad);
   endtask
 
+  // With +line_enable_skip the line is held at octet 4 of an idle codeword,
+  // disabled and enabled again, and the codeword goes on with a packet of 57
+  // payload octets whose S is octet 50. On re-enable the rest of the
+  // codeword must be skipped (Ports and Registers, 5.3), so the packet never
+  // opens. Its tail then arrives as C47 with no packet open, which is
+  // skipped without a count (Specification, 2.2). The packet is therefore
+  // lost for its line and group, and a later fragment declares its ID lost.
+  task automatic reenable_mid_codeword(int group, int port, int line, output tb_fragment skipped,
+                                       output int released_before);
+    line_encoder encoder;
+    tb_fragment  later;
+    bit          idle;
+    bit [31:0]   enable;
+    bit [31:0]   value;
+    real         enabled_ns;
+
+    encoder = ports[port].encoder[line];
+    enable  = 32'((1 << LINES) - 1);
+    while (encoder.open || encoder.end_pending() || encoder.forced.size() > 0) begin
+      cycles(16);
+    end
+
+    // RELEASED once the earlier fragments have left
+    wait_ns(20000.0);
+    u_reg.read(group_addr(group, GR_RELEASED), value);
+    released_before = int'(value);
+
+    // hold at octet 4 of an idle codeword
+    forever begin
+      @(negedge dsp_tick[port]);
+      idle = (encoder.codeword[0] == SYNC_CONTROL);
+      for (int i = 1; i < 65; i++) begin
+        idle &= (encoder.codeword[i] == CODE_Z);
+      end
+      if (idle && encoder.position == 4) begin
+        break;
+      end
+    end
+    ports[port].active[line] = 1'b0;
+
+    // packet placed in the rest of the held codeword
+    source[group].line_choices[16 * port + line] = '{57};
+    skipped = source[group].next_fragment(port, line);
+    encoder.forced.push_back(skipped);
+    encoder.fill_rest(50);
+    if (encoder.codeword[50] != CODE_S || encoder.packet_fragment != skipped) begin
+      tb_fail($sformatf("line_enable_skip: ID %0d was not placed at octet 50 of port %0d line %0d", skipped.seq,
+                        port, line));
+    end
+
+    wait_ns(500.0);
+    u_reg.write(port_addr(port, PR_LINE_ENABLE), enable & ~(32'h1 << line));
+    wait_ns(1000.0);
+    u_reg.expect_read(line_addr(port, line, LR_STATUS), 32'h2, 32'h7,
+                      $sformatf("port %0d line %0d LINE_STATUS while disabled at octet 4", port, line));
+    u_reg.write(port_addr(port, PR_LINE_ENABLE), enable);
+    wait_ns(1000.0);
+    enabled_ns = now_ns();
+    skipped.fate      = FATE_LOST;
+    skipped.line_fate = FATE_LOST;
+    ports[port].active[line] = 1'b1;
+
+    // next fragment once the tail is out
+    while (!skipped.ended || encoder.open || encoder.end_pending()) begin
+      cycles(16);
+    end
+    later = source[group].next_fragment(port, line);
+    encoder.forced.push_back(later);
+    while (!later.ended) begin
+      cycles(16);
+    end
+    $display("[%0.1f ns] line_enable_skip: line %0d.%0d enabled again at octet 4, group %0d ID %0d started at octet 50 (%0.1f ns) and ended at %0.1f ns, ID %0d followed",
+             now_ns(), port, line, group, skipped.seq, skipped.t_start / 1ns, skipped.t_end / 1ns, later.seq);
+    if (skipped.t_start / 1ns < enabled_ns) begin
+      tb_fail($sformatf("line_enable_skip: ID %0d started at %0.1f ns, before the line was enabled again", skipped.seq,
+                        skipped.t_start / 1ns));
+    end
+  endtask
+
+  // The skipped packet's frame must not leave egress
+  task automatic check_skipped_frame(tb_fragment skipped, int released_before);
+    bit [31:0] released;
+    bit        found;
+    model.match_pending();
+    u_reg.read(group_addr(skipped.group, GR_RELEASED), released);
+    found = 1'b0;
+    foreach (model.frames[skipped.group][i]) begin
+      if (model.frames[skipped.group][i].fragments.size() > 0 && model.frames[skipped.group][i].fragments[0] == skipped) begin
+        found = 1'b1;
+        $display("line_enable_skip: frame %0d of group %0d (ID %0d) left egress %0b, RELEASED of group %0d reads %0d before the disable and %0d at the end (1 more is due, the ID after it)",
+                 i, skipped.group, skipped.seq, model.frames[skipped.group][i].matched, skipped.group, released_before,
+                 released);
+        if (model.frames[skipped.group][i].matched) begin
+          tb_fail($sformatf("line_enable_skip: frame %0d of group %0d left egress, although its ID %0d started in the rest of the codeword in which port %0d line %0d was enabled again, which must be skipped (Ports and Registers, 5.3)",
+                            i, skipped.group, skipped.seq, skipped.port, skipped.line));
+        end
+      end
+    end
+    if (!found) begin
+      tb_fail($sformatf("line_enable_skip: no frame of group %0d holds ID %0d", skipped.group, skipped.seq));
+    end
+  endtask
+
   task automatic test_registers();
-    bit [31:0] value;
-    bit [31:0] line_status;
-    int        idle_lines[3][2];
+    bit [31:0]  value;
+    bit [31:0]  line_status;
+    int         idle_lines[3][2];
+    tb_fragment skipped;
+    int         released_before;
 
     idle_lines = '{'{3, 0}, '{3, 1}, '{3, 5}};
 
@@ -3221,6 +3326,9 @@ module bond_tb;
     for (int round = 0; round < 5; round++) begin
       close_waiting_end(5, 2, 3, round == 2);
     end
+    if ($test$plusargs("line_enable_skip")) begin
+      reenable_mid_codeword(5, 2, 3, skipped, released_before);
+    end
     for (int round = 0; round < 3; round++) begin
       close_waiting_end(8, 2, 0, 1'b0);
     end
@@ -3262,6 +3370,9 @@ module bond_tb;
     model.fix_group(3, GR_LOST, 0, 0);
     report_traffic();
     check_all_counters();
+    if (skipped != null) begin
+      check_skipped_frame(skipped, released_before);
+    end
 
     // every counter clears on a write
     for (int c = GR_FRAMES; c <= GR_DROPPED; c++) begin
