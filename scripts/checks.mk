@@ -295,6 +295,26 @@ check-eviction-count: check-flow-control-build
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Line re-enabled within a codeword
+# ----------------------------------------------------------------------------
+# registers with port 2 line 3 disabled and enabled again at octet 4 of an
+# idle codeword, whose rest then holds the start of a packet of group 5.
+# That packet must not leave egress or count in RELEASED. Seeds 1 and 2, on
+# the flow-control check's bench build and pass rule.
+LINE_ENABLE_SKIP_RUN   := +test=registers +period_ns=7.0765 +line_enable_skip
+LINE_ENABLE_SKIP_SEEDS := 1 2
+
+check-line-enable-skip: check-flow-control-build
+	@status=0; for seed in $(LINE_ENABLE_SKIP_SEEDS); do \
+	  log=$(CHECKS)/flow_control/line_enable_skip_$$seed.log; start=$$(date +%s); \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(LINE_ENABLE_SKIP_RUN) +seed=$$seed \
+	    > $$log 2>&1 || status=1; \
+	  echo "seed $$seed: wall time $$(( $$(date +%s) - start )) s"; \
+	  grep -hE 'BENCH|line_enable_skip:|%Error' $$log || tail -5 $$log; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Bench rules seen to fail
 # ----------------------------------------------------------------------------
 # stop_restart with the LOST count of the group with the highest declared
@@ -514,7 +534,7 @@ checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-sc
               check-other-losses-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
-misses: check-flow-control-full check-eviction-count
+misses: check-flow-control-full check-eviction-count check-line-enable-skip
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -527,4 +547,4 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
-        check-flow-control-full check-eviction-count checks-cases checks misses report-abstract
+        check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
