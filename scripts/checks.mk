@@ -373,6 +373,28 @@ check-other-losses-case:
 	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports were lost$$' $$log \
 	    && ! grep -q 'neither egress nor RELEASED settles' $$log
 
+# registers on a copy of the partition whose DSP clock mux has scan_clk tied
+# low, so that the DSP side sees no edge in shift and every port keeps its
+# dsp_xoff bits high. Passes only when the run fails with the shift phase's
+# own message on all four ports.
+SHIFT_CASE_RUN   := +test=registers +period_ns=7.0765 +seed=1
+SHIFT_CASE_BENCH := $(patsubst rtl/port/bond_port.sv,$(CHECKS)/cases/shift/bond_port.sv,$(FLOW_CONTROL_BENCH))
+
+check-shift-case:
+	@rm -rf $(CHECKS)/cases/shift
+	@mkdir -p $(CHECKS)/cases/shift
+	@sed -f tests/cases/dsp_scan_clock_cut.sed rtl/port/bond_port.sv > $(CHECKS)/cases/shift/bond_port.sv
+	@! cmp -s rtl/port/bond_port.sv $(CHECKS)/cases/shift/bond_port.sv
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/cases/shift/obj -o bond_tb \
+	  $(SHIFT_CASE_BENCH) > $(CHECKS)/cases/shift/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/cases/shift/build.log; exit 1; }
+	@log=$(CHECKS)/cases/shift/shift_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/shift/obj/bond_tb $(SHIFT_CASE_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE 'BENCH|%Error' $$log | head -8; \
+	  [ $$status -ne 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] \
+	    && [ $$(grep -cE '^\[[0-9.]+ ns\] BENCH FAIL: shift: port [0-3] dsp_xoff 0x[0-9a-f]+ after [0-9]+ scan_clk edges, expected 0$$' $$log) -eq 4 ]
+
 # ----------------------------------------------------------------------------
 # Stop and restart on the final netlists
 # ----------------------------------------------------------------------------
@@ -531,7 +553,7 @@ check-views-reset-case: views
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case
+              check-other-losses-case check-shift-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full check-eviction-count check-line-enable-skip
@@ -545,6 +567,6 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case \
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-shift-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
         check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
