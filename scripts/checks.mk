@@ -247,6 +247,25 @@ check-flow-control-full: check-flow-control-build
 	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Shift on the RTL
+# ----------------------------------------------------------------------------
+# registers with its shift step, which the sign-off's gate runs can't take,
+# on the flow-control check's bench build and pass rule
+SCAN_SHIFT_RUN   := +test=registers +period_ns=7.0765 +scan_shift
+SCAN_SHIFT_SEEDS := 1 2
+
+check-scan-shift: check-flow-control-build
+	@status=0; for seed in $(SCAN_SHIFT_SEEDS); do \
+	  log=$(CHECKS)/flow_control/scan_shift_$$seed.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/flow_control/obj/bond_tb $(SCAN_SHIFT_RUN) +seed=$$seed \
+	    > $$log 2>&1 || status=1; \
+	  echo "seed $$seed"; \
+	  grep -hE 'BENCH|shift:|%Error' $$log || tail -5 $$log; \
+	  grep -q 'shift: dsp_xoff low on every port' $$log || status=1; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Release wait on the RTL
 # ----------------------------------------------------------------------------
 # backpressure, which holds the bound of a ready group's wait, on four seeds,
@@ -377,7 +396,7 @@ check-other-losses-case:
 # low, so that the DSP side sees no edge in shift and every port keeps its
 # dsp_xoff bits high. Passes only when the run fails with the shift phase's
 # own message on all four ports.
-SHIFT_CASE_RUN   := +test=registers +period_ns=7.0765 +seed=1
+SHIFT_CASE_RUN   := +test=registers +period_ns=7.0765 +seed=1 +scan_shift
 SHIFT_CASE_BENCH := $(patsubst rtl/port/bond_port.sv,$(CHECKS)/cases/shift/bond_port.sv,$(FLOW_CONTROL_BENCH))
 
 check-shift-case:
@@ -560,8 +579,8 @@ misses: check-flow-control-full check-eviction-count check-line-enable-skip
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
-        check-release-latency check-flow-control check-release-wait check-even-eviction check-stop-restart-netlist \
-        $(CHECK_VIEWS) report-abstract
+        check-release-latency check-flow-control check-scan-shift check-release-wait check-even-eviction \
+        check-stop-restart-netlist $(CHECK_VIEWS) report-abstract
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
@@ -569,4 +588,4 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-shift-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
-        check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
+        check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
