@@ -511,3 +511,23 @@ testbench, and the two models are the Murphi models of the reorder protocol
        ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset that
        follows and 1 after the restart, with every bit compared.
      - ``stop_restart``, ``many_expiries``
+   * - T25
+     - The register description of ``LINE_ENABLE`` skips the rest of the
+       current codeword when a line is enabled again. The design skips it
+       only when a packet was open at the disable. With port 2 line 3 held
+       idle at octet 4 of a codeword, disabled and enabled again, a packet
+       that starts at octet 50 of the same codeword is released, and group
+       5's ``RELEASED`` and the line's ``FRAGMENTS`` read one more than the
+       description allows.
+     - minor, open
+     - Not fixed. A packet that starts after a re-enable in the same
+       codeword is decoded as the bus carries it, so the design passes a
+       fragment that the description drops. When words were dropped while
+       the line was disabled, the rest of the codeword can be decoded from
+       a wrong octet position, which the TC-CRC and the frame check must
+       then catch. Either the line engine must skip the rest on every
+       re-enable, which needs new layouts of both levels, or the
+       description must be changed to the design's rule. The layouts of
+       record carry it.
+     - ``make check-line-enable-skip`` fails on seeds 1 and 2 and is a
+       listed miss

@@ -156,3 +156,13 @@ assumes that the even groups' ``DROPPED`` rises only by evictions while
 group 5's fragment arrives, which the probe confirmed for seed 1 alone, and
 it takes the bench's count of cells reachable from port 3. Neither miss was
 run on the netlists.
+
+5. Later Runs
+=============
+
+From commit 70d326a the bench's ``one_line`` also evicts for port 0, which
+changes its random stream. ``make -k misses`` at commit e406bb0 (run record
+``line_enable_skip.rst``) then found seed 2 in the same case as seed 1:
+4 free cells with egress held, 1 of them reachable from port 3, and 2
+fragments of the even groups evicted where 1 was allowed. Both seeds of
+``check-eviction-count`` now fail for the reason of review row T22.
