@@ -75,9 +75,10 @@ The run's log shows the second case as intended::
 
    one_line: 9 cells reachable from port 0, 16 taken by group 7, its expected fragment ended at the top 24.9 us after its start, DROPPED of the even groups 7 to 9
 
-``designs/bond_engine.json`` and ``designs/bond_port.json`` now state the
-40 ns period of ``scan_clk``, which the bench check requires once a run
-toggles that clock.
+``designs/bond_engine.json`` and ``designs/bond_port.json`` stated the
+40 ns period of ``scan_clk`` while the shift step ran in ``registers``,
+which the bench check requires once a run toggles that clock. Section 6
+moves the step out of the sign-off's runs and takes the period out again.
 
 4. Survivors
 ============
@@ -165,3 +166,26 @@ shift phase rests on the DSP-side chains holding fewer than 3072 flops (2,144
 at the first layout) and on ``scan_in`` reaching the chains as 0. Top mutant
 27 and partition mutant 19 need checks that were not written, for the
 reasons in section 4.
+
+6. Gate-Level Run and the Shift Step
+====================================
+
+The sign-off's gate runs of commit 70d326a, on layouts r21 and r26 with
+``signoff run signoff/bond_port.toml --only gatesim,bench,design -j 4``
+and the same for the top, failed in the partition's final netlist and
+passed at the top::
+
+   FAIL  gatesim      23 of 24 items passed, 610 s
+           fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL: shift: port 0 dsp_xoff 0x3f after 3072 scan_clk edges, expected 0
+
+The sign-off holds ``scan_en`` low on a netlist whose chains the layout
+inserts, so that it can be compared with the RTL. The partition's DSP
+clock mux selects ``scan_clk`` on ``scan_en``, so with the pin held low the
+DSP side of the final netlist saw no edge, as in the bad-input case. The
+step therefore cannot run in the sign-off's gate runs. Commit be84100 runs
+it only with ``+scan_shift``: ``make check-scan-shift`` runs ``registers``
+with it on the RTL on seeds 1 and 2 in ``make checks``, and
+``make check-shift-case`` keeps its bad input. The chains' own shift on the
+final netlists stays with the scan flush check. The step caught no drawn
+mutant, and the design descriptions give ``scan_clk`` no period again.
+
