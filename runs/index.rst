@@ -253,7 +253,7 @@ own violation count. Each run has a short record beside this file.
      - same GDS geometry
    * - r26
      - both
-     - release 1.0: ``make signoff`` from clean clones of commits 11a0ec1 and b056408, identical layouts r21 and r26
+     - releases 1.0 and 1.1: ``make signoff`` from clean clones of commits 11a0ec1, b056408 (twice) and be84100, identical layouts r21 and r26
      - +0.584 (partition), +0.141 (top), sign-off
      - 0 (both)
      - +0.079 (partition), +0.069 (top), sign-off

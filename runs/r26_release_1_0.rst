@@ -32,6 +32,7 @@ Commit     Start     Layouts to GDS      Sign-off      Own checks   Result
 11a0ec1    04:41     15 min              PASS, PASS    2 failed     exit 2, 6,832 s
 b056408    05:59     15 min              PASS, PASS    all passed   exit 0, 8,278 s
 b056408    14:34     14 min              PASS, PASS    all passed   exit 0, 4,203 s
+be84100    16:36     13 min              PASS, PASS    all passed   exit 0, 4,461 s
 =========  ========  ==================  ============  ===========  =================
 
 At commit 11a0ec1 the checks ``views`` and ``stop_restart`` failed, as
@@ -43,7 +44,16 @@ b056408 has both, with an empty pending list, and is release 1.0. The
 third run repeated the second on the next day, in a fresh clone after the
 machine had restarted with every build folder gone, beside bench runs of
 four threads at most. It gave the same layouts, sign-off figures and
-check figures as the second.
+check figures as the second. The fourth run, at commit be84100, adds the
+bench's test-mode, idle-bus and port 0 eviction steps, the shift step on
+the RTL (``check-scan-shift``, ``check-shift-case``) and the listed misses,
+with the RTL, constraints and flow unchanged. It is release 1.1. Its
+layouts have the same MD5 sums, its slack, IR drop, power and cell figures
+equal the table below, and every own check passed with the same figures.
+Its mutant check caught 28 of 30 drawn and 15 of 20 control mutants at the
+top and 26 of 30 and 19 of 20 in the partition (section 3), and its twelve
+bench runs took 29.6 s in the partition and 31.6 s at the top, beside the
+top's layout and sign-off.
 
 2 Layouts
 =========
@@ -74,6 +84,8 @@ Power (mW)               28.36           184.12
 Cells                    16,610          47,309
 Mutants, all             26 of 30        26 of 30
 Mutants, control         18 of 20        15 of 20
+All mutants, 1.1         26 of 30        28 of 30
+Control mutants, 1.1     19 of 20        15 of 20
 Run time (s)             1,563           2,833
 =======================  ==============  ==============
 
