@@ -12,6 +12,15 @@ export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 OUT      ?= build
+
+# ECO=1 builds the functional ECO levels, which start from the released
+# layouts in FROZEN_OUT, under FROZEN_OUT/eco; every other rule then serves
+# them unchanged
+ECO        ?=
+FROZEN_OUT := $(OUT)
+ifneq ($(ECO),)
+override OUT := $(FROZEN_OUT)/eco
+endif
 OPENROAD ?= openroad
 KLAYOUT  ?= klayout
 SCAN_TCL ?= flow/lib/scan.tcl
@@ -23,8 +32,17 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-PORT_RTL   := rtl/bond_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
-TOP_RTL    := $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+FROZEN_PORT_RTL := rtl/bond_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+FROZEN_TOP_RTL  := $(FROZEN_PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# The ECO levels read a patched copy of the RTL
+ifeq ($(ECO),)
+PORT_RTL   := $(FROZEN_PORT_RTL)
+TOP_RTL    := $(FROZEN_TOP_RTL)
+else
+PORT_RTL   := $(addprefix $(OUT)/src/,$(FROZEN_PORT_RTL))
+TOP_RTL    := $(addprefix $(OUT)/src/,$(FROZEN_TOP_RTL))
+endif
 
 bond_port_RTL      := $(PORT_RTL)
 bond_port_SDC      := constraints/bond_port.sdc
@@ -161,7 +179,11 @@ clean-$(1):
         $(1)-global-route $(1)-pictures clean-$(1)
 endef
 
+ifeq ($(ECO),)
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+else
+include scripts/eco.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Partition abstract
