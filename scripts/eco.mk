@@ -24,6 +24,13 @@ $(TOP_RTL): $(OUT)/src/applied
 
 eco-src: $(OUT)/src/applied
 
+# Design descriptions of the ECO levels, read by their sign-off
+$(OUT)/design/%.json: designs/%.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py $< $@ $(OUT)/src/
+
+eco-design: $(OUT)/src/applied $(foreach block,$(BLOCKS),$(OUT)/design/$(block).json)
+
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
@@ -72,4 +79,4 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call eco_rules,$(block))))
 
-.PHONY: eco-src
+.PHONY: eco-src eco-design

@@ -16,10 +16,10 @@ proc functional_eco {} {
   set busy  [list [find_net u_cell_list.walk_busy] \
                   {*}[lmap bit {0 1 2} {find_net "u_cell_list.queue_count\[$bit\]"}]]
 
-  set idle      [new_net eco_evict_idle]
-  set list_busy [new_net eco_evict_list_busy]
-  set block     [new_net eco_evict_block]
-  set free      [new_net eco_evict_free]
+  set idle      [new_net eco_net_evict_idle]
+  set list_busy [new_net eco_net_evict_list_busy]
+  set block     [new_net eco_net_evict_block]
+  set free      [new_net eco_net_evict_free]
   add_cell sg13g2_nor3_1 eco_evict_idle [list A [lindex $state 0] B [lindex $state 1] C [lindex $state 2] Y $idle]
   add_cell sg13g2_or4_1 eco_evict_list_busy [list A [lindex $busy 0] B [lindex $busy 1] C [lindex $busy 2] \
     D [lindex $busy 3] X $list_busy]
@@ -28,14 +28,14 @@ proc functional_eco {} {
 
   foreach bit {0 1 2} {
     set flop [find_register "u_slot_table.ev_state\[$bit\]"]
-    set next [new_net eco_ev_state_$bit]
+    set next [new_net eco_net_ev_state_$bit]
     set old  [move_d_pin $flop $next]
     add_cell sg13g2_and2_2 eco_ev_state_$bit [list A $old B $free X $next] [$flop findITerm D]
   }
   foreach bit {0 1 2 3 4} {
     set flop [find_register "u_slot_table.ev_tried\[$bit\]"]
     set held [pin_net $flop Q]
-    set next [new_net eco_ev_tried_$bit]
+    set next [new_net eco_net_ev_tried_$bit]
     set old  [move_d_pin $flop $next]
     add_cell sg13g2_a21o_2 eco_ev_tried_$bit [list A1 $block A2 $held B1 $old X $next] [$flop findITerm D]
   }

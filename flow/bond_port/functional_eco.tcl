@@ -18,8 +18,8 @@ proc functional_eco {} {
     set parked [find_net "u_engine.parked\[$line\]"]
     set open   [find_net "u_engine.g_line\[$line\].stored\[$::open_bit\]"]
 
-    set skip   [new_net eco_skip_$line]
-    set next   [new_net eco_open_cleared_$line]
+    set skip   [new_net eco_net_skip_$line]
+    set next   [new_net eco_net_open_cleared_$line]
     set old    [move_d_pin $flop $next]
     add_cell sg13g2_nor2b_1 eco_skip_$line [list A $open B_N $parked Y $skip]
     add_cell sg13g2_or2_1 eco_open_cleared_$line [list A $old B $skip X $next] [$flop findITerm D]
