@@ -104,7 +104,9 @@ requests meet on one address or resource.
 Every DSP bus word carries two octets of one line, the earlier in
 ``dsp_data[15:8]``. A word whose ``dsp_line`` is ``LINES`` or more is dropped
 and counted in ``BAD_LINE_WORDS``. A word for a line that is disabled in
-``LINE_ENABLE`` is dropped without a count. Each line is an octet stream that
+``LINE_ENABLE`` is dropped without a count. When the line is enabled again,
+the rest of its current codeword is skipped, as after a coding error, since
+words of it may have been dropped. Each line is an octet stream that
 the partition processes independently of the other lines.
 
 2.2 64/65-Octet Codewords
@@ -472,7 +474,10 @@ count, so a group holds at most ``GROUP_CAP`` cells, one open assembly on
 each of its lines (up to 8 cells each) and the fragment being read. If an
 expected fragment still finds no free cell, a
 committed fragment that is not expected next is evicted: discarded, counted
-in its group's ``DROPPED``, and its cells reused. The groups are searched in
+in its group's ``DROPPED``, and its cells reused. Freed cells that have not
+yet rejoined the free list count as free, so a second eviction starts only if
+the fragment still finds no free cell once the first eviction's cells are on
+the list. The groups are searched in
 rotation, one a cycle, and the victim is the committed fragment furthest
 ahead of its group's expected ID. An eviction never removes the expected
 fragment of its cycle, nor the one that an expiry in the same cycle makes

@@ -264,6 +264,12 @@ begin
   return evict.state = EV_SCAN & isundefined(evict.group) & any_victim();
 end;
 
+-- Cells freed in this cycle, on their way to the free list
+function cells_returning() : boolean;
+begin
+  return exists c : cell_t do returning[c] endexists;
+end;
+
 -- A freed cell joins the free list at the end of the cycle.
 procedure release_cell(c : cell_t);
 begin
@@ -819,10 +825,11 @@ begin
   endfor;
 
   -- Eviction of a committed fragment for an expected chunk without a cell.
-  -- The valid bit is cleared first and the entry read when the port is free.
+  -- It waits while freed cells are on their way to the free list. The valid
+  -- bit is cleared first and the entry read when the port is free.
   switch old_evict.state
   case EV_IDLE:
-    if need_cell then
+    if need_cell & !cells_returning() then
       evict.state := EV_SCAN;
     endif;
   case EV_SCAN:

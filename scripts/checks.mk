@@ -301,7 +301,7 @@ check-even-eviction: check-flow-control-build
 # The same step with the evictions held to the cells that group 5's expected
 # fragment misses, on two seeds
 EVICTION_COUNT_RUN   := $(EVEN_EVICTION_RUN) +eviction_count
-EVICTION_COUNT_SEEDS := 1 2
+EVICTION_COUNT_SEEDS := 1 2 3 4
 
 check-eviction-count: check-flow-control-build
 	@status=0; for seed in $(EVICTION_COUNT_SEEDS); do \
@@ -321,7 +321,7 @@ check-eviction-count: check-flow-control-build
 # That packet must not leave egress or count in RELEASED. Seeds 1 and 2, on
 # the flow-control check's bench build and pass rule.
 LINE_ENABLE_SKIP_RUN   := +test=registers +period_ns=7.0765 +line_enable_skip
-LINE_ENABLE_SKIP_SEEDS := 1 2
+LINE_ENABLE_SKIP_SEEDS := 1 2 3 4
 
 check-line-enable-skip: check-flow-control-build
 	@status=0; for seed in $(LINE_ENABLE_SKIP_SEEDS); do \

@@ -63,10 +63,13 @@ $(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.odb flow/lib/gds.py \
 	  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/gds.py > $(OUT)/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(OUT)/$(1)/logs/6_gds.log; exit 1; }
 
-$(1)-pictures: $(OUT)/$(1)/6_final.odb
+$(1)-pictures: $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.gds
 	BLOCK=$(1) RESULTS=$(OUT)/$(1) BLOCK_DIR=flow/$(1) STAGE=6_final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/stages/picture.tcl > $(OUT)/$(1)/logs/picture_6_final.log 2>&1
 	@echo $(OUT)/$(1)/pictures/6_final.png
+	BLOCK=$(1) RESULTS=$(OUT)/$(1) QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/eco_picture.py \
+	  > $(OUT)/$(1)/logs/picture_6_final_eco.log 2>&1 || { tail -5 $(OUT)/$(1)/logs/picture_6_final_eco.log; exit 1; }
+	@echo $(OUT)/$(1)/pictures/6_final_eco.png
 
 $(1)-synth: $(OUT)/$(1)/synth/synth.v
 $(1)-final: $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.gds

@@ -5,16 +5,17 @@
 # ============================================================================
 """Writes the design description of an ECO level from its frozen level's.
 
-The RTL is read from the patched copy, and the bench gains the runs that
-hold the rules the ECO fixes.
+The RTL is read from the patched copy. The bench's one_line and registers
+runs also hold the rules that the ECO fixes, since the sign-off allows at
+most 12 runs.
 """
 import json
 import sys
 
-ECO_RUNS = [
-    "+test=one_line +eviction_count",
-    "+test=registers +line_enable_skip",
-]
+ECO_RUNS = {
+    "+test=one_line": "+test=one_line +eviction_count",
+    "+test=registers": "+test=registers +line_enable_skip",
+}
 
 
 def main():
@@ -28,7 +29,10 @@ def main():
     design["files"] = [patched(path) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [patched(path) for path in bench["files"]]
-    bench["plusargs"] = bench["plusargs"] + [run for run in ECO_RUNS if run not in bench["plusargs"]]
+    missing = [run for run in ECO_RUNS if run not in bench["plusargs"]]
+    if missing:
+        raise SystemExit("eco_design: no run %s in %s" % (", ".join(missing), source))
+    bench["plusargs"] = [ECO_RUNS.get(run, run) for run in bench["plusargs"]]
     with open(target, "w") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")
