@@ -39,9 +39,10 @@ reason = "the top keeps its pins and outline for the chip, and only new gates jo
 
 # Bounds from the patch: three shared gates and nine at the eviction
 # machine's flip-flops, and no start cell moved, removed or resized. The
-# patch touches 32 nets (eight old next states, three state bits, walk_busy,
-# three queue_count bits, five ev_tried outputs and twelve new nets), and
-# the router may move the wires of up to 10 neighbours.
+# patch touches 31 nets (eight old next states, the NOR of state bits 0 and
+# 1, state bit 2, walk_busy, three queue_count bits, five ev_tried outputs
+# and twelve new nets), and the router may move the wires of up to 10
+# neighbours.
 [[goal]]
 figure = "cells_added"
 max    = 12
@@ -60,7 +61,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 42
+max    = 41
 
 # ----------------------------------------------------------------------------
 # Modes
