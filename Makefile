@@ -334,15 +334,25 @@ ci-place: bond_port-place
 ci-equiv: $(OUT)/bond_port/3_place.odb
 	$(call equiv_recipe,bond_port,$(bond_port_RTL),$(OUT)/bond_port/3_place.v,$(OUT)/equiv/bond_port,$(bond_port_MACROS),core_clk dsp_clk scan_clk,,$(OUT)/bond_port/synth/stages)
 
-ci: ci-function ci-place ci-equiv ci-early check-floorplan-bond_port check-floorplan-case
+# RTL and bench of the ECO levels, on the patched copy of the RTL
+CI_ECO_CHECKS ?= lock,design,bench
 
-.PHONY: ci-function ci-function-bond_port ci-function-bond_engine ci-early ci-place ci-equiv ci
+ci-eco:
+	$(MAKE) ECO=1 eco-design
+	$(SIGNOFF) run signoff/bond_port_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(OUT)/signoff/ci_bond_port_eco
+	$(SIGNOFF) run signoff/bond_engine_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(OUT)/signoff/ci_bond_engine_eco
+
+ci: ci-function ci-eco ci-place ci-equiv ci-early check-floorplan-bond_port check-floorplan-case
+
+.PHONY: ci-function ci-function-bond_port ci-function-bond_engine ci-eco ci-early ci-place ci-equiv ci
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels from a clean build, then the project's own checks
+# Sign-off of all four levels from a clean build, then the own checks
 # ----------------------------------------------------------------------------
-# SIGNOFF_FLAGS passes options to both runs: --release for a release, -j for
-# a share of the cores
+# The released levels and their functional ECOs. SIGNOFF_FLAGS passes
+# options to every run: --release for a release, -j for a share of the cores.
+# An ECO level is built once its released layout is, and the ECO top waits
+# for the ECO partition's run, whose report it reads.
 SIGNOFF_FLAGS ?=
 
 signoff-bond_port: bond_port
@@ -351,10 +361,19 @@ signoff-bond_port: bond_port
 signoff-bond_engine: bond_engine signoff-bond_port
 	$(SIGNOFF) run signoff/bond_engine.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-bond_port signoff-bond_engine
-	$(MAKE) -k checks
+signoff-bond_port_eco: bond_port-final
+	$(MAKE) ECO=1 bond_port eco-design
+	$(SIGNOFF) run signoff/bond_port_eco.toml $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-bond_port signoff-bond_engine signoff
+signoff-bond_engine_eco: bond_engine-final signoff-bond_port_eco
+	$(MAKE) ECO=1 bond_engine eco-design
+	$(SIGNOFF) run signoff/bond_engine_eco.toml $(SIGNOFF_FLAGS)
+
+signoff: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bond_engine_eco
+	$(MAKE) -k checks
+	$(MAKE) -k ECO=1 checks
+
+.PHONY: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bond_engine_eco signoff
 
 include scripts/checks.mk
 include scripts/netlist_rules.mk
