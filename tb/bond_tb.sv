@@ -4433,6 +4433,7 @@ module bond_tb;
     real       t_full;
     real       t_xoff;
     real       t_open;
+    real       t_egress;
     int        fewest;
     int        sent;
     int        started;
@@ -4441,6 +4442,7 @@ module bond_tb;
     string     overflow_text;
     int        overflow_lines[$];
     int        short_lines[$];
+    int        busy_lines[$];
     bit [31:0] obeying_aborts;
     bit        obeying;
     int        obeying_line;
@@ -4541,6 +4543,12 @@ module bond_tb;
     foreach (short_lines[i]) begin
       ports[0].encoder[short_lines[i]].hold = 1'b1;
     end
+    busy_lines = overflow_lines;
+    busy_lines.push_back(2);
+    if (obeying) begin
+      busy_lines.push_back(obeying_line);
+    end
+    threshold_quiet(busy_lines);
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
       xoff_lines -= ports[0].xoff_cycles[l];
@@ -4551,6 +4559,7 @@ module bond_tb;
 
     // An expected fragment on line 2 now finds no cell and no victim, so
     // port 0's link stalls behind its first word.
+    threshold_settle();
     if (obeying) begin
       u_reg.read(line_addr(0, obeying_line, LR_ABORTS), obeying_aborts);
     end
@@ -4567,6 +4576,7 @@ module bond_tb;
     end
     $display("[%0.1f ns] backpressure: port 0 dsp_xoff 0x%0h, %0.1f us after egress stopped", t_xoff, dsp_xoff[0],
              (t_xoff - t_full) / 1000.0);
+    threshold_rise();
 
     // The overflow lines send and ignore xoff. Line 0 sends frames of 16
     // bytes, which fill the descriptor FIFO rather than its buffer. Without
@@ -4611,8 +4621,10 @@ module bond_tb;
     // egress again, the other lines once the FIFO has drained
     u_egress.ready_mode    = 1;
     u_egress.ready_percent = 97;
+    t_egress               = now_ns();
     wait_ns(10000.0);
     u_egress.ready_mode = 0;
+    threshold_fall(t_egress, 10000.0);
     for (int l = 0; l < LINES; l++) begin
       ports[0].encoder[l].hold = 1'b0;
     end
@@ -4656,6 +4668,327 @@ module bond_tb;
     check_all_counters();
     check_free_cells();
   endtask
+
+  // ==========================================================================
+  // Step: dsp_xoff thresholds
+  // ==========================================================================
+  // Part of backpressure. One line of port 0 goes quiet when the egress is
+  // held. Its last fragment is sized so that the line has written a multiple
+  // of four words since the reset, where bit 0 of the read pointer's Gray
+  // code is 0. Once the link has stalled and every word of the line has left,
+  // the line alone on the bus sends one 512-byte fragment and obeys dsp_xoff
+  // with its lag of 16 words. Its bit must rise exactly with the bus word
+  // that leaves fewer than 24 free words, after the latency of specification
+  // section 2.5, hold while the link stalls, and fall once the egress runs.
+  localparam int BUFFER_WORDS      = 64;
+  localparam int XOFF_ON_FREE      = 24;
+  localparam int XOFF_OFF_FREE     = 32;
+  localparam int CHUNK_WORDS       = 16;
+  localparam int THRESHOLD_BYTES   = 512;
+  localparam int THRESHOLD_LINES[3] = '{5, 3, 1};
+
+  // The bus word is sampled one DSP edge after the DSP drives it, its record
+  // reaches the line buffer four edges later and the pin one more, so the
+  // DSP first samples the new bit on the seventh edge.
+  localparam int SAMPLE_CYCLES     = 1;
+  localparam int RECORD_CYCLES     = 4;
+  localparam int PIN_CYCLES        = 1;
+  localparam int RISE_CYCLES       = SAMPLE_CYCLES + RECORD_CYCLES + PIN_CYCLES;
+
+  int         threshold_line = -1;
+  int         threshold_words;
+  int         threshold_held;
+  bit         threshold_watching;
+  real        threshold_fall_ns;
+  tb_fragment threshold_fragment;
+
+  // Words a line has written since the run's reset: every fragment placed
+  // in its stream, each packed from its first payload octet
+  function automatic int words_written(int line);
+    tb_fragment open;
+    int         words;
+    open  = ports[0].encoder[line].open_fragment();
+    words = 0;
+    foreach (model.fragments[f]) begin
+      if (model.fragments[f].port == 0 && model.fragments[f].line == line &&
+          (model.fragments[f].started || model.fragments[f] == open)) begin
+        words += (model.fragments[f].payload.size() + 3) / 4;
+      end
+    end
+    return words;
+  endfunction
+
+  function automatic int good_ends(int line);
+    int count;
+    count = 0;
+    foreach (model.fragments[f]) begin
+      count += (model.fragments[f].port == 0 && model.fragments[f].line == line && model.fragments[f].ended &&
+                !model.fragments[f].bad_crc);
+    end
+    return count;
+  endfunction
+
+  // At the egress hold: the line takes no more fragments from its source
+  // and ends on a multiple of four words
+  task automatic threshold_quiet(int busy_lines[$]);
+    int         group;
+    int         words;
+    int         size;
+    int         saved[$];
+    bit         had_choices;
+    tb_fragment last;
+
+    threshold_line = -1;
+    foreach (THRESHOLD_LINES[i]) begin
+      if (threshold_line < 0 && !(THRESHOLD_LINES[i] inside {busy_lines})) begin
+        threshold_line = THRESHOLD_LINES[i];
+      end
+    end
+    if (threshold_line < 0) begin
+      $display("threshold: every line of port 0 has a role in this run, the threshold step is left out");
+      return;
+    end
+    group = line_group(0, threshold_line);
+    ports[0].encoder[threshold_line].source = null;
+    had_choices = source[group].line_choices.exists(threshold_line);
+    if (had_choices) begin
+      saved = source[group].line_choices[threshold_line];
+    end
+
+    // A frame already being cut can give a shorter piece, so the words are
+    // counted again after each one.
+    words = words_written(threshold_line);
+    for (int round = 0; round < 4 && words % 4 != 0; round++) begin
+      size = 64 + 4 * ((4 - words % 4) % 4);
+      source[group].line_choices[threshold_line] = '{size};
+      last = source[group].next_fragment(0, threshold_line);
+      if (last == null) begin
+        break;
+      end
+      ports[0].encoder[threshold_line].forced.push_back(last);
+      words += (last.payload.size() + 3) / 4;
+    end
+    if (had_choices) begin
+      source[group].line_choices[threshold_line] = saved;
+    end else begin
+      source[group].line_choices.delete(threshold_line);
+    end
+    $display("[%0.1f ns] threshold: port 0 line %0d goes quiet after %0d words", now_ns(), threshold_line, words);
+  endtask
+
+  // Before the link stalls: every word of the line must have left
+  task automatic threshold_settle();
+    line_encoder encoder;
+    real         start;
+    bit [31:0]   fragments;
+    bit [31:0]   aborts;
+    int          expected;
+    if (threshold_line < 0) begin
+      return;
+    end
+    encoder = ports[0].encoder[threshold_line];
+    start   = now_ns();
+    while ((encoder.open || encoder.end_pending() || encoder.forced.size() > 0) && now_ns() - start < 40000.0) begin
+      cycles(16);
+    end
+    expected = good_ends(threshold_line);
+    do begin
+      cycles(32);
+      u_reg.read(line_addr(0, threshold_line, LR_FRAGMENTS), fragments);
+    end while (fragments != expected && now_ns() - start < 40000.0);
+    u_reg.read(line_addr(0, threshold_line, LR_ABORTS), aborts);
+    threshold_words = words_written(threshold_line);
+    if (encoder.open || fragments != expected || aborts != 0 || threshold_words % 4 != 0) begin
+      tb_fail($sformatf("threshold: port 0 line %0d is not empty before the stall: FRAGMENTS %0d of %0d, ABORTS %0d, %0d words written",
+                        threshold_line, fragments, expected, aborts, threshold_words));
+      threshold_line = -1;
+    end
+  endtask
+
+  // Octet of packet octet j (from 1), counted from the sync octet of the
+  // codeword in which the packet starts at position 1
+  function automatic int packet_octet(int j);
+    return (j <= 63) ? 1 + j : 65 * (1 + (j - 64) / 64) + 1 + (j - 64) % 64;
+  endfunction
+
+  // With the link stalled: the line alone on the bus, counted word by word.
+  // The line engine keeps back the octets that may be a packet's TC-CRC, so
+  // a payload word that ends on the second octet of its bus word was seen to
+  // take one cycle more than the four of the specification. The fragment is
+  // therefore started on a codeword whose parity puts the last octet of
+  // payload word 41 first in its bus word.
+  task automatic threshold_rise();
+    line_encoder encoder;
+    bit          active[LINES];
+    int          group;
+    int          line;
+    int          target;
+    longint      base;
+    longint      next_codeword;
+    longint      words;
+    int          cycle;
+    int          position[2];
+    int          packet_octets;
+    int          complete;
+    int          complete_word;
+    int          complete_cycle;
+    int          rise_word;
+    int          rise_cycle;
+    int          quiet_cycles;
+    bit          started;
+    bit          trailing;
+    bit          gap;
+    bit [31:0]   fragments;
+
+    if (threshold_line < 0) begin
+      return;
+    end
+    line    = threshold_line;
+    encoder = ports[0].encoder[line];
+    group   = line_group(0, line);
+    target  = BUFFER_WORDS - XOFF_ON_FREE + 1;
+    u_reg.read(line_addr(0, line, LR_FRAGMENTS), fragments);
+    if (fragments != good_ends(line) || words_written(line) != threshold_words) begin
+      tb_fail($sformatf("threshold: port 0 line %0d changed before its fragment (FRAGMENTS %0d of %0d)", line, fragments,
+                        good_ends(line)));
+      threshold_line = -1;
+      return;
+    end
+    source[group].line_choices[line] = '{THRESHOLD_BYTES};
+    threshold_fragment = source[group].next_fragment(0, line);
+    source[group].line_choices.delete(line);
+    if (threshold_fragment.payload.size() != THRESHOLD_BYTES) begin
+      tb_fail($sformatf("threshold: the fragment of port 0 line %0d has %0d bytes, expected %0d", line,
+                        threshold_fragment.payload.size(), THRESHOLD_BYTES));
+    end
+
+    // line alone on the bus, fragment into the codeword of the right parity
+    for (int l = 0; l < LINES; l++) begin
+      active[l]          = ports[0].active[l];
+      ports[0].active[l] = (l == line);
+    end
+    do begin
+      @(negedge dsp_tick[0]);
+      if (dsp_xoff[0][line]) begin
+        tb_fail($sformatf("threshold: port 0 line %0d has dsp_xoff high with its buffer empty", line));
+      end
+      next_codeword = encoder.octets_sent + 65 - encoder.position;
+    end while ((next_codeword + packet_octet(2 + 4 * target)) % 2 != 0);
+    encoder.forced.push_back(threshold_fragment);
+
+    // Octets of the packet are those after its start code, less the sync
+    // octet at the head of every codeword. The header takes two of them.
+    base           = ports[0].line_words[line];
+    words          = 0;
+    cycle          = 0;
+    packet_octets  = 0;
+    complete       = 0;
+    complete_word  = 0;
+    complete_cycle = 0;
+    rise_word      = 0;
+    rise_cycle     = 0;
+    quiet_cycles   = 0;
+    started        = 1'b0;
+    trailing       = 1'b0;
+    gap            = 1'b0;
+    while (cycle < 4000 && quiet_cycles < 64) begin
+      @(negedge dsp_tick[0]);
+      if (ports[0].line_words[line] != base) begin
+        base        = ports[0].line_words[line];
+        position[1] = encoder.position - 1;
+        position[0] = (position[1] == 0) ? 64 : position[1] - 1;
+        for (int i = 0; i < 2; i++) begin
+          if (started && position[i] != 0) begin
+            packet_octets++;
+            complete = (packet_octets > 2) ? (packet_octets - 2) / 4 : 0;
+            if (complete == target && complete_word == 0) begin
+              complete_word  = int'(words) + 1;
+              complete_cycle = cycle + 1;
+              trailing       = (i == 1);
+            end
+          end else if (!started && !(i == 0 && position[1] == 0) &&
+                       encoder.mark_kind[position[i]] == line_encoder::MARK_START &&
+                       encoder.mark_fragment[position[i]] == threshold_fragment) begin
+            started = 1'b1;
+          end
+        end
+        if (started) begin
+          words++;
+          cycle++;
+          quiet_cycles = 0;
+        end
+      end else if (started) begin
+        cycle++;
+        quiet_cycles++;
+        gap |= (rise_word == 0);
+      end
+      if (rise_word == 0 && dsp_xoff[0][line]) begin
+        rise_word  = int'(words);
+        rise_cycle = cycle;
+      end else if (rise_word != 0 && !dsp_xoff[0][line]) begin
+        tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff fell with the link stalled and %0d words free", line,
+                          BUFFER_WORDS - complete));
+        break;
+      end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      ports[0].active[l] = active[l];
+    end
+
+    // figures and verdict
+    $display("threshold: port 0 line %0d empty after %0d words, payload word %0d (%0d words free) complete with bus word %0d of the fragment",
+             line, threshold_words, target, BUFFER_WORDS - target, complete_word);
+    $display("threshold: port 0 line %0d dsp_xoff rose after bus word %0d, expected after word %0d (%0d DSP edges later)",
+             line, rise_word, complete_word + RISE_CYCLES, RISE_CYCLES);
+    if (gap || trailing || complete_word == 0) begin
+      tb_fail($sformatf("threshold: port 0 line %0d was not counted as planned (gap %0d, word ends on its second octet %0d)",
+                        line, gap, trailing));
+    end
+    if (rise_word == 0 || rise_cycle != complete_cycle + RISE_CYCLES) begin
+      tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff rose after bus word %0d, expected after word %0d",
+                        line, rise_word, complete_word + RISE_CYCLES));
+    end
+    threshold_held = complete;
+    $display("threshold: port 0 line %0d stopped after bus word %0d with %0d payload words sent, dsp_xoff held",
+             line, words, complete);
+    threshold_fall_ns  = 0.0;
+    threshold_watching = 1'b1;
+  endtask
+
+  // Once the egress runs, the drain takes the whole chunks of the line, at
+  // least two of them, which leaves 32 or more free words
+  task automatic threshold_fall(real egress_ns, real limit_ns);
+    bit [31:0] aborts;
+    if (threshold_line < 0) begin
+      return;
+    end
+    threshold_watching = 1'b0;
+    if (BUFFER_WORDS - threshold_held + 2 * CHUNK_WORDS < XOFF_OFF_FREE) begin
+      tb_fail($sformatf("threshold: port 0 line %0d holds %0d words, too many for two chunks to clear dsp_xoff",
+                        threshold_line, threshold_held));
+    end
+    if (threshold_fall_ns == 0.0 || threshold_fall_ns > egress_ns + limit_ns) begin
+      tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff did not fall within %0.1f us of the egress running",
+                        threshold_line, limit_ns / 1000.0));
+    end else if (threshold_fall_ns < egress_ns) begin
+      tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff fell %0.1f ns before the egress ran, with %0d words free",
+                        threshold_line, egress_ns - threshold_fall_ns, BUFFER_WORDS - threshold_held));
+    end else begin
+      $display("threshold: port 0 line %0d dsp_xoff fell %0.2f us after the egress ran, at least %0d words free once two chunks left",
+               threshold_line, (threshold_fall_ns - egress_ns) / 1000.0, BUFFER_WORDS - threshold_held + 2 * CHUNK_WORDS);
+    end
+    u_reg.read(line_addr(0, threshold_line, LR_ABORTS), aborts);
+    if (aborts != 0) begin
+      tb_fail($sformatf("threshold: port 0 line %0d obeyed dsp_xoff and counts %0d ABORTS", threshold_line, aborts));
+    end
+    ports[0].encoder[threshold_line].source = source[line_group(0, threshold_line)];
+  endtask
+
+  always @(negedge dsp_tick[0]) begin
+    if (threshold_watching && threshold_fall_ns == 0.0 && !dsp_xoff[0][threshold_line]) begin
+      threshold_fall_ns = now_ns();
+    end
+  end
 
   // ==========================================================================
   // Test: races
