@@ -414,6 +414,29 @@ check-shift-case:
 	  [ $$status -ne 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] \
 	    && [ $$(grep -cE '^\[[0-9.]+ ns\] BENCH FAIL: shift: port [0-3] dsp_xoff 0x[0-9a-f]+ after [0-9]+ scan_clk edges, expected 0$$' $$log) -eq 4 ]
 
+# backpressure on a copy of the partition whose line buffer sends the read
+# pointer to the DSP side with bit 0 of its Gray code held at 1, so that a
+# read pointer at a multiple of four is seen one word ahead. Passes only when
+# the run fails on the dsp_xoff rise of the threshold step alone.
+THRESHOLD_CASE_RUN   := +test=backpressure +period_ns=7.0765 +seed=1
+THRESHOLD_CASE_BENCH := $(patsubst rtl/port/line_buffer.sv,$(CHECKS)/cases/threshold/line_buffer.sv,$(FLOW_CONTROL_BENCH))
+
+check-threshold-case:
+	@rm -rf $(CHECKS)/cases/threshold
+	@mkdir -p $(CHECKS)/cases/threshold
+	@sed -f tests/cases/rd_gray_bit0_stuck.sed rtl/port/line_buffer.sv > $(CHECKS)/cases/threshold/line_buffer.sv
+	@! cmp -s rtl/port/line_buffer.sv $(CHECKS)/cases/threshold/line_buffer.sv
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/cases/threshold/obj -o bond_tb \
+	  $(THRESHOLD_CASE_BENCH) > $(CHECKS)/cases/threshold/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/cases/threshold/build.log; exit 1; }
+	@log=$(CHECKS)/cases/threshold/threshold_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/threshold/obj/bond_tb $(THRESHOLD_CASE_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^threshold:|BENCH|%Error' $$log | head -8; \
+	  [ $$status -ne 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: threshold: port 0 line [0-9] dsp_xoff rose after bus word [0-9]+, expected after word [0-9]+$$' $$log \
+	    && grep -qx 'BENCH FAIL: 1 failures in test backpressure' $$log
+
 # ----------------------------------------------------------------------------
 # Stop and restart on the final netlists
 # ----------------------------------------------------------------------------
@@ -572,7 +595,7 @@ check-views-reset-case: views
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-shift-case
+              check-other-losses-case check-shift-case check-threshold-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full check-eviction-count check-line-enable-skip
@@ -587,5 +610,5 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-shift-case \
-        $(CHECK_VIEWS) check-views-case check-views-reset-case \
+        check-threshold-case $(CHECK_VIEWS) check-views-case check-views-reset-case \
         check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract

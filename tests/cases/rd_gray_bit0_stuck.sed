@@ -1,0 +1,5 @@
+# ============================================================================
+# rd_gray_bit0_stuck.sed
+# Line buffer read pointer with Gray bit 0 held at 1
+# ============================================================================
+s/rd_gray_core\[l\] <= rd_ptr\[l\] ^ (rd_ptr\[l\] >> 1);/rd_gray_core[l] <= (rd_ptr[l] ^ (rd_ptr[l] >> 1)) | 8'h01;/
