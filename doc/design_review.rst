@@ -458,19 +458,18 @@ testbench, and the two models are the Murphi models of the reorder protocol
        cycle after the first one's eight cells reached the free list, while
        port 3's request for group 5's expected fragment was still high. Two
        fragments were dropped where one covered the seven missing cells.
-     - minor, open
-     - Section 3.5 evicts only when an expected fragment finds no free
-       cell, and a freed cell can be allocated from the cycle after it
-       rejoins the free list. It does not say whether the eviction's
-       trigger may act on the previous cycle's request, as the reserve
-       check acts on the previous cycle's count. Read against the first
-       rule, the second eviction drops one fragment more than needed, in a
-       rare case (egress held, every victim in four groups). It was seen
-       once in a probe. ``make check-eviction-count`` holds the rule and
-       fails on seed 1 (two evictions for 7 missing cells), and the layouts
-       of record carry the fault.
-     - ``one_line`` (eviction step), ``make check-even-eviction`` passes;
-       ``make check-eviction-count`` fails and is a listed miss
+     - minor, fixed in release 1.2
+     - Section 3.5 now counts freed cells that have not yet rejoined the
+       free list (in the cell list's walk or free queue) as free, so a
+       second eviction starts only if the fragment still finds no cell once
+       the first eviction's cells are on the list. The ECO levels of
+       release 1.2 carry the fix (patch ``eco/t22_eviction_count.patch``
+       and 12 gates at the eviction machine). The released layouts r21 and
+       r26 carry the fault, which stays a listed miss for them.
+     - ``make check-eviction-count`` on seeds 1 to 4 (fails on the
+       released RTL, passes on the patched RTL), ``make ECO=1
+       check-rules-netlist`` on the ECO's final netlists, the ECO bench's
+       ``one_line`` run, commit pipeline model
    * - T23
      - The bench allowed 0 to 2 ``ABORTS`` on every line of a port at each
        port reset or clock stop, a range found by trial. One trial that
@@ -513,21 +512,23 @@ testbench, and the two models are the Murphi models of the reorder protocol
      - ``stop_restart``, ``many_expiries``
    * - T25
      - The register description of ``LINE_ENABLE`` skips the rest of the
-       current codeword when a line is enabled again. The design skips it
+       current codeword when a line is enabled again. The design skipped it
        only when a packet was open at the disable. With port 2 line 3 held
        idle at octet 4 of a codeword, disabled and enabled again, a packet
        that starts at octet 50 of the same codeword is released, and group
        5's ``RELEASED`` and the line's ``FRAGMENTS`` read one more than the
        description allows.
-     - minor, open
-     - Not fixed. A packet that starts after a re-enable in the same
-       codeword is decoded as the bus carries it, so the design passes a
-       fragment that the description drops. When words were dropped while
-       the line was disabled, the rest of the codeword can be decoded from
-       a wrong octet position, which the TC-CRC and the frame check must
-       then catch. Either the line engine must skip the rest on every
-       re-enable, which needs new layouts of both levels, or the
-       description must be changed to the design's rule. The layouts of
-       record carry it.
-     - ``make check-line-enable-skip`` fails on seeds 1 and 2 and is a
-       listed miss
+     - minor, fixed in release 1.2
+     - The description stands, since words dropped while the line was
+       disabled can leave the rest of the codeword at a wrong octet
+       position. The line engine sets its ``open_cleared`` flag while the
+       line is parked with no open packet, so the next word after any
+       re-enable reads the skip phase. Section 2.1 states the rule. The ECO
+       levels of release 1.2 carry the fix (patch
+       ``eco/t25_line_enable_skip.patch`` and two gates for each line). The
+       released layouts carry the fault, which stays a listed miss for
+       them.
+     - ``make check-line-enable-skip`` on seeds 1 to 4 (fails on the
+       released RTL, passes on the patched RTL), ``make ECO=1
+       check-rules-netlist`` on the ECO's final netlists, the ECO bench's
+       ``registers`` run
