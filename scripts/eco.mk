@@ -79,4 +79,21 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call eco_rules,$(block))))
 
+# ----------------------------------------------------------------------------
+# Shift views for the hand-off
+# ----------------------------------------------------------------------------
+# The ECO stage needed only the slow shift view. The abstract stage writes
+# its corner copies of the extraction beside the SPEF that it reads, which
+# would rewrite the ECO level's own, so the other corners are written in a
+# folder that links to the routed database and its SPEF.
+ECO_SHIFT_DIR     := $(OUT)/bond_port/shift_views
+ECO_SHIFT_CORNERS := typ fast
+
+$(foreach corner,$(ECO_SHIFT_CORNERS),$(OUT)/bond_port/abstract/bond_port_shift_$(corner).lib): \
+    $(OUT)/bond_port/abstract/bond_port_shift_%.lib: $(OUT)/bond_port/stamps/abstract
+	@mkdir -p $(ECO_SHIFT_DIR)
+	ln -sf $(abspath $(OUT)/bond_port/6_final.odb) $(abspath $(OUT)/bond_port/6_final.spef) $(ECO_SHIFT_DIR)/
+	$(call run_stage,bond_port,abstract,7_abstract_shift_$*,VIEW=$* VIEW_MODE=shift BOND_VIEWS=1 RESULTS=$(ECO_SHIFT_DIR))
+	cp $(ECO_SHIFT_DIR)/abstract/bond_port_shift_$*.lib $@
+
 .PHONY: eco-src eco-design
