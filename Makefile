@@ -357,3 +357,4 @@ signoff: signoff-bond_port signoff-bond_engine
 .PHONY: signoff-bond_port signoff-bond_engine signoff
 
 include scripts/checks.mk
+include scripts/density.mk
