@@ -14,9 +14,10 @@ Upstream PTM Bonding Engine: Integration Notes
 The engine is delivered as one hard block, ``bond_engine``, which contains
 four placed copies of the partition ``bond_port``. The chip sees only the
 ports of ``bond_engine``. The hand-off layouts are partition layout r21 and
-top layout r26, both built from commit 2d517a1. Every figure in this
-document comes from one of the runs listed below, and names its run by the
-short name in the first column.
+top layout r26, both built from commit 2d517a1, and the functional ECO of
+release 1.2 edits both (section 11). Every figure in this document comes
+from one of the runs listed below, and names its run by the short name in
+the first column.
 
 ==============  ===============  ============================================================
 Run             Layout           Content and result
@@ -34,6 +35,11 @@ release run     r21 and r26      ``make signoff`` with ``signoff run --release``
                                  clone of commit b056408 (release 1.0), which rebuilt both
                                  layouts bit for bit. Both levels signed off (30 and 31
                                  checks) and every own check passed.
+density run     r21, r26, ECO    ``make density`` and ``make ECO=1 density`` at commit
+                                 361b641, the kit's density deck alone on the four final
+                                 GDS files (run record ``density``).
+ECO run         ECO levels       ``make ECO=1 views``, the views read-back of both levels
+                                 and its two bad-input cases at commit 361b641. All passed.
 ==============  ===============  ============================================================
 
 Commit 9c15e16 is commit 2d517a1 with the top's slack and record rows taken
@@ -437,12 +443,130 @@ its own words in the reader leaves after them, back to back, and is not
 held to that figure (*Upstream PTM Bonding Engine: Design Specification*,
 section 5.2).
 
-10 Not Covered
+10 Layer Density and Fill
+=========================
+
+The block carries no metal fill, and no active or poly fill either. The
+final stage of each level places only the filler cells ``sg13g2_fill_1`` to
+``sg13g2_fill_8``, so every density rule of the kit that the block fails
+must be met by the chip's fill. The kit's density deck measures top layout
+r26 over its die of 8.884 mm2 as listed below (density run). The ECO
+layout differs by 0.01 points at most. The limits are those of the deck's
+rules, global over the whole area and local in any 800 x 800 um window,
+and the last column gives the fill that brings the block's own area to
+the global minimum.
+
+=========  =========  ====================================  =====================  =======================
+Layer      Block (%)  Global rule and limit (%)             Window rule and        Fill to the global
+                                                            limit (%)              minimum
+=========  =========  ====================================  =====================  =======================
+Activ      32.98      AFil.g min 35.00, AFil.g1 max 55.00   AFil.g2, g3: 25 to 65  2.02 points, 0.179 mm2
+GatPoly    22.13      GFil.g min 15.00                                             none
+Metal1     26.38      M1.j min 35.00, M1.k max 60.00        M1Fil.h, k: 25 to 75   8.62 points, 0.766 mm2
+Metal2     12.67      M2.j min 35.00, M2.k max 60.00        M2Fil.h, k: 25 to 75   22.33 points, 1.984 mm2
+Metal3     16.68      M3.j min 35.00, M3.k max 60.00        M3Fil.h, k: 25 to 75   18.32 points, 1.628 mm2
+Metal4     13.38      M4.j min 35.00, M4.k max 60.00        M4Fil.h, k: 25 to 75   21.62 points, 1.921 mm2
+Metal5     11.27      M5.j min 35.00, M5.k max 60.00        M5Fil.h, k: 25 to 75   23.73 points, 2.108 mm2
+TopMetal1  9.17       TM1.c min 25.00, TM1.d max 70.00                             15.83 points, 1.406 mm2
+TopMetal2  11.13      TM2.c min 25.00, TM2.d max 70.00                             13.87 points, 1.232 mm2
+LBE        0.00       LBE.i max 20.00                                              none
+=========  =========  ====================================  =====================  =======================
+
+Every failure is a minimum, and no layer is near a maximum. The window
+rules fail inside the block as well. Metal2 and Metal4 are below 25% in
+all 44 window positions of the deck over the die, down to 9.5%, Metal3 in
+41 (down to 12.5%), Metal5 in 42 (down to 5.9%) and Metal1 in 6 (down to
+23.7%). Activ passes its window rules. The chip's fill must therefore
+reach inside the block's outline on Metal1 to Metal5, since fill around the
+block cannot raise a window that lies within it. Activ, TopMetal1 and
+TopMetal2 fail only their global minimum, which counts the whole chip.
+
+The block's LEF marks every layer from Metal1 to TopMetal2 as obstructed
+over the whole die, so a fill step that reads the abstract leaves the
+block empty. The fill over the block must be placed on the merged layout
+with the block's own shapes, keeping the kit's fill spacing to them and
+clear of the TopMetal2 supply straps that the chip's grid joins (section
+6.1). The block's SPEF and Liberty views hold no fill. Fill over the block
+adds coupling capacitance to its nets, and no timing with fill has been
+run. The partition's own figures, which matter only inside the top, are
+in the run record.
+
+11 Functional ECO of Release 1.2
+================================
+
+The functional ECO of release 1.2 changes the logic behind review rows T22
+and T25 (section 9) on the released layouts. The top's eviction machine
+waits while freed cells are still on their way to the free list, and the
+partition's line engine skips the rest of the codeword on every re-enable.
+Each level gains 12 gates, placed in filler beside them, and only the
+touched nets are routed again. Pins, pin order, outline, clock trees and
+placement are those of layouts r21 and r26. The changes for the chip are
+listed below.
+
+===========  ==========================================================
+View         Change
+===========  ==========================================================
+LEF          None. The ECO LEFs of both levels are identical byte for
+             byte to those of layouts r21 and r26 (the top's written
+             again from the database of layout r26 to compare), with
+             the same pins, pin order, outline, supply pins and
+             obstructions.
+GDS          New, with the same top cell and outline. The layer
+             densities of section 10 change by 0.01 points at most.
+Netlists     New final netlists, with and without supply pins, each
+             with the 12 new cells per level. The synthesized netlist
+             is a synthesis of the patched RTL and the reference for
+             equivalence. The layout does not start from it.
+Liberty      New. The partition's functional views differ from those of
+             layout r21 by 0.07 ps at most and its shift views by 6.9
+             ps at most. The top's views were not compared with those
+             of layout r26.
+SPEF         New, from the ECO layouts.
+SDC          Written again on the ECO layouts from the same
+             constraints.
+===========  ==========================================================
+
+``make ECO=1 views`` builds the views from the ECO layouts into
+``build/eco/views/bond_engine/`` and ``build/eco/views/bond_port/``, with
+the file names of section 1. ``make ECO=1 check-views-bond_port
+check-views-bond_engine`` reads them back as for the released layouts
+(ECO run). Every clock's worst slack agreed between views and layout in
+both modes at both corners, no endpoint was unconstrained, the nine raw
+reset endpoints of section 1 were set aside, and the LEF pins (173 and
+263 ports), sides, supplies, the GDS's top cell and outline and the
+merged SRAMs and partitions passed. The worst slacks that the read-back
+timed are listed below, beside those of the same timing session on the
+routed databases of layouts r21 and r26. They are the read-back's own
+timing and differ from the sign-off figures of section 7.1.
+
+===========  =====  ===================  ===================  =================
+Block        Mode   Setup, slow (ns)     Setup, slow (ns)     Hold, fast (ns)
+                    ECO                  r21 and r26          ECO, r21 and r26
+===========  =====  ===================  ===================  =================
+bond_engine  func   +0.0341              +0.0341              +0.0670
+bond_engine  shift  +20.5611             +20.5680             +0.0671
+bond_port    func   +0.4943              +0.4943              +0.0803
+bond_port    shift  +17.7143             +17.7212             +0.0920
+===========  =====  ===================  ===================  =================
+
+No clock's worst slack moved by more than 0.1 ps in functional mode, and
+the worst setup in shift lost 6.9 ps at the slow corner at both levels. The bad-input cases failed
+as required on the ECO views. With a branch buffer of the partition's
+``core_clk`` tree taken out of its netlist, the views added 3,776
+endpoints against the layout (unclocked register pins). Without the raw
+resets' path delay bounds, the top's functional SDC left 8 endpoints
+unconstrained.
+
+12 Not Covered
 ==============
 
 The following items are not covered by the runs above.
 
-* DRC density was not checked at either level.
+* No fill was inserted at either level, and the density deck alone was
+  run, without the kit's main and antenna rule decks.
+* The ECO levels were run through their views and the views read-back
+  only. The project's other checks and the sign-off command did not run
+  on them in the ECO run.
 * IR drop is static, with ideal supplies at the block's pins. No dynamic
   drop was computed, and power leaves out glitches.
 * The reset timing results cover the slow and fast corners only.
