@@ -377,3 +377,4 @@ signoff: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bon
 
 include scripts/checks.mk
 include scripts/netlist_rules.mk
+include scripts/density.mk
