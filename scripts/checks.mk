@@ -14,6 +14,14 @@ KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(SRAM_MODELS)
 
+# $(call rtl_file,PATH): the file of the level's RTL list that ends in PATH,
+# the patched copy on the ECO levels
+rtl_file = $(or $(filter %/$(1),$(TOP_RTL)),$(error $(1) is not in the RTL list))
+
+# The ECO adds no flop and keeps the chains, so the ECO levels are held to
+# the lengths that the released placement recorded
+scan_chains = $(FROZEN_OUT)/$(1)/scan_chains.txt
+
 # Result lines of a check's log, or its last lines where it stopped
 show_result = grep -hE '^(PASS|FAIL) |[0-9]+ failed$$|PASS,|FATAL|ERROR' $(1) || tail -5 $(1)
 
@@ -34,6 +42,7 @@ CHECK_CLOCKS       := $(addprefix check-clocks-,$(BLOCKS))
 CHECK_RESET_TIMING := $(addprefix check-reset-timing-,$(BLOCKS))
 CHECK_RESET_X      := $(addprefix check-reset-x-,$(BLOCKS))
 
+ifeq ($(ECO),)
 # Floorplan and scan targets on the placed design
 $(CHECK_FLOORPLAN): check-floorplan-%: $(OUT)/%/3_place.odb
 	@mkdir -p $(CHECKS)/$*
@@ -49,6 +58,13 @@ check-floorplan-case: $(OUT)/bond_port/3_place.odb
 	@! BLOCK=bond_port DESIGN=$(CHECKS)/cases/sram_turned.def OUT=$(OUT) $(CHECK_RUN) \
 	  scripts/check_floorplan.tcl > $(CHECKS)/cases/sram_turned.log 2>&1
 	@grep '^FAIL  orientation .*g_sram\[1\]' $(CHECKS)/cases/sram_turned.log
+else
+# The ECO levels start from the routed databases and have no placed one. The
+# sign-off holds their pins, outline, clock tree and placement to the
+# released DEF, so these checks judge the released levels alone.
+$(CHECK_FLOORPLAN) check-floorplan-case:
+	@echo "FAIL  $@: the ECO levels have no placed database, run it without ECO=1"; exit 1
+endif
 
 # Skew and insertion delay per domain, the top flat with its partitions
 $(CHECK_CLOCKS): check-clocks-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.spef
@@ -121,7 +137,7 @@ $(CHECK_RESET_X): check-reset-x-%: $(OUT)/%/synth/synth.v $(OUT)/%/6_final.v \
 	@mkdir -p $(CHECKS)/$*
 	@status=0; for stage in synth final; do \
 	  case $$stage in synth) netlist=synth/synth.v ;; final) netlist=6_final.v ;; esac; \
-	  printf '%s\n' $(KIT_MODELS) rtl/bond_pkg.sv $(call reset_x_netlists_$*,$$netlist) tb/reset_x_tb.sv \
+	  printf '%s\n' $(KIT_MODELS) $(call rtl_file,bond_pkg.sv) $(call reset_x_netlists_$*,$$netlist) tb/reset_x_tb.sv \
 	    > $(CHECKS)/$*/reset_x_$$stage.f; \
 	  $(call sim_four_state,reset_x_tb,$(CHECKS)/$*/reset_x_$$stage.f,$(reset_x_define_$*)) \
 	    > $(CHECKS)/$*/reset_x_$$stage.log 2>&1 || status=1; \
@@ -131,9 +147,9 @@ $(CHECK_RESET_X): check-reset-x-%: $(OUT)/%/synth/synth.v $(OUT)/%/6_final.v \
 # The bench must fail on a copy of the RTL whose cfg_ack has no reset
 check-reset-x-case:
 	@mkdir -p $(CHECKS)/cases
-	@sed -f tests/cases/ack_without_reset.sed rtl/port/port_regs.sv > $(CHECKS)/cases/port_regs.sv
-	@! cmp -s rtl/port/port_regs.sv $(CHECKS)/cases/port_regs.sv
-	@printf '%s\n' $(KIT_MODELS) $(filter-out rtl/port/port_regs.sv,$(PORT_RTL)) \
+	@sed -f tests/cases/ack_without_reset.sed $(call rtl_file,port/port_regs.sv) > $(CHECKS)/cases/port_regs.sv
+	@! cmp -s $(call rtl_file,port/port_regs.sv) $(CHECKS)/cases/port_regs.sv
+	@printf '%s\n' $(KIT_MODELS) $(filter-out $(call rtl_file,port/port_regs.sv),$(PORT_RTL)) \
 	  $(CHECKS)/cases/port_regs.sv tb/reset_x_tb.sv > $(CHECKS)/cases/ack_without_reset.f
 	@! $(call sim_four_state,reset_x_tb,$(CHECKS)/cases/ack_without_reset.f) \
 	  > $(CHECKS)/cases/ack_without_reset.log 2>&1
@@ -145,7 +161,7 @@ check-scan-flush-bond_port: $(OUT)/bond_port/6_final.v
 	@mkdir -p $(CHECKS)/bond_port
 	@printf '%s\n' $(KIT_MODELS) $(OUT)/bond_port/6_final.v tb/scan_flush_tb.sv > $(CHECKS)/bond_port/scan_flush.f
 	@lengths=$$(awk '{flops[$$1] = $$5} END {for (chain = NR - 1; chain >= 0; chain--) printf "%04x", flops[chain]}' \
-	  $(OUT)/bond_port/scan_chains.txt); \
+	  $(call scan_chains,bond_port)); \
 	  $(call sim_four_state,scan_flush_tb,$(CHECKS)/bond_port/scan_flush.f,,"LENGTHS=32'h$$lengths") \
 	  > $(CHECKS)/bond_port/scan_flush.log 2>&1; status=$$?; \
 	  $(call show_result,$(CHECKS)/bond_port/scan_flush.log); exit $$status
@@ -156,7 +172,7 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 	  > $(CHECKS)/bond_engine/scan_flush.f
 	@lengths=$$(awk 'FNR == NR {port[$$1] = $$5; next} {top[$$1] = $$5} \
 	  END {printf "%04x%04x", top[1], top[0]; for (n = 0; n < 4; n++) printf "%04x%04x", port[1], port[0]}' \
-	  $(OUT)/bond_port/scan_chains.txt $(OUT)/bond_engine/scan_chains.txt); \
+	  $(call scan_chains,bond_port) $(call scan_chains,bond_engine)); \
 	  $(call sim_four_state,scan_flush_tb,$(CHECKS)/bond_engine/scan_flush.f,SCAN_FLUSH_ENGINE,CHAINS=10 "LENGTHS=160'h$$lengths") \
 	  > $(CHECKS)/bond_engine/scan_flush.log 2>&1; status=$$?; \
 	  $(call show_result,$(CHECKS)/bond_engine/scan_flush.log); exit $$status
@@ -164,17 +180,17 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 # The flush must fail on a copy of the partition whose core chain steps over
 # one flop. The shorter chain still shifts its pattern cleanly, so only the
 # recorded length can catch it.
-check-scan-flush-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/scan_chains.txt
+check-scan-flush-case: $(OUT)/bond_port/6_final.v $(call scan_chains,bond_port)
 	@mkdir -p $(CHECKS)/cases/scan_flush
 	@sed -f tests/cases/scan_flop_skipped.sed $< > $(CHECKS)/cases/scan_flush/bond_port.v
 	@! cmp -s $< $(CHECKS)/cases/scan_flush/bond_port.v
 	@printf '%s\n' $(KIT_MODELS) $(CHECKS)/cases/scan_flush/bond_port.v tb/scan_flush_tb.sv \
 	  > $(CHECKS)/cases/scan_flush/scan_flush.f
 	@lengths=$$(awk '{flops[$$1] = $$5} END {for (chain = NR - 1; chain >= 0; chain--) printf "%04x", flops[chain]}' \
-	  $(OUT)/bond_port/scan_chains.txt); \
+	  $(call scan_chains,bond_port)); \
 	  ! $(call sim_four_state,scan_flush_tb,$(CHECKS)/cases/scan_flush/scan_flush.f,,"LENGTHS=32'h$$lengths") \
 	  > $(CHECKS)/cases/scan_flush/scan_flush.log 2>&1
-	@core=$$(awk '$$1 == 0 {print $$5}' $(OUT)/bond_port/scan_chains.txt); \
+	@core=$$(awk '$$1 == 0 {print $$5}' $(call scan_chains,bond_port)); \
 	  grep "chain 0: $$((core - 1)) flops, $$core expected" $(CHECKS)/cases/scan_flush/scan_flush.log
 	@grep 'scan flush: [1-9][0-9]* errors' $(CHECKS)/cases/scan_flush/scan_flush.log
 
@@ -366,7 +382,7 @@ check-evict-apart-case:
 	@log=$(CHECKS)/evict_apart/evict_apart_case.log; \
 	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/evict_apart/obj/bond_tb $(EVICT_APART_RUN) > $$log 2>&1; status=$$?; \
 	  grep -hE '^\[.*evict apart case|BENCH|%Error' $$log || tail -5 $$log; \
-	  line=$$(grep -n 'assert property (evict_apart)' rtl/top/group_state.sv | cut -d: -f1); \
+	  line=$$(grep -n 'assert property (evict_apart)' $(call rtl_file,top/group_state.sv) | cut -d: -f1); \
 	  [ $$status -ne 0 ] && [ -n "$$line" ] && grep -q "group_state.sv:$$line: Assertion failed" $$log \
 	    && ! grep -q 'BENCH PASS' $$log
 
@@ -397,13 +413,13 @@ check-other-losses-case:
 # dsp_xoff bits high. Passes only when the run fails with the shift phase's
 # own message on all four ports.
 SHIFT_CASE_RUN   := +test=registers +period_ns=7.0765 +seed=1 +scan_shift
-SHIFT_CASE_BENCH := $(patsubst rtl/port/bond_port.sv,$(CHECKS)/cases/shift/bond_port.sv,$(FLOW_CONTROL_BENCH))
+SHIFT_CASE_BENCH  = $(patsubst $(call rtl_file,port/bond_port.sv),$(CHECKS)/cases/shift/bond_port.sv,$(FLOW_CONTROL_BENCH))
 
 check-shift-case:
 	@rm -rf $(CHECKS)/cases/shift
 	@mkdir -p $(CHECKS)/cases/shift
-	@sed -f tests/cases/dsp_scan_clock_cut.sed rtl/port/bond_port.sv > $(CHECKS)/cases/shift/bond_port.sv
-	@! cmp -s rtl/port/bond_port.sv $(CHECKS)/cases/shift/bond_port.sv
+	@sed -f tests/cases/dsp_scan_clock_cut.sed $(call rtl_file,port/bond_port.sv) > $(CHECKS)/cases/shift/bond_port.sv
+	@! cmp -s $(call rtl_file,port/bond_port.sv) $(CHECKS)/cases/shift/bond_port.sv
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
 	  --top-module bond_tb --Mdir $(CHECKS)/cases/shift/obj -o bond_tb \
 	  $(SHIFT_CASE_BENCH) > $(CHECKS)/cases/shift/build.log 2>&1 \
@@ -430,7 +446,7 @@ STOP_RESTART_WALL := 1800
 # Liberty holds the clock gate only as a state table: tb/kit_cells.sv gives
 # it, and replaces the cells of the same names.
 STAND_IN_CELLS    := $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/kit_cells.sv)
-NETLIST_BENCH     := tb/kit_cells.sv $(SRAM_MODELS) rtl/bond_pkg.sv
+NETLIST_BENCH      = tb/kit_cells.sv $(SRAM_MODELS) $(call rtl_file,bond_pkg.sv)
 
 # $(call cell_functions,FOLDER)
 cell_functions = yosys -q -l $(1)/cells.log \
@@ -570,6 +586,7 @@ check-views-reset-case: views
 	@grep '^FAIL  endpoints  views: [1-9][0-9]* unconstrained' $(CHECKS)/cases/views_reset/views.log
 	@grep -q '^      u_port0/core_rst_n ' $(CHECKS)/cases/views_reset/views.log
 
+ifeq ($(ECO),)
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
               check-other-losses-case check-shift-case
@@ -581,6 +598,22 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
         check-release-latency check-flow-control check-scan-shift check-release-wait check-even-eviction \
         check-stop-restart-netlist $(CHECK_VIEWS) report-abstract
+else
+# The ECO levels leave out the floorplan checks and their case, since they
+# have no placed database. The eviction count and the line re-enable skip
+# are what the ECO fixes, so on its levels they move from the misses to the
+# checks.
+checks-cases: check-clocks-case check-reset-x-case check-scan-flush-case \
+              check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
+              check-other-losses-case check-shift-case
+
+misses: check-flow-control-full
+
+checks: checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
+        check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
+        check-release-latency check-flow-control check-scan-shift check-release-wait check-even-eviction \
+        check-eviction-count check-line-enable-skip check-stop-restart-netlist $(CHECK_VIEWS) report-abstract
+endif
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
