@@ -14,6 +14,8 @@ KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(SRAM_MODELS)
 
+PYTHON_EXE    ?= python3
+
 # $(call rtl_file,PATH): the file of the level's RTL list that ends in PATH,
 # the patched copy on the ECO levels
 rtl_file = $(or $(filter %/$(1),$(TOP_RTL)),$(error $(1) is not in the RTL list))
@@ -21,6 +23,12 @@ rtl_file = $(or $(filter %/$(1),$(TOP_RTL)),$(error $(1) is not in the RTL list)
 # The ECO adds no flop and keeps the chains, so the ECO levels are held to
 # the lengths that the released placement recorded
 scan_chains = $(FROZEN_OUT)/$(1)/scan_chains.txt
+
+# $(call case_edit,CASE,FOLDER,QUERY): the case's edit file in FOLDER, its
+# template filled with the names that the query finds in this layout
+case_edit = $(PYTHON_EXE) scripts/case_names.py $(3) > $(2)/$(1).names \
+  && $(PYTHON_EXE) scripts/case_names.py fill tests/cases/$(1).sed $(2)/$(1).names > $(2)/$(1).sed \
+  && sed 's/^/$(1): /' $(2)/$(1).names
 
 # Result lines of a check's log, or its last lines where it stopped
 show_result = grep -hE '^(PASS|FAIL) |[0-9]+ failed$$|PASS,|FATAL|ERROR' $(1) || tail -5 $(1)
@@ -53,7 +61,9 @@ $(CHECK_FLOORPLAN): check-floorplan-%: $(OUT)/%/3_place.odb
 # The same check must fail on a copy with line-buffer SRAM 1 mirrored
 check-floorplan-case: $(OUT)/bond_port/3_place.odb
 	@mkdir -p $(CHECKS)/cases
-	@sed -f tests/cases/sram_turned.sed $(OUT)/bond_port/3_place.def > $(CHECKS)/cases/sram_turned.def
+	@$(call case_edit,sram_turned,$(CHECKS)/cases, \
+	    orientation $(OUT)/bond_port/3_place.def 'u_buffer.g_sram[1].u_sram.u_macro')
+	@sed -f $(CHECKS)/cases/sram_turned.sed $(OUT)/bond_port/3_place.def > $(CHECKS)/cases/sram_turned.def
 	@! cmp -s $(OUT)/bond_port/3_place.def $(CHECKS)/cases/sram_turned.def
 	@! BLOCK=bond_port DESIGN=$(CHECKS)/cases/sram_turned.def OUT=$(OUT) $(CHECK_RUN) \
 	  scripts/check_floorplan.tcl > $(CHECKS)/cases/sram_turned.log 2>&1
@@ -85,15 +95,18 @@ $(CHECK_CLOCKS): check-clocks-%: $(OUT)/%/6_final.spef $(OUT)/bond_port/6_final.
 check-clocks-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_port/6_final_slow.spef
 	@mkdir -p $(CHECKS)/cases/clocks
 
-	@sed -f tests/cases/flop_off_clock_tree.sed $< > $(CHECKS)/cases/clocks/bond_port.v
+	@$(call case_edit,flop_off_clock_tree,$(CHECKS)/cases/clocks,leaf-flop $< core_clk)
+	@sed -f $(CHECKS)/cases/clocks/flop_off_clock_tree.sed $< > $(CHECKS)/cases/clocks/bond_port.v
 	@! cmp -s $< $(CHECKS)/cases/clocks/bond_port.v
 	@! $(call timing_env,bond_port,slow,func) NETLIST=$(CHECKS)/cases/clocks/bond_port.v $(CHECK_RUN) \
 	  scripts/clock_report.tcl > $(CHECKS)/cases/clocks/skew.log 2>&1
 	@grep '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log
 	@grep -A1 '^FAIL  core_clk  slow ' $(CHECKS)/cases/clocks/skew.log \
-	  | grep -F 'earliest u_drain.started[5]$$_DFFE_PP0P_/CLK'
+	  | grep -F "earliest $$(sed -n 's/^PIN=//p' $(CHECKS)/cases/clocks/flop_off_clock_tree.names)"
 
-	@sed -f tests/cases/dsp_root_wire_resistive.sed $(OUT)/bond_port/6_final_slow.spef \
+	@$(call case_edit,dsp_root_wire_resistive,$(CHECKS)/cases/clocks, \
+	    root-wire $< $(OUT)/bond_port/6_final_slow.spef u_dsp_clock_mux)
+	@sed -f $(CHECKS)/cases/clocks/dsp_root_wire_resistive.sed $(OUT)/bond_port/6_final_slow.spef \
 	  > $(CHECKS)/cases/clocks/bond_port_slow.spef
 	@! cmp -s $(OUT)/bond_port/6_final_slow.spef $(CHECKS)/cases/clocks/bond_port_slow.spef
 	@! $(call timing_env,bond_port,slow,func) SPEF=$(CHECKS)/cases/clocks/bond_port_slow.spef $(CHECK_RUN) \
@@ -182,7 +195,9 @@ check-scan-flush-bond_engine: $(OUT)/bond_engine/6_final.v $(OUT)/bond_port/6_fi
 # recorded length can catch it.
 check-scan-flush-case: $(OUT)/bond_port/6_final.v $(call scan_chains,bond_port)
 	@mkdir -p $(CHECKS)/cases/scan_flush
-	@sed -f tests/cases/scan_flop_skipped.sed $< > $(CHECKS)/cases/scan_flush/bond_port.v
+	@scan_in=$$(awk '$$1 == 0 {print $$2}' $(call scan_chains,bond_port)); \
+	  $(call case_edit,scan_flop_skipped,$(CHECKS)/cases/scan_flush,scan-skip $< "$$scan_in")
+	@sed -f $(CHECKS)/cases/scan_flush/scan_flop_skipped.sed $< > $(CHECKS)/cases/scan_flush/bond_port.v
 	@! cmp -s $< $(CHECKS)/cases/scan_flush/bond_port.v
 	@printf '%s\n' $(KIT_MODELS) $(CHECKS)/cases/scan_flush/bond_port.v tb/scan_flush_tb.sv \
 	  > $(CHECKS)/cases/scan_flush/scan_flush.f
@@ -493,7 +508,9 @@ check-stop-restart-netlist: $(CHECK_STOP_RESTART)
 # the port's own
 check-stop-restart-case: $(OUT)/bond_port/6_final.v $(OUT)/bond_engine/6_final.v
 	@mkdir -p $(CHECKS)/cases/stop_restart
-	@sed -f tests/cases/open_on_core_reset.sed $< > $(CHECKS)/cases/stop_restart/bond_port.v
+	@$(call case_edit,open_on_core_reset,$(CHECKS)/cases/stop_restart, \
+	    register $< 'u_engine.g_line[0].stored[80]')
+	@sed -f $(CHECKS)/cases/stop_restart/open_on_core_reset.sed $< > $(CHECKS)/cases/stop_restart/bond_port.v
 	@! cmp -s $< $(CHECKS)/cases/stop_restart/bond_port.v
 	@$(call cell_functions,$(CHECKS)/cases/stop_restart)
 	@$(call netlist_bench,$(CHECKS)/cases/stop_restart,$(CHECKS)/cases/stop_restart/bond_port.v $(OUT)/bond_engine/6_final.v)
@@ -534,7 +551,6 @@ report-abstract: $(OUT)/bond_port/6_final.spef \
 # Each mode's views of a level are timed in a fresh session against the
 # routed database, read as the views were written. The GDS is held to the
 # DEF's die.
-PYTHON_EXE  ?= python3
 CHECK_VIEWS := $(addprefix check-views-,$(BLOCKS))
 
 # $(call views_run,BLOCK,MODE,SOURCE,VIEWS FOLDER,TABLE,LOG)
@@ -563,7 +579,10 @@ check-views-case: views
 	@mkdir -p $(CHECKS)/cases/views/bond_port
 	@for file in $(VIEWS)/bond_port/*; do ln -s $$(realpath $$file) $(CHECKS)/cases/views/bond_port/; done
 	@rm $(CHECKS)/cases/views/bond_port/bond_port.v
-	@sed -f tests/cases/clock_buffer_removed.sed $(VIEWS)/bond_port/bond_port.v > $(CHECKS)/cases/views/bond_port/bond_port.v
+	@$(call case_edit,clock_buffer_removed,$(CHECKS)/cases/views, \
+	    branch-buffer $(VIEWS)/bond_port/bond_port.v core_clk)
+	@sed -f $(CHECKS)/cases/views/clock_buffer_removed.sed $(VIEWS)/bond_port/bond_port.v \
+	  > $(CHECKS)/cases/views/bond_port/bond_port.v
 	@! cmp -s $(VIEWS)/bond_port/bond_port.v $(CHECKS)/cases/views/bond_port/bond_port.v
 	@$(call views_run,bond_port,func,layout,$(VIEWS),$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/layout.log)
 	@! $(call views_run,bond_port,func,views,$(CHECKS)/cases/views,$(CHECKS)/cases/views/layout.txt,$(CHECKS)/cases/views/views.log)

@@ -2,4 +2,5 @@
 # clock_buffer_removed.sed
 # One branch buffer of core_clk's tree dropped
 # ============================================================================
-/^ sg13g2_buf_[0-9]* clkbuf_3_0_0_core_clk (/,/;$/d
+# @BUFFER@ is a buffer of the tree that drives leaf buffers alone
+/^ sg13g2_[a-z0-9_]* @BUFFER@ (/,/;$/d

@@ -3,4 +3,4 @@
 # Line 0 open-packet flag reset by the core reset
 # ============================================================================
 # Bit 80 of a line's stored context is its open flag.
-/\\u_engine\.g_line\[0\]\.stored\[80\]\$_DFF_PP0_ /,/\.RESET_B(/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/
+/^ sg13g2_[a-z0-9_]* @FLOP@ (/,/\.RESET_B(/s/\.RESET_B([^)]*)/.RESET_B(core_rst_n)/

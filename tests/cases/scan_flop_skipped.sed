@@ -1,5 +1,6 @@
 # ============================================================================
 # scan_flop_skipped.sed
-# Core chain one flop short, chunk_pos[22] bypassed
+# Core chain one flop short
 # ============================================================================
-/^ sg13g2_sdfrbpq_1 \\u_drain\.started\[5\]\$_DFFE_PP0P_ /,/;$/s/\.SCD(\\u_drain\.chunk_pos\[22\] )/.SCD(\\u_drain.chunk_pos[23] )/
+# @FLOP@ takes the scan input of the flop before it, which drops out of the chain
+/^ sg13g2_[a-z0-9_]* @FLOP@ (/,/;$/s/\.SCD(@SKIPPED_Q@)/.SCD(@BEFORE:text@)/

@@ -2,4 +2,4 @@
 # sram_turned.sed
 # Line-buffer SRAM 1 mirrored, pins away from the channel
 # ============================================================================
-/g_sram\\\[1\\\]\.u_sram\.u_macro /s/) N ;$/) FS ;/
+/^ *- @INSTANCE@ /s/) @ORIENT@ ;$/) @MIRROR:text@ ;/
