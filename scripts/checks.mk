@@ -634,7 +634,7 @@ checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-sc
               check-other-losses-case check-shift-case check-threshold-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
-misses: check-flow-control-full check-eviction-count check-line-enable-skip
+misses: check-flow-control-full check-eviction-count check-line-enable-skip check-rules-netlist
 
 checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
@@ -647,14 +647,15 @@ else
 # checks.
 checks-cases: check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-shift-case
+              check-other-losses-case check-shift-case check-threshold-case
 
 misses: check-flow-control-full
 
 checks: checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHECK_RESET_TIMING) \
         check-reset-x-rtl $(CHECK_RESET_X) check-scan-flush-bond_port check-scan-flush-bond_engine \
         check-release-latency check-flow-control check-scan-shift check-release-wait check-even-eviction \
-        check-eviction-count check-line-enable-skip check-stop-restart-netlist $(CHECK_VIEWS) report-abstract
+        check-eviction-count check-line-enable-skip check-rules-netlist check-stop-restart-netlist $(CHECK_VIEWS) \
+        report-abstract
 endif
 
 .PHONY: $(CHECK_FLOORPLAN) check-floorplan-case $(CHECK_CLOCKS) check-clocks-case check-flat-timing $(CHECK_RESET_TIMING) \
