@@ -347,12 +347,14 @@ ci: ci-function ci-eco ci-place ci-equiv ci-early check-floorplan-bond_port chec
 .PHONY: ci-function ci-function-bond_port ci-function-bond_engine ci-eco ci-early ci-place ci-equiv ci
 
 # ----------------------------------------------------------------------------
-# Sign-off of all four levels from a clean build, then the own checks
+# Sign-off of all four levels from a clean build, and the own checks
 # ----------------------------------------------------------------------------
 # The released levels and their functional ECOs. SIGNOFF_FLAGS passes
 # options to every run: --release for a release, -j for a share of the cores.
-# An ECO level is built once its released layout is, and the ECO top waits
-# for the ECO partition's run, whose report it reads.
+# The ECO levels are built in one step once the released layouts are, and
+# the ECO top's run waits for the ECO partition's, whose report it reads.
+# The own checks of each mode need only the layouts, so they run beside the
+# sign-off.
 SIGNOFF_FLAGS ?=
 
 signoff-bond_port: bond_port
@@ -361,19 +363,26 @@ signoff-bond_port: bond_port
 signoff-bond_engine: bond_engine signoff-bond_port
 	$(SIGNOFF) run signoff/bond_engine.toml $(SIGNOFF_FLAGS)
 
-signoff-bond_port_eco: bond_port-final
-	$(MAKE) ECO=1 bond_port eco-design
+eco-levels: bond_port bond_engine
+	$(MAKE) ECO=1 bond_port bond_engine eco-design
+
+signoff-bond_port_eco: eco-levels
 	$(SIGNOFF) run signoff/bond_port_eco.toml $(SIGNOFF_FLAGS)
 
-signoff-bond_engine_eco: bond_engine-final signoff-bond_port_eco
-	$(MAKE) ECO=1 bond_engine eco-design
+signoff-bond_engine_eco: eco-levels signoff-bond_port_eco
 	$(SIGNOFF) run signoff/bond_engine_eco.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bond_engine_eco
+signoff-checks: bond_port bond_engine
 	$(MAKE) -k checks
+
+signoff-checks-eco: eco-levels
 	$(MAKE) -k ECO=1 checks
 
-.PHONY: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bond_engine_eco signoff
+signoff: signoff-bond_port signoff-bond_engine signoff-bond_port_eco signoff-bond_engine_eco \
+         signoff-checks signoff-checks-eco
+
+.PHONY: signoff-bond_port signoff-bond_engine eco-levels signoff-bond_port_eco signoff-bond_engine_eco \
+        signoff-checks signoff-checks-eco signoff
 
 include scripts/checks.mk
 include scripts/netlist_rules.mk
