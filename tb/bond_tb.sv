@@ -1308,6 +1308,7 @@ module bond_tb;
   localparam int PROBE_DONE   = 5;
 
   int      probe_phase[16];
+  int      probe_focus;
   int      probe_id[16];
   bit      probe_reads[16];
   bit      start_seen[16];
@@ -1376,8 +1377,10 @@ module bond_tb;
   endtask
 
   // Groups whose loss timer will be judged; polling begins once the fates of
-  // the outage are marked and ends after limit_ns
-  task automatic run_probe(int groups[$], real limit_ns);
+  // the outage are marked and ends after limit_ns. A focus group is checked
+  // between every two reads and, while it waits for its timer to start, read
+  // alone, so that its start is bracketed by one read rather than a round.
+  task automatic run_probe(int groups[$], real limit_ns, int focus = -1);
     real start;
     bit  polled;
     for (int g = 0; g < 16; g++) begin
@@ -1389,10 +1392,20 @@ module bond_tb;
     foreach (groups[i]) begin
       probe_phase[groups[i]] = PROBE_LATER;
     end
-    start = now_ns();
+    probe_focus = focus;
+    start       = now_ns();
     while (now_ns() - start < limit_ns) begin
       polled = 1'b0;
       foreach (groups[i]) begin
+        if (focus >= 0) begin
+          if (probe_phase[focus] == PROBE_LATER) begin
+            probe_step(focus);
+          end
+          while (probe_phase[focus] == PROBE_START && now_ns() - start < limit_ns) begin
+            probe_step(focus);
+            repeat (2) @(negedge core_clk);
+          end
+        end
         if (probe_phase[groups[i]] == PROBE_START || probe_phase[groups[i]] == PROBE_EXPIRY) begin
           polled = 1'b1;
           probe_step(groups[i]);
@@ -1471,11 +1484,15 @@ module bond_tb;
   // between register reads. A group is judged when the probe saw its timer
   // start and the ID it waited on was lost, whether the ID moved at the
   // expiry or at once under rule 3. It is left out when its lost fragment
-  // starts a frame, since the rest of that frame is dropped and no word is
-  // due, and when an uncertain fragment may have filled the slot itself.
-  // The worst margin is a lower bound, taken from the earliest possible
-  // start; a miss is reported only when even the latest start misses.
+  // starts a frame, or lies in a frame that an earlier loss had ended at
+  // egress, since the rest of that frame is dropped and no word is due, and
+  // when an uncertain fragment may have filled the slot itself. The worst
+  // margin is a lower bound, taken from the earliest possible start; a miss
+  // is reported only when even the latest start misses, except for the
+  // probe's focus group after an expiry, whose start is bracketed by one
+  // read and which must meet the bound from the earliest start.
   int    resume_judged;
+  bit    resume_expiry[16];
   int    resume_expiry_only;
   int    resume_skipped;
   int    resume_rule3;
@@ -1520,6 +1537,11 @@ module bond_tb;
       skip_resume(group, label, $sformatf("lost ID %0d starts a frame, no word is due", waited.seq));
       return;
     end
+    if (frame_closed_before(waited)) begin
+      skip_resume(group, label, $sformatf("an earlier loss had ended frame %0d of lost ID %0d at egress, no word is due",
+                                          waited.frame_index, waited.seq));
+      return;
+    end
     first_ns = u_egress.first_word_after(group, expiry_low[group]) / 1ns;
     if (first_ns == 0.0) begin
       tb_fail($sformatf("resume %0s group %0d: no word after ID %0d was declared lost", label, group, waited.seq));
@@ -1546,6 +1568,21 @@ module bond_tb;
       if (after_start < loss_timeout - EXPIRY_LEAD && !at_once) begin
         tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
                           label, group, probe_id[group], after_start, EXPIRY_LEAD));
+      end
+      // The focus group's start is bracketed by one read, so its bound must
+      // hold from the earliest start that the reads allow
+      if (!at_once && group == probe_focus && margin_low < 0.0) begin
+        tb_fail($sformatf("resume %0s group %0d: first word %0.1f cycles after the earliest timer start, beyond LOSS_TIMEOUT + 8, with the start bracketed to %0.1f cycles",
+                          label, group, (first_ns - start_low[group] / 1ns) / core_period,
+                          (start_high[group] - start_low[group]) / 1ns / core_period));
+      end
+      if (!at_once) begin
+        resume_expiry[group] = 1'b1;
+        $display("expiry %0s group %0d: ID %0d settled by the loss timer, timer start %0.1f..%0.1f ns, moved %0.1f..%0.1f ns (%0.1f..%0.1f cycles after the start, decision due at %0d), first word %0.1f ns (%0.1f..%0.1f cycles after the start), bound LOSS_TIMEOUT + 8 = %0d cycles, margin %0.1f..%0.1f cycles",
+                 label, group, waited.seq, start_low[group] / 1ns, start_high[group] / 1ns, expiry_low[group] / 1ns,
+                 expiry_high[group] / 1ns, (expiry_low[group] - start_high[group]) / 1ns / core_period, after_start,
+                 loss_timeout - EXPIRY_LEAD, first_ns, (first_ns - start_high[group] / 1ns) / core_period,
+                 (first_ns - start_low[group] / 1ns) / core_period, loss_timeout + 8, margin_low, margin_high);
       end
       resume_judged++;
       resume_rule3 += at_once;
@@ -3414,16 +3451,25 @@ module bond_tb;
   // 64 and 384 bytes, the other groups stay within 384 bytes, which the stop
   // budget and the transit limit cover. The clock stops while the partner of
   // group N, on port N + 1, has just started a 384-byte fragment, so its
-  // group loses several IDs in a row.
+  // group loses several IDs in a row. Group N's two lines are then held
+  // until its expected ID moves, so that its loss timer expires and the
+  // resume bound is judged on the expiry path as well as under rule 3.
+  localparam real STOP_SEARCH_NS = 400000.0;
+
   task automatic test_stop_restart();
-    real        t_stop;
-    real        t_restart;
-    tb_fragment partner;
-    int         longest;
-    bit         found;
-    int         affected[$];
-    int         stopped;
-    int         partner_port;
+    real         t_stop;
+    real         t_restart;
+    real         search_start;
+    real         held_ns;
+    tb_fragment  partner;
+    tb_fragment  waited;
+    line_encoder stopped_line;
+    line_encoder partner_line;
+    int          longest;
+    bit          found;
+    int          affected[$];
+    int          stopped;
+    int          partner_port;
 
     if (!$value$plusargs("stop_port=%d", stopped)) begin
       stopped = 0;
@@ -3453,29 +3499,57 @@ module bond_tb;
     watch_free_cells();
     wait_ns(25000.0);
 
-    // stop while the partner of group N starts a 384-byte fragment
-    found = 1'b0;
-    while (!found) begin
+    // Stop point: the partner's 384-byte fragment takes the ID after the one
+    // open on the stopped line, which the stop cuts. No later slot is valid
+    // until that fragment commits, after the restart, so the check of rule 3
+    // at the commit finds the held, restarted line without a started ID and
+    // only the timer can settle the cut ID. The cut fragment must not start
+    // a frame, so that a word is due after its loss, and the one before it
+    // must have ended over 1.5 us before the stop, so that it is certain.
+    stopped_line = ports[stopped].encoder[0];
+    partner_line = ports[partner_port].encoder[LINES / 2];
+    found        = 1'b0;
+    search_start = now_ns();
+    while (!found && now_ns() - search_start < STOP_SEARCH_NS) begin
       @(posedge dsp_tick[partner_port]);
-      partner = ports[partner_port].encoder[LINES / 2].open_fragment();
-      if (partner != null) begin
-        found = partner.group == stopped && partner.payload.size() == 384 &&
-                ports[partner_port].encoder[LINES / 2].octets_to_end() > 370;
+      partner = partner_line.open_fragment();
+      waited  = stopped_line.open_fragment();
+      if (partner != null && waited != null) begin
+        found = partner.group == stopped && partner.payload.size() == 384 && partner_line.octets_to_end() > 370 &&
+                waited.started && !waited.sop && seq_diff(partner.seq, waited.seq) == 1 &&
+                now_ns() - waited.t_start / 1ns > 1600.0 && stopped_line.octets_to_end() > 4;
       end
     end
+    if (!found) begin
+      tb_fail($sformatf("stop_restart: no stop point for group %0d within %0.0f ns", stopped, STOP_SEARCH_NS));
+      return;
+    end
+    stopped_line.hold = 1'b1;
+    partner_line.hold = 1'b1;
+    held_ns           = now_ns();
+    $display("[%0.1f ns] stop_restart: group %0d ID %0d cut on port %0d line 0, ID %0d on port %0d line %0d, both lines held",
+             now_ns(), stopped, waited.seq, stopped, partner.seq, partner_port, LINES / 2);
     for (int p = 0; p < 4; p++) begin
       if (p != stopped) begin
         ports[p].start_measure();
       end
     end
-    forks_left[2] = 2;
+    forks_left[2] = 3;
     fork
       begin
         stop_and_restart(stopped, 10000.0, 1000.0, t_stop, t_restart);
         forks_left[2]--;
       end
       begin
-        run_probe(affected, 60000.0);
+        run_probe(affected, 60000.0, stopped);
+        forks_left[2]--;
+      end
+      begin
+        while (probe_phase[stopped] != PROBE_DONE && now_ns() - held_ns < 60000.0) begin
+          cycles(16);
+        end
+        stopped_line.hold = 1'b0;
+        partner_line.hold = 1'b0;
         forks_left[2]--;
       end
     join_none
@@ -3507,6 +3581,10 @@ module bond_tb;
       tb_fail("stop_restart: no group lost three IDs in a row");
     end
     report_resume("stop_restart");
+    if (!resume_expiry[stopped]) begin
+      tb_fail($sformatf("stop_restart: group %0d was not judged from its timer start after an expiry, so the expiry path went unjudged",
+                        stopped));
+    end
     report_other_losses(stopped);
     check_all_counters();
     check_free_cells();
@@ -3567,6 +3645,31 @@ module bond_tb;
         offset += size;
       end
     end
+  endfunction
+
+  // A fragment ahead of the lost one in its frame did not leave egress, so
+  // the frame had ended with an error word, or never started, before the
+  // loss. The rest of it is dropped up to the next start of a frame.
+  function automatic bit frame_closed_before(tb_fragment waited);
+    int      settled[int];
+    tb_frame frame;
+    settle_by_egress(waited.group, settled);
+    foreach (model.frames[waited.group][i]) begin
+      frame = model.frames[waited.group][i];
+      if (frame.index != waited.frame_index) begin
+        continue;
+      end
+      foreach (frame.fragments[k]) begin
+        if (frame.fragments[k] == waited) begin
+          return 1'b0;
+        end
+        if (!settled.exists(frame.fragments[k].serial) || settled[frame.fragments[k].serial] == SETTLED_AT ||
+            settled[frame.fragments[k].serial] == SETTLED_NONE) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
   task automatic report_other_losses(int stopped);
@@ -5510,14 +5613,16 @@ module bond_tb;
     end
     core_reset_cycles = 0;
     resume_judged      = 0;
+    probe_focus        = -1;
     resume_expiry_only = 0;
     resume_skipped     = 0;
     resume_rule3       = 0;
     resume_worst       = 1.0e9;
     result_key        = "";
     for (int g = 0; g < 16; g++) begin
-      probe_phase[g] = PROBE_IDLE;
-      expiry_high[g] = 0;
+      probe_phase[g]   = PROBE_IDLE;
+      resume_expiry[g] = 1'b0;
+      expiry_high[g]   = 0;
     end
     fewest_free       = TB_CELLS;
     watch_cells       = 1'b0;
