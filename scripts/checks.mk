@@ -446,16 +446,18 @@ netlist_bench = rm -rf $(1)/obj; \
 
 # $(call stop_restart_run,BUILD FOLDER,LOG FOLDER,STOPPED PORT)
 # From a random start. Only the bench's own BENCH PASS line, with no failure
-# and a clean exit within the wall time, passes.
+# and a clean exit within the wall time, passes, and only when the stopped
+# port's first group was judged after the expiry of its loss timer.
 stop_restart_run = { \
   mkdir -p $(2); start=$$(date +%s); \
   timeout $(STOP_RESTART_WALL) $(1)/obj/bond_tb $(STOP_RESTART_RUN) +stop_port=$(3) +verilator+rand+reset+2 \
     +verilator+seed+$(STOP_RESTART_SEED) > $(2)/stop_restart.log 2>&1; status=$$?; \
   echo "stop_restart port $(3): wall time $$(( $$(date +%s) - start )) s"; \
-  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^result |^traffic:|%Error|walltime' $(2)/stop_restart.log \
-    || tail -5 $(2)/stop_restart.log; \
+  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^expiry stop_restart|^result |^traffic:|%Error|walltime' \
+    $(2)/stop_restart.log || tail -5 $(2)/stop_restart.log; \
   if [ $$status -eq 124 ]; then echo "stop_restart: no verdict within $(STOP_RESTART_WALL) s"; fi; \
-  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/stop_restart.log && ! grep -q 'BENCH FAIL' $(2)/stop_restart.log; }
+  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/stop_restart.log && ! grep -q 'BENCH FAIL' $(2)/stop_restart.log \
+    && grep -q '^expiry stop_restart group $(3): .* margin [0-9.]*\.\.[0-9.]* cycles$$' $(2)/stop_restart.log; }
 
 # One run for each stopped port on one bench build, each in a folder of its
 # own, so that make -j runs them side by side
