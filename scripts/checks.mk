@@ -392,6 +392,36 @@ check-other-losses-case:
 	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports were lost$$' $$log \
 	    && ! grep -q 'neither egress nor RELEASED settles' $$log
 
+# stop_restart with one 384-byte fragment of a running port sent with a bad
+# TC-CRC that the bench's model does not know of, by a module bound into the
+# bench for this build alone. The fragment lies behind the stop's loss in a
+# frame that also holds a fragment of the restarted port, so egress shows
+# neither and RELEASED cannot tell them apart. Passes only when the run
+# fails with that fragment among one unsettled fragment and none lost, and
+# with no failure beyond that one and the counters of its group and line.
+UNSETTLED_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=0 +unsettled_case
+
+check-unsettled-case:
+	@rm -rf $(CHECKS)/unsettled
+	@mkdir -p $(CHECKS)/unsettled
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/unsettled/obj -o bond_tb \
+	  $(FLOW_CONTROL_BENCH) tests/cases/unsettled_corrupt.sv > $(CHECKS)/unsettled/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/unsettled/build.log; exit 1; }
+	@log=$(CHECKS)/unsettled/unsettled_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/unsettled/obj/bond_tb $(UNSETTLED_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^\[.*unsettled case|^stop_restart: group [0-9]+: (released or not|.* [1-9][0-9]* unsettled)|BENCH|%Error' $$log \
+	    || tail -5 $$log; \
+	  planted=$$(sed -n 's/^\[.*\] unsettled case: group \([0-9]*\) ID \([0-9]*\) (port \([0-9]*\) line \([0-9]*\),.*/\1 \2 \3 \4/p' $$log); \
+	  set -- $$planted; \
+	  [ $$status -ne 0 ] && [ $$# -eq 4 ] \
+	    && grep -qE "^stop_restart: group $$1: .* 0 lost at an error word, 0 lost by RELEASED, 1 unsettled " $$log \
+	    && grep -qE "^stop_restart: group $$1: released or not among.* $$2 \(port $$3, " $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports may be lost, neither egress nor RELEASED settles them$$' $$log \
+	    && ! grep -q 'fragments of the running ports were lost' $$log \
+	    && ! grep -E 'BENCH FAIL' $$log | grep -vE "stop_restart: 1 fragments of the running ports may be lost|group $$1 (RELEASED|LOST|DROPPED) |port $$3 line $$4 (FRAGMENTS|CRC_ERRORS) |BENCH FAIL: [0-9]+ failures in test stop_restart$$" \
+	      | grep -q .
+
 # registers on a copy of the partition whose DSP clock mux has scan_clk tied
 # low, so that the DSP side sees no edge in shift and every port keeps its
 # dsp_xoff bits high. Passes only when the run fails with the shift phase's
@@ -574,7 +604,7 @@ check-views-reset-case: views
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-shift-case
+              check-other-losses-case check-unsettled-case check-shift-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full check-eviction-count check-line-enable-skip
@@ -588,6 +618,7 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-shift-case \
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-unsettled-case \
+        check-shift-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
         check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
