@@ -422,6 +422,27 @@ check-unsettled-case:
 	    && ! grep -E 'BENCH FAIL' $$log | grep -vE "stop_restart: 1 fragments of the running ports may be lost|group $$1 (RELEASED|LOST|DROPPED) |port $$3 line $$4 (FRAGMENTS|CRC_ERRORS) |BENCH FAIL: [0-9]+ failures in test stop_restart$$" \
 	      | grep -q .
 
+# stop_restart on a copy of the group state whose expiry is decided 20 cycles
+# later. Passes only when the run fails on the resume bound of the stopped
+# port's first group, judged from its earliest timer start after the expiry.
+EXPIRY_LATE_RUN   := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=0
+EXPIRY_LATE_BENCH := $(patsubst rtl/top/group_state.sv,$(CHECKS)/cases/expiry_late/group_state.sv,$(FLOW_CONTROL_BENCH))
+
+check-expiry-late-case:
+	@rm -rf $(CHECKS)/cases/expiry_late
+	@mkdir -p $(CHECKS)/cases/expiry_late
+	@sed -f tests/cases/expiry_decided_late.sed rtl/top/group_state.sv > $(CHECKS)/cases/expiry_late/group_state.sv
+	@! cmp -s rtl/top/group_state.sv $(CHECKS)/cases/expiry_late/group_state.sv
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/cases/expiry_late/obj -o bond_tb \
+	  $(EXPIRY_LATE_BENCH) > $(CHECKS)/cases/expiry_late/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/cases/expiry_late/build.log; exit 1; }
+	@log=$(CHECKS)/cases/expiry_late/expiry_late_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/expiry_late/obj/bond_tb $(EXPIRY_LATE_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^expiry stop_restart|BENCH|%Error' $$log | head -8; \
+	  [ $$status -ne 0 ] && grep -q '^expiry stop_restart group 0: ' $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: resume stop_restart group 0: first word [0-9.]+ cycles after the earliest timer start, beyond LOSS_TIMEOUT \+ 8' $$log
+
 # registers on a copy of the partition whose DSP clock mux has scan_clk tied
 # low, so that the DSP side sees no edge in shift and every port keeps its
 # dsp_xoff bits high. Passes only when the run fails with the shift phase's
@@ -604,7 +625,7 @@ check-views-reset-case: views
 
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-unsettled-case check-shift-case
+              check-other-losses-case check-unsettled-case check-expiry-late-case check-shift-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full check-eviction-count check-line-enable-skip
@@ -619,6 +640,6 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-unsettled-case \
-        check-shift-case \
+        check-expiry-late-case check-shift-case \
         $(CHECK_VIEWS) check-views-case check-views-reset-case \
         check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
