@@ -1403,7 +1403,6 @@ module bond_tb;
           end
           while (probe_phase[focus] == PROBE_START && now_ns() - start < limit_ns) begin
             probe_step(focus);
-            repeat (2) @(negedge core_clk);
           end
         end
         if (probe_phase[groups[i]] == PROBE_START || probe_phase[groups[i]] == PROBE_EXPIRY) begin
@@ -1569,11 +1568,11 @@ module bond_tb;
         tb_fail($sformatf("resume %0s group %0d: ID %0d declared lost %0.1f cycles at most after the timer start, more than %0d before LOSS_TIMEOUT, while a running line had not started a later ID",
                           label, group, probe_id[group], after_start, EXPIRY_LEAD));
       end
-      // The focus group's start is bracketed by one read, so its bound must
-      // hold from the earliest start that the reads allow
-      if (!at_once && group == probe_focus && margin_low < 0.0) begin
-        tb_fail($sformatf("resume %0s group %0d: first word %0.1f cycles after the earliest timer start, beyond LOSS_TIMEOUT + 8, with the start bracketed to %0.1f cycles",
-                          label, group, (first_ns - start_low[group] / 1ns) / core_period,
+      // The focus group's start is bracketed by one read, so after an expiry
+      // the bound must hold from the earliest start that the reads allow
+      if (!at_once && group == probe_focus && margin_high >= 0.0 && margin_low < 0.0) begin
+        tb_fail($sformatf("resume %0s group %0d: bound not shown after the expiry, first word up to %0.1f cycles after the timer start against LOSS_TIMEOUT + 8 = %0d, with the start bracketed to %0.1f cycles",
+                          label, group, (first_ns - start_low[group] / 1ns) / core_period, loss_timeout + 8,
                           (start_high[group] - start_low[group]) / 1ns / core_period));
       end
       if (!at_once) begin
@@ -3596,14 +3595,18 @@ module bond_tb;
   // settles a fragment where its frame shows it: every fragment of a frame
   // that left whole was released, and so was every one with an octet ahead
   // of an error word. The fragment after the last of these was skipped,
-  // since a group that keeps a running line never leaves sync here. The
-  // rest are settled by RELEASED, which counts released IDs. What it leaves
-  // after the fragments seen at egress decides them only when it covers all
-  // of them or leaves no choice between ports.
+  // since a group that keeps a running line never leaves sync here. A
+  // fragment that starts a frame of which no word left was not released,
+  // because a released start of a frame is never dropped and its first
+  // word leaves even when an error word follows. The rest are
+  // settled by RELEASED, which counts released IDs. What it leaves after the
+  // fragments seen at egress decides them only when it covers all of them or
+  // leaves no choice between ports.
   localparam int SETTLED_WHOLE  = 0;
   localparam int SETTLED_BEFORE = 1;
   localparam int SETTLED_AT     = 2;
   localparam int SETTLED_NONE   = 3;
+  localparam int SETTLED_UNSENT = 4;
 
   // The egress frame of a sent frame is the one whose data, up to an error
   // word, is a prefix of it. Octets 2 and 3 carry the frame's index, so no
@@ -3631,7 +3634,7 @@ module bond_tb;
       foreach (frame.fragments[k]) begin
         size = frame.fragments[k].payload.size();
         if (out == null) begin
-          settled[frame.fragments[k].serial] = SETTLED_NONE;
+          settled[frame.fragments[k].serial] = (frame.fragments[k].sop && size >= 8) ? SETTLED_UNSENT : SETTLED_NONE;
         end else if (data >= frame.octets.size()) begin
           settled[frame.fragments[k].serial] = SETTLED_WHOLE;
         end else if (offset < data) begin
@@ -3663,8 +3666,8 @@ module bond_tb;
         if (frame.fragments[k] == waited) begin
           return 1'b0;
         end
-        if (!settled.exists(frame.fragments[k].serial) || settled[frame.fragments[k].serial] == SETTLED_AT ||
-            settled[frame.fragments[k].serial] == SETTLED_NONE) begin
+        if (!settled.exists(frame.fragments[k].serial) || (settled[frame.fragments[k].serial] != SETTLED_WHOLE &&
+                                                             settled[frame.fragments[k].serial] != SETTLED_BEFORE)) begin
           return 1'b1;
         end
       end
@@ -3724,7 +3727,7 @@ module bond_tb;
           whole    += how == SETTLED_WHOLE;
           ahead    += how == SETTLED_BEFORE;
           at_error += how == SETTLED_AT;
-          if (how == SETTLED_NONE) begin
+          if (how == SETTLED_NONE || how == SETTLED_UNSENT) begin
             open.push_back(fragment);
           end
         end else if (how == SETTLED_NONE && fragment.fate != FATE_LOST) begin
@@ -3734,7 +3737,9 @@ module bond_tb;
           $display("stop_restart: group %0d uncertain ID %0d of port %0d, frame %0d: %0s", g, fragment.seq,
                    stopped, fragment.frame_index,
                    (how == SETTLED_AT) ? "skipped, its frame ends with an error word where it would start" :
-                   (how == SETTLED_NONE) ? "not settled at egress" : "released, its octets left");
+                   (how == SETTLED_NONE) ? "not settled at egress" :
+                   (how == SETTLED_UNSENT) ? "not released, no word of the frame it starts left" :
+                   "released, its octets left");
         end
       end
 
