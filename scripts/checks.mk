@@ -422,9 +422,10 @@ check-unsettled-case:
 	    && ! grep -E 'BENCH FAIL' $$log | grep -vE "stop_restart: 1 fragments of the running ports may be lost|group $$1 (RELEASED|LOST|DROPPED) |port $$3 line $$4 (FRAGMENTS|CRC_ERRORS) |BENCH FAIL: [0-9]+ failures in test stop_restart$$" \
 	      | grep -q .
 
-# stop_restart on a copy of the group state whose expiry is decided 20 cycles
+# stop_restart on a copy of the group state whose expiry is decided 30 cycles
 # later. Passes only when the run fails on the resume bound of the stopped
-# port's first group, judged from its earliest timer start after the expiry.
+# port's first group after its expiry, from every timer start that the reads
+# allow, and on nothing else.
 EXPIRY_LATE_RUN   := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=0
 EXPIRY_LATE_BENCH := $(patsubst rtl/top/group_state.sv,$(CHECKS)/cases/expiry_late/group_state.sv,$(FLOW_CONTROL_BENCH))
 
@@ -440,8 +441,9 @@ check-expiry-late-case:
 	@log=$(CHECKS)/cases/expiry_late/expiry_late_case.log; \
 	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/expiry_late/obj/bond_tb $(EXPIRY_LATE_RUN) > $$log 2>&1; status=$$?; \
 	  grep -hE '^expiry stop_restart|BENCH|%Error' $$log | head -8; \
-	  [ $$status -ne 0 ] && grep -q '^expiry stop_restart group 0: ' $$log \
-	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: resume stop_restart group 0: first word [0-9.]+ cycles after the earliest timer start, beyond LOSS_TIMEOUT \+ 8' $$log
+	  [ $$status -ne 0 ] && grep -qE '^expiry stop_restart group 0: .* margin -[0-9.]+\.\.-[0-9.]+ cycles$$' $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: resume stop_restart group 0: first word more than timeout \+ 8 cycles after the timer start$$' $$log \
+	    && [ $$(grep -c 'BENCH FAIL' $$log) -eq 2 ]
 
 # registers on a copy of the partition whose DSP clock mux has scan_clk tied
 # low, so that the DSP side sees no edge in shift and every port keeps its
