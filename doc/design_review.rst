@@ -509,7 +509,11 @@ testbench, and the two models are the Murphi models of the reorder protocol
        margins of 696.5, 991.5, 1212.5 and 1262.5 cycles (commit f513933),
        all of them freed under rule 3, so the expiry path is not judged.
        ``PORT_STATUS`` must read 6 in the stop, 2 in the port reset that
-       follows and 1 after the restart, with every bit compared.
+       follows and 1 after the restart, with every bit compared. Since
+       commits 2d88a03 and eeb197b both lines of group N are held until
+       its cut ID is settled, so its timer expires, and it is judged from
+       a start bracketed to 8 cycles, with margins of 10.5, 7.5, 10.5 and
+       7.5 cycles from the earliest start on the final netlists.
      - ``stop_restart``, ``many_expiries``
    * - T25
      - The register description of ``LINE_ENABLE`` skips the rest of the

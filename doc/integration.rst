@@ -446,5 +446,6 @@ The following items are not covered by the runs above.
 * IR drop is static, with ideal supplies at the block's pins. No dynamic
   drop was computed, and power leaves out glitches.
 * The reset timing results cover the slow and fast corners only.
-* The stop/restart runs on the final netlists judge no expiry against the
-  resume bound, since every judged group left loss under rule 3.
+* The stop/restart runs judge one lone expiry each against the resume
+  bound. Six expiries in one cycle, the case that sets the early decision,
+  are not measured.
