@@ -423,6 +423,59 @@ check-other-losses-case:
 	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports were lost$$' $$log \
 	    && ! grep -q 'neither egress nor RELEASED settles' $$log
 
+# stop_restart with one 384-byte fragment of a running port sent with a bad
+# TC-CRC that the bench's model does not know of, by a module bound into the
+# bench for this build alone. The fragment lies behind the stop's loss in a
+# frame that also holds a fragment of the restarted port, so egress shows
+# neither and RELEASED cannot tell them apart. Passes only when the run
+# fails with that fragment among one unsettled fragment and none lost, and
+# with no failure beyond that one and the counters of its group and line.
+UNSETTLED_RUN := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=0 +unsettled_case
+
+check-unsettled-case:
+	@rm -rf $(CHECKS)/unsettled
+	@mkdir -p $(CHECKS)/unsettled
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/unsettled/obj -o bond_tb \
+	  $(FLOW_CONTROL_BENCH) tests/cases/unsettled_corrupt.sv > $(CHECKS)/unsettled/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/unsettled/build.log; exit 1; }
+	@log=$(CHECKS)/unsettled/unsettled_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/unsettled/obj/bond_tb $(UNSETTLED_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^\[.*unsettled case|^stop_restart: group [0-9]+: (released or not|.* [1-9][0-9]* unsettled)|BENCH|%Error' $$log \
+	    || tail -5 $$log; \
+	  planted=$$(sed -n 's/^\[.*\] unsettled case: group \([0-9]*\) ID \([0-9]*\) (port \([0-9]*\) line \([0-9]*\),.*/\1 \2 \3 \4/p' $$log); \
+	  set -- $$planted; \
+	  [ $$status -ne 0 ] && [ $$# -eq 4 ] \
+	    && grep -qE "^stop_restart: group $$1: .* 0 lost at an error word, 0 lost by RELEASED, 1 unsettled " $$log \
+	    && grep -qE "^stop_restart: group $$1: released or not among.* $$2 \(port $$3, " $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: stop_restart: 1 fragments of the running ports may be lost, neither egress nor RELEASED settles them$$' $$log \
+	    && ! grep -q 'fragments of the running ports were lost' $$log \
+	    && ! grep -E 'BENCH FAIL' $$log | grep -vE "stop_restart: 1 fragments of the running ports may be lost|group $$1 (RELEASED|LOST|DROPPED) |port $$3 line $$4 (FRAGMENTS|CRC_ERRORS) |BENCH FAIL: [0-9]+ failures in test stop_restart$$" \
+	      | grep -q .
+
+# stop_restart on a copy of the group state whose expiry is decided 30 cycles
+# later. Passes only when the run fails on the resume bound of the stopped
+# port's first group after its expiry, from every timer start that the reads
+# allow, and on nothing else.
+EXPIRY_LATE_RUN   := +test=stop_restart +period_ns=7.0765 +seed=1 +stop_port=0
+EXPIRY_LATE_BENCH  = $(patsubst $(call rtl_file,top/group_state.sv),$(CHECKS)/cases/expiry_late/group_state.sv,$(FLOW_CONTROL_BENCH))
+
+check-expiry-late-case:
+	@rm -rf $(CHECKS)/cases/expiry_late
+	@mkdir -p $(CHECKS)/cases/expiry_late
+	@sed -f tests/cases/expiry_decided_late.sed $(call rtl_file,top/group_state.sv) > $(CHECKS)/cases/expiry_late/group_state.sv
+	@! cmp -s $(call rtl_file,top/group_state.sv) $(CHECKS)/cases/expiry_late/group_state.sv
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/cases/expiry_late/obj -o bond_tb \
+	  $(EXPIRY_LATE_BENCH) > $(CHECKS)/cases/expiry_late/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/cases/expiry_late/build.log; exit 1; }
+	@log=$(CHECKS)/cases/expiry_late/expiry_late_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/expiry_late/obj/bond_tb $(EXPIRY_LATE_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^expiry stop_restart|BENCH|%Error' $$log | head -8; \
+	  [ $$status -ne 0 ] && grep -qE '^expiry stop_restart group 0: .* margin -[0-9.]+\.\.-[0-9.]+ cycles$$' $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: resume stop_restart group 0: first word more than timeout \+ 8 cycles after the timer start$$' $$log \
+	    && [ $$(grep -c 'BENCH FAIL' $$log) -eq 2 ]
+
 # registers on a copy of the partition whose DSP clock mux has scan_clk tied
 # low, so that the DSP side sees no edge in shift and every port keeps its
 # dsp_xoff bits high. Passes only when the run fails with the shift phase's
@@ -500,16 +553,18 @@ netlist_bench = rm -rf $(1)/obj; \
 
 # $(call stop_restart_run,BUILD FOLDER,LOG FOLDER,STOPPED PORT)
 # From a random start. Only the bench's own BENCH PASS line, with no failure
-# and a clean exit within the wall time, passes.
+# and a clean exit within the wall time, passes, and only when the stopped
+# port's first group was judged after the expiry of its loss timer.
 stop_restart_run = { \
   mkdir -p $(2); start=$$(date +%s); \
   timeout $(STOP_RESTART_WALL) $(1)/obj/bond_tb $(STOP_RESTART_RUN) +stop_port=$(3) +verilator+rand+reset+2 \
     +verilator+seed+$(STOP_RESTART_SEED) > $(2)/stop_restart.log 2>&1; status=$$?; \
   echo "stop_restart port $(3): wall time $$(( $$(date +%s) - start )) s"; \
-  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^result |^traffic:|%Error|walltime' $(2)/stop_restart.log \
-    || tail -5 $(2)/stop_restart.log; \
+  grep -hE 'BENCH|^stop_restart:|^resume stop_restart:|^expiry stop_restart|^result |^traffic:|%Error|walltime' \
+    $(2)/stop_restart.log || tail -5 $(2)/stop_restart.log; \
   if [ $$status -eq 124 ]; then echo "stop_restart: no verdict within $(STOP_RESTART_WALL) s"; fi; \
-  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/stop_restart.log && ! grep -q 'BENCH FAIL' $(2)/stop_restart.log; }
+  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/stop_restart.log && ! grep -q 'BENCH FAIL' $(2)/stop_restart.log \
+    && grep -q '^expiry stop_restart group $(3): .* margin [0-9.]*\.\.[0-9.]* cycles$$' $(2)/stop_restart.log; }
 
 # One run for each stopped port on one bench build, each in a folder of its
 # own, so that make -j runs them side by side
@@ -631,7 +686,8 @@ check-views-reset-case: views
 ifeq ($(ECO),)
 checks-cases: check-floorplan-case check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-shift-case check-threshold-case
+              check-other-losses-case check-unsettled-case check-expiry-late-case check-shift-case \
+              check-threshold-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full check-eviction-count check-line-enable-skip check-rules-netlist
@@ -647,7 +703,8 @@ else
 # checks.
 checks-cases: check-clocks-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
-              check-other-losses-case check-shift-case check-threshold-case
+              check-other-losses-case check-unsettled-case check-expiry-late-case check-shift-case \
+              check-threshold-case
 
 misses: check-flow-control-full
 
@@ -662,6 +719,7 @@ endif
         check-reset-x-rtl $(CHECK_RESET_X) check-reset-x-case check-scan-flush-bond_port \
         check-scan-flush-bond_engine check-scan-flush-case check-release-latency check-flow-control-build check-flow-control \
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
-        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-shift-case \
-        check-threshold-case $(CHECK_VIEWS) check-views-case check-views-reset-case \
+        check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-unsettled-case \
+        check-expiry-late-case check-shift-case check-threshold-case $(CHECK_VIEWS) check-views-case \
+        check-views-reset-case \
         check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
