@@ -503,13 +503,13 @@ check-shift-case:
 # read pointer at a multiple of four is seen one word ahead. Passes only when
 # the run fails on the dsp_xoff rise of the threshold step alone.
 THRESHOLD_CASE_RUN   := +test=backpressure +period_ns=7.0765 +seed=1
-THRESHOLD_CASE_BENCH := $(patsubst rtl/port/line_buffer.sv,$(CHECKS)/cases/threshold/line_buffer.sv,$(FLOW_CONTROL_BENCH))
+THRESHOLD_CASE_BENCH  = $(patsubst $(call rtl_file,port/line_buffer.sv),$(CHECKS)/cases/threshold/line_buffer.sv,$(FLOW_CONTROL_BENCH))
 
 check-threshold-case:
 	@rm -rf $(CHECKS)/cases/threshold
 	@mkdir -p $(CHECKS)/cases/threshold
-	@sed -f tests/cases/rd_gray_bit0_stuck.sed rtl/port/line_buffer.sv > $(CHECKS)/cases/threshold/line_buffer.sv
-	@! cmp -s rtl/port/line_buffer.sv $(CHECKS)/cases/threshold/line_buffer.sv
+	@sed -f tests/cases/rd_gray_bit0_stuck.sed $(call rtl_file,port/line_buffer.sv) > $(CHECKS)/cases/threshold/line_buffer.sv
+	@! cmp -s $(call rtl_file,port/line_buffer.sv) $(CHECKS)/cases/threshold/line_buffer.sv
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
 	  --top-module bond_tb --Mdir $(CHECKS)/cases/threshold/obj -o bond_tb \
 	  $(THRESHOLD_CASE_BENCH) > $(CHECKS)/cases/threshold/build.log 2>&1 \
