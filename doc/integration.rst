@@ -428,14 +428,16 @@ T20, partly fixed). The DSP must stop a line within 16 bus words of the
 line's ``dsp_xoff`` bit rising (*Upstream PTM Bonding Engine: Ports and
 Registers*, section 3.1).
 
-With every possible victim in a few groups and egress held, an expected
-fragment can evict two fragments where one covers its missing cells, since
-a second eviction can start in the cycle after the first one's cells
-rejoin the free list (review row T22). A line that is enabled again in the
-middle of a codeword decodes the rest of that codeword, where the
-description of ``LINE_ENABLE`` skips it, so a packet that starts in that
-rest is delivered (review row T25). The project's listed misses (``make -k misses``) show
-T20, T22 and T25 on the RTL.
+In layouts r21 and r26, with every possible victim in a few groups and
+egress held, an expected fragment can evict two fragments where one covers
+its missing cells, since a second eviction can start in the cycle after the
+first one's cells rejoin the free list (review row T22). A line that is
+enabled again in the middle of a codeword decodes the rest of that codeword,
+where the description of ``LINE_ENABLE`` skips it, so a packet that starts
+in that rest is delivered (review row T25). The functional ECO of release
+1.2 fixes both (section 11). The project's listed misses (``make -k
+misses``) show T20, T22 and T25 on the released RTL and netlists, and T20
+alone on the ECO levels (``make -k ECO=1 misses``).
 
 A released fragment's first word leaves 6 core cycles after the release
 decision while ``eg_ready`` is high. A group's next fragment that follows
