@@ -205,6 +205,15 @@ $(OUT)/bond_port/abstract/bond_port_%.lib: $(OUT)/bond_port/stamps/abstract
 $(OUT)/bond_port/abstract/bond_port_shift_%.lib: $(OUT)/bond_port/stamps/abstract
 	$(call run_stage,bond_port,abstract,7_abstract_shift_$*,VIEW=$* VIEW_MODE=shift BOND_VIEWS=1)
 
+# Each session rewrites the partition's corner SPEF copies beside the SPEF
+# it reads, so the sessions run one after another: side by side under make
+# -j 3, one read a copy that another was writing and stopped on a bus error.
+ABSTRACT_ORDER := $(OUT)/bond_port/abstract/bond_port.lef \
+                  $(foreach corner,$(CORNERS),$(OUT)/bond_port/abstract/bond_port_$(corner).lib) \
+                  $(foreach corner,$(CORNERS),$(OUT)/bond_port/abstract/bond_port_shift_$(corner).lib)
+$(foreach index,$(wordlist 2,$(words $(ABSTRACT_ORDER)),1 2 3 4 5 6 7 8 9), \
+  $(eval $(word $(index),$(ABSTRACT_ORDER)): | $(word $(shell expr $(index) - 1),$(ABSTRACT_ORDER))))
+
 bond_port-abstract: $(bond_engine_VIEWS)
 
 .PHONY: bond_port-abstract
