@@ -72,7 +72,9 @@ $(1)-pictures: $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.gds
 	@echo $(OUT)/$(1)/pictures/6_final_eco.png
 
 $(1)-synth: $(OUT)/$(1)/synth/synth.v
-$(1)-final: $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.gds
+# The sign-off reads the patched RTL's synthesis, which the layout stage
+# does not use
+$(1)-final: $(OUT)/$(1)/synth/synth.v $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.gds
 
 clean-$(1):
 	rm -rf $(OUT)/$(1)
