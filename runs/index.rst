@@ -260,3 +260,12 @@ own violation count. Each run has a short record beside this file.
      - n/a
      - 0 (sign-off drc)
      - same GDS geometry
+   * - r27
+     - both
+     - functional ECO of r21 and r26 (release 1.2): 12 gates each, routed, signed off in full
+     - +0.584 (partition), +0.141 (top), sign-off
+     - 0 (both)
+     - +0.079 (partition), +0.069 (top), sign-off
+     - n/a
+     - 0 (sign-off drc, extra rules)
+     - +109 um2 (partition), +145 um2 (top)
