@@ -190,10 +190,13 @@ folder and an empty ``HOME``::
 
 rebuilt r21 and r26 with the same DEF MD5 sums as before (e552956c and
 2d209352), and both ECO levels with the same DEFs as the ECO runs above
-(835cac4b and 5ae9f706). At the time of writing it had given SIGNOFF PASS
-on ``bond_port`` (30 checks), ``bond_port_eco`` (31) and ``bond_engine``
-(31); the top ECO's release run and the own checks of both modes were
-still running, and their result is not recorded here. Two earlier clean
+(835cac4b and 5ae9f706). It ended with exit 0 after 6,291 s at load 10
+to 13, beside the second full run of the top ECO and a CI run: SIGNOFF PASS
+on ``bond_port`` (30 checks), ``bond_port_eco`` (31), ``bond_engine`` (31)
+and ``bond_engine_eco`` (32), and every own check of ``make checks`` and
+``make ECO=1 checks`` passed, the eviction count and line re-enable checks
+on the RTL and netlists of the ECO levels among them. The top ECO's
+mutant check caught 28 of 30 and 16 of 20. Two earlier clean
 runs stopped: at commit 29d7d7d two of the partition's abstract sessions
 ran side by side and one read a SPEF copy that the other was rewriting
 (fixed in 267b1d7), and at commit 267b1d7 the ECO levels' synthesis was
