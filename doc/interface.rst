@@ -728,7 +728,8 @@ following table.
        held by the requester and acknowledged within the time of section 3.3
        counted from the release of the units, three cycles after the pin
        rises. Registers hold their reset values, so lines must be
-       mapped and groups enabled again.
+       mapped and groups enabled again. Each DSP side then leaves reset
+       through its synchronizer and accepts words as after ``dspN_rst_n``.
    * - ``dspN_rst_n``
      - Port N: ``link_up`` and ``link_valid`` 0, link outputs cleared through
        their D inputs, ``dspN_xoff`` all 1, bus words ignored. The register
