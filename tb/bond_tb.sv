@@ -2938,6 +2938,182 @@ module bond_tb;
         u_reg.expect_read(line_addr(0, l, c), 32'h0, '1, $sformatf("port 0 line %0d counter %0d after clear", l, c));
       end
     end
+
+    // two coding errors around a codeword boundary
+    boundary_errors();
+  endtask
+
+  // ==========================================================================
+  // Coding errors at a codeword boundary
+  // ==========================================================================
+  // Port 0 line 0 sends idle codewords while the port's other lines pause.
+  // A bad control character goes at octet 64 or 62 of a codeword that starts
+  // on an even octet of the line, so it is the first octet of its bus word,
+  // and the next codeword opens with an all-data or a bad sync octet. At
+  // octet 64 both errors share one bus word. Each is one count in
+  // CODING_ERRORS (Specification, 2.2 and 2.3), and no packet is open, so
+  // the line's other counters stay and it remains in SYNC.
+  localparam int           BOUNDARY_TRIES       = 8;
+  localparam byte unsigned BOUNDARY_BAD_CONTROL = 8'h77;
+  localparam byte unsigned BOUNDARY_BAD_SYNC    = 8'h5A;
+  localparam real          BOUNDARY_LIMIT_NS    = 1000.0;
+  localparam real          BOUNDARY_RESYNC_NS   = 5000.0;
+
+  bit [31:0] boundary_counts[6];
+
+  function automatic bit idle_codeword(line_encoder encoder);
+    bit idle;
+    idle = (encoder.codeword[0] == SYNC_CONTROL);
+    for (int i = 1; i < 65; i++) begin
+      idle &= (encoder.codeword[i] == CODE_Z);
+    end
+    return idle;
+  endfunction
+
+  task automatic boundary_try(string label, int octet, byte unsigned sync, int attempt, output int rise,
+                              output real waited_ns);
+    line_encoder encoder;
+    bit [31:0]   counts[6];
+    bit [31:0]   status;
+    longint      start;
+    real         sent_ns;
+    string       names[6];
+
+    names   = '{"", "FRAGMENTS", "CRC_ERRORS", "SYNC_LOSSES", "CODING_ERRORS", "ABORTS"};
+    encoder = ports[0].encoder[0];
+    rise      = -1;
+    waited_ns = 0.0;
+
+    // A line that left SYNC in the try before is given time to find it
+    // again, and the counts are taken afresh.
+    u_reg.read(line_addr(0, 0, LR_STATUS), status);
+    if (status[2:0] != 3'd2) begin
+      sent_ns = now_ns();
+      while (status[2:0] != 3'd2 && now_ns() - sent_ns < BOUNDARY_RESYNC_NS) begin
+        cycles(32);
+        u_reg.read(line_addr(0, 0, LR_STATUS), status);
+      end
+      if (status[2:0] != 3'd2) begin
+        tb_fail($sformatf("errors: boundary case %0s, try %0d: port 0 line 0 LINE_STATUS 0x%0h before the try, expected 0x2 (SYNC, no packet open)",
+                          label, attempt, status));
+        return;
+      end
+      for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+        u_reg.read(line_addr(0, 0, c), boundary_counts[c]);
+      end
+    end
+
+    // bad character first in its bus word, the next codeword given
+    do begin
+      @(negedge dsp_tick[0]);
+      start = encoder.octets_sent - encoder.position;
+    end while (encoder.position < 1 || encoder.position > 60 || start % 2 != 0 || !idle_codeword(encoder));
+    encoder.codeword[octet] = BOUNDARY_BAD_CONTROL;
+    encoder.injected.push_back(sync);
+    repeat (64) begin
+      encoder.injected.push_back(CODE_Z);
+    end
+
+    // sync octet of the codeword after it sent, then both counts awaited
+    while (encoder.octets_sent <= start + 130) begin
+      @(negedge dsp_tick[0]);
+    end
+    sent_ns = now_ns();
+    do begin
+      u_reg.read(line_addr(0, 0, LR_CODING_ERRORS), counts[LR_CODING_ERRORS]);
+    end while (counts[LR_CODING_ERRORS] < boundary_counts[LR_CODING_ERRORS] + 2 && now_ns() - sent_ns < BOUNDARY_LIMIT_NS);
+    waited_ns = now_ns() - sent_ns;
+    for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+      if (c != LR_CODING_ERRORS) begin
+        u_reg.read(line_addr(0, 0, c), counts[c]);
+      end
+    end
+    u_reg.read(line_addr(0, 0, LR_STATUS), status);
+
+    // exact counts
+    rise = int'(counts[LR_CODING_ERRORS] - boundary_counts[LR_CODING_ERRORS]);
+    if (rise != 2) begin
+      tb_fail($sformatf("errors: boundary case %0s, try %0d: port 0 line 0 CODING_ERRORS rose by %0d (%0d to %0d), expected exactly 2 for 8'h%02h at octet %0d and sync octet 8'h%02h after it (Specification, 2.2 and 2.3)",
+                        label, attempt, rise, boundary_counts[LR_CODING_ERRORS], counts[LR_CODING_ERRORS],
+                        BOUNDARY_BAD_CONTROL, octet, sync));
+    end
+    for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+      if (c != LR_CODING_ERRORS && counts[c] != boundary_counts[c]) begin
+        tb_fail($sformatf("errors: boundary case %0s, try %0d: port 0 line 0 %0s reads %0d, expected %0d as before the try",
+                          label, attempt, names[c], counts[c], boundary_counts[c]));
+      end
+    end
+    if (status[2:0] != 3'd2) begin
+      tb_fail($sformatf("errors: boundary case %0s, try %0d: port 0 line 0 LINE_STATUS 0x%0h, expected 0x2 (SYNC, no packet open)",
+                        label, attempt, status));
+    end
+    boundary_counts = counts;
+  endtask
+
+  task automatic boundary_errors();
+    string        labels[4];
+    int           octets[4];
+    byte unsigned syncs[4];
+    bit           paused[LINES];
+    bit [31:0]    status;
+    bit [31:0]    value;
+    int           rise;
+    int           exact;
+    string        rises;
+    real          waited_ns;
+    real          longest_ns;
+
+    labels  = '{"A", "B", "A at octet 62", "B at octet 62"};
+    octets  = '{64, 64, 62, 62};
+    syncs   = '{SYNC_DATA, BOUNDARY_BAD_SYNC, SYNC_DATA, BOUNDARY_BAD_SYNC};
+    while (ports[0].encoder[0].open || ports[0].encoder[0].end_pending() || ports[0].encoder[0].forced.size() > 0) begin
+      cycles(16);
+    end
+
+    // line 0 alone on the bus
+    for (int l = 1; l < LINES; l++) begin
+      paused[l]          = ports[0].active[l];
+      ports[0].active[l] = 1'b0;
+    end
+    wait_ns(1000.0);
+    u_reg.read(line_addr(0, 0, LR_STATUS), status);
+    if (!ports[0].active[0] || status[2:0] != 3'd2) begin
+      tb_fail($sformatf("errors: boundary cases need port 0 line 0 sending in SYNC with no packet open, LINE_STATUS 0x%0h",
+                        status));
+      return;
+    end
+    for (int c = LR_FRAGMENTS; c <= LR_ABORTS; c++) begin
+      u_reg.read(line_addr(0, 0, c), boundary_counts[c]);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      exact      = 0;
+      rises      = "";
+      longest_ns = 0.0;
+      for (int attempt = 1; attempt <= BOUNDARY_TRIES; attempt++) begin
+        boundary_try(labels[k], octets[k], syncs[k], attempt, rise, waited_ns);
+        exact += (rise == 2);
+        rises  = {rises, $sformatf(" %0d", rise)};
+        if (rise == 2 && waited_ns > longest_ns) begin
+          longest_ns = waited_ns;
+        end
+      end
+      $display("[%0.1f ns] errors: boundary case %0s, 8'h%02h at octet %0d, sync 8'h%02h: CODING_ERRORS rose by 2 in %0d of %0d tries (rises%0s)%0s",
+               now_ns(), labels[k], BOUNDARY_BAD_CONTROL, octets[k], syncs[k], exact, BOUNDARY_TRIES, rises,
+               exact > 0 ? $sformatf(", read at most %0.0f ns after the next sync octet", longest_ns) : "");
+    end
+
+    // no late count
+    wait_ns(2000.0);
+    u_reg.read(line_addr(0, 0, LR_CODING_ERRORS), value);
+    if (value != boundary_counts[LR_CODING_ERRORS]) begin
+      tb_fail($sformatf("errors: boundary cases: port 0 line 0 CODING_ERRORS moved from %0d to %0d after the last try",
+                        boundary_counts[LR_CODING_ERRORS], value));
+    end
+
+    for (int l = 1; l < LINES; l++) begin
+      ports[0].active[l] = paused[l];
+    end
   endtask
 
   // The next packet of a line carries the group's next ID with a bad TC-CRC

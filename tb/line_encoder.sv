@@ -41,6 +41,9 @@ class line_encoder;
   longint         codewords_sent;
   tb_fragment     last_started;
 
+  // whole codewords sent ahead of the built ones, 65 octets each
+  byte unsigned   injected[$];
+
   // headers and intact last octets as sent, never cleared
   tb_fragment     headers_sent[$];
   tb_fragment     ends_sent[$];
@@ -85,6 +88,7 @@ class line_encoder;
     sync_loss_fragment  = null;
     bad_control_fragment = null;
     last_started        = null;
+    injected.delete();
   endfunction
 
   // Fragment whose packet is open on the line, if any
@@ -168,6 +172,13 @@ class line_encoder;
     for (int i = 0; i < 65; i++) begin
       mark_kind[i]     = MARK_NONE;
       mark_fragment[i] = null;
+    end
+    if (injected.size() >= 65) begin
+      for (int i = 0; i < 65; i++) begin
+        codeword[i] = injected.pop_front();
+      end
+      codewords_sent++;
+      return;
     end
     remaining = packet.size() - packet_index;
     if (idle_codewords > 0) begin
