@@ -22,7 +22,7 @@ module line_buffer import bond_pkg::*; (
   input  logic                           le_crc_error,
   input  logic                           le_abort,
   input  logic                           le_sync_loss,
-  input  logic                           le_coding_error,
+  input  logic [1:0]                     le_coding_errors,
   input  logic [1:0]                     le_sync_state,
   input  logic                           le_open,
   input  logic                           bad_line_word,
@@ -53,7 +53,7 @@ module line_buffer import bond_pkg::*; (
   output logic [LINES-1:0]               ev_crc_error,
   output logic [LINES-1:0]               ev_abort,
   output logic [LINES-1:0]               ev_sync_loss,
-  output logic [LINES-1:0]               ev_coding_error,
+  output logic [LINES-1:0][1:0]          ev_coding_errors,
   output logic                           ev_bad_word,
   output logic [LINES-1:0][1:0]          line_sync_state,
   output logic [LINES-1:0]               line_open
@@ -86,7 +86,7 @@ module line_buffer import bond_pkg::*; (
   // least twice the push rate of one a DSP cycle, so the entries in use never
   // exceed the pointer round trip of about six DSP cycles.
   localparam int EV_BITS = 3;
-  localparam int EV_W    = LINE_BITS + 5;
+  localparam int EV_W    = LINE_BITS + 6;
 
   // ---------------------------------------------------------------------------
   // DSP side state per line
@@ -212,7 +212,7 @@ module line_buffer import bond_pkg::*; (
   assign desc_push = take || (rec_end && in_frag);
   assign ev_crc    = rec_end && le_crc_error && !in_refused;
   assign ev_abt    = rec_end && (in_refused || le_abort || (in_frag && spoiled && !le_crc_error));
-  assign ev_push   = ev_crc || ev_abt || (le_valid && (le_sync_loss || le_coding_error)) || bad_line_word;
+  assign ev_push   = ev_crc || ev_abt || (le_valid && (le_sync_loss || le_coding_errors != '0)) || bad_line_word;
 
   // ---------------------------------------------------------------------------
   // Per-line pointers, publication and flow control
@@ -367,7 +367,7 @@ module line_buffer import bond_pkg::*; (
           desc_end_ptr, desc_bytes, desc_good} = desc_rd_data;
 
   assign ev_wr_data = {le_line, ev_crc, ev_abt, le_valid && le_sync_loss,
-                       le_valid && le_coding_error, bad_line_word};
+                       le_valid ? le_coding_errors : 2'd0, bad_line_word};
 
   desc_fifo #(.WIDTH(EV_W), .DEPTH_BITS(EV_BITS)) u_event_fifo (
     .wr_clk   (dsp_clk),
@@ -424,17 +424,17 @@ module line_buffer import bond_pkg::*; (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ev_crc_error    <= '0;
-      ev_abort        <= '0;
-      ev_sync_loss    <= '0;
-      ev_coding_error <= '0;
-      ev_bad_word     <= 1'b0;
+      ev_crc_error     <= '0;
+      ev_abort         <= '0;
+      ev_sync_loss     <= '0;
+      ev_coding_errors <= '0;
+      ev_bad_word      <= 1'b0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
-        ev_crc_error[l]    <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[4];
-        ev_abort[l]        <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[3];
-        ev_sync_loss[l]    <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[2];
-        ev_coding_error[l] <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[1];
+        ev_crc_error[l]     <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[5];
+        ev_abort[l]         <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[4];
+        ev_sync_loss[l]     <= ev_valid && (ev_line == LINE_BITS'(l)) && ev_rd_data[3];
+        ev_coding_errors[l] <= (ev_valid && (ev_line == LINE_BITS'(l))) ? ev_rd_data[2:1] : 2'd0;
       end
       ev_bad_word <= ev_valid && ev_rd_data[0];
     end

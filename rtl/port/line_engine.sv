@@ -31,7 +31,7 @@ module line_engine import bond_pkg::*; (
   output logic                 le_crc_error,
   output logic                 le_abort,
   output logic                 le_sync_loss,
-  output logic                 le_coding_error,
+  output logic [1:0]           le_coding_errors,
   output logic [1:0]           le_sync_state,
   output logic                 le_open
 );
@@ -120,7 +120,7 @@ module line_engine import bond_pkg::*; (
   logic                     record_crc_error;
   logic                     record_abort;
   logic                     record_sync_loss;
-  logic                     record_coding_error;
+  logic [1:0]               record_coding_errors;
 
   context_t                 read_context;
   logic [LINES-1:0]         parked;
@@ -194,23 +194,23 @@ module line_engine import bond_pkg::*; (
     logic        finish_started;
     logic        room;
 
-    state               = s2_context;
-    state.end_waiting   = 1'b0;
-    work                = {s2_context.pending, 16'h0000};
-    work_count          = {1'b0, s2_context.pending_count};
-    finish_work         = '0;
-    finish_count        = '0;
-    unconfirmed         = '0;
-    start               = 1'b0;
-    finish              = 1'b0;
-    finish_abort        = 1'b0;
-    finish_short        = 1'b0;
-    finish_good         = 1'b0;
-    finish_started      = 1'b0;
-    room                = lb_room[s2_line];
-    record_header       = '0;
-    record_sync_loss    = 1'b0;
-    record_coding_error = 1'b0;
+    state                = s2_context;
+    state.end_waiting    = 1'b0;
+    work                 = {s2_context.pending, 16'h0000};
+    work_count           = {1'b0, s2_context.pending_count};
+    finish_work          = '0;
+    finish_count         = '0;
+    unconfirmed          = '0;
+    start                = 1'b0;
+    finish               = 1'b0;
+    finish_abort         = 1'b0;
+    finish_short         = 1'b0;
+    finish_good          = 1'b0;
+    finish_started       = 1'b0;
+    room                 = lb_room[s2_line];
+    record_header        = '0;
+    record_sync_loss     = 1'b0;
+    record_coding_errors = '0;
 
     for (int index = 0; index < 2; index++) begin
       octet        = (index == 0) ? s2_data[15:8] : s2_data[7:0];
@@ -241,8 +241,8 @@ module line_engine import bond_pkg::*; (
               if (octet == SYNC_CONTROL) begin
                 state.phase = PHASE_FIRST;
               end else begin
-                state.phase         = PHASE_SKIP;
-                record_coding_error = 1'b1;
+                state.phase          = PHASE_SKIP;
+                record_coding_errors = record_coding_errors + 2'd1;
               end
             end else begin
               state.sync_count = 1'b1;
@@ -260,13 +260,13 @@ module line_engine import bond_pkg::*; (
               end else if (state.open) begin
                 state.phase = PHASE_DATA;
               end else begin
-                state.phase         = PHASE_SKIP;
-                record_coding_error = 1'b1;
+                state.phase          = PHASE_SKIP;
+                record_coding_errors = record_coding_errors + 2'd1;
               end
             end else begin
-              state.phase         = PHASE_SKIP;
-              packet_abort        = 1'b1;
-              record_coding_error = 1'b1;
+              state.phase          = PHASE_SKIP;
+              packet_abort         = 1'b1;
+              record_coding_errors = record_coding_errors + 2'd1;
               if (state.sync_count) begin
                 state.sync_state = HUNT;
                 record_sync_loss = 1'b1;
@@ -287,9 +287,9 @@ module line_engine import bond_pkg::*; (
                       state.phase = PHASE_TAIL;
                     end
                   end else begin
-                    state.phase         = PHASE_SKIP;
-                    packet_abort        = 1'b1;
-                    record_coding_error = 1'b1;
+                    state.phase          = PHASE_SKIP;
+                    packet_abort         = 1'b1;
+                    record_coding_errors = record_coding_errors + 2'd1;
                   end
                 end else if (octet == IDLE_CHAR) begin
                   state.phase = PHASE_IDLE;
@@ -306,8 +306,8 @@ module line_engine import bond_pkg::*; (
                     state.phase = PHASE_REMNANT;
                   end
                 end else begin
-                  state.phase         = PHASE_SKIP;
-                  record_coding_error = 1'b1;
+                  state.phase          = PHASE_SKIP;
+                  record_coding_errors = record_coding_errors + 2'd1;
                 end
               end
 
@@ -332,8 +332,8 @@ module line_engine import bond_pkg::*; (
                   state.phase  = PHASE_DATA;
                   packet_begin = 1'b1;
                 end else if (octet != IDLE_CHAR) begin
-                  state.phase         = PHASE_SKIP;
-                  record_coding_error = 1'b1;
+                  state.phase          = PHASE_SKIP;
+                  record_coding_errors = record_coding_errors + 2'd1;
                 end
               end
 
@@ -475,7 +475,8 @@ module line_engine import bond_pkg::*; (
     state.pending_count = work_count[2:0];
     next_context        = state;
 
-    record_valid = s2_valid && (record_word || record_start || record_sync_loss || record_coding_error
+    record_valid = s2_valid && (record_word || record_start || record_sync_loss
+                                || record_coding_errors != '0
                                 || state.sync_state != s2_context.sync_state
                                 || state.open != s2_context.open);
   end
@@ -648,47 +649,47 @@ module line_engine import bond_pkg::*; (
   logic                 decoded_crc_error;
   logic                 decoded_abort;
   logic                 decoded_sync_loss;
-  logic                 decoded_coding_error;
+  logic [1:0]           decoded_coding_errors;
   logic [1:0]           decoded_sync_state;
   logic                 decoded_open;
 
   always_ff @(posedge dsp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoded_valid        <= 1'b0;
-      decoded_line         <= '0;
-      decoded_word         <= 1'b0;
-      decoded_data         <= '0;
-      decoded_start        <= 1'b0;
-      decoded_seq          <= '0;
-      decoded_sop          <= 1'b0;
-      decoded_eop          <= 1'b0;
-      decoded_end          <= 1'b0;
-      decoded_bytes        <= '0;
-      decoded_good         <= 1'b0;
-      decoded_crc_error    <= 1'b0;
-      decoded_abort        <= 1'b0;
-      decoded_sync_loss    <= 1'b0;
-      decoded_coding_error <= 1'b0;
-      decoded_sync_state   <= HUNT;
-      decoded_open         <= 1'b0;
+      decoded_valid         <= 1'b0;
+      decoded_line          <= '0;
+      decoded_word          <= 1'b0;
+      decoded_data          <= '0;
+      decoded_start         <= 1'b0;
+      decoded_seq           <= '0;
+      decoded_sop           <= 1'b0;
+      decoded_eop           <= 1'b0;
+      decoded_end           <= 1'b0;
+      decoded_bytes         <= '0;
+      decoded_good          <= 1'b0;
+      decoded_crc_error     <= 1'b0;
+      decoded_abort         <= 1'b0;
+      decoded_sync_loss     <= 1'b0;
+      decoded_coding_errors <= '0;
+      decoded_sync_state    <= HUNT;
+      decoded_open          <= 1'b0;
     end else begin
-      decoded_valid        <= record_valid;
-      decoded_line         <= s2_line;
-      decoded_word         <= s2_valid && record_word;
-      decoded_data         <= record_data;
-      decoded_start        <= s2_valid && record_start;
-      decoded_seq          <= record_header[13:0];
-      decoded_sop          <= record_header[15];
-      decoded_eop          <= record_header[14];
-      decoded_end          <= s2_valid && record_end;
-      decoded_bytes        <= record_bytes;
-      decoded_good         <= record_good;
-      decoded_crc_error    <= record_crc_error;
-      decoded_abort        <= record_abort;
-      decoded_sync_loss    <= s2_valid && record_sync_loss;
-      decoded_coding_error <= s2_valid && record_coding_error;
-      decoded_sync_state   <= next_context.sync_state;
-      decoded_open         <= next_context.open;
+      decoded_valid         <= record_valid;
+      decoded_line          <= s2_line;
+      decoded_word          <= s2_valid && record_word;
+      decoded_data          <= record_data;
+      decoded_start         <= s2_valid && record_start;
+      decoded_seq           <= record_header[13:0];
+      decoded_sop           <= record_header[15];
+      decoded_eop           <= record_header[14];
+      decoded_end           <= s2_valid && record_end;
+      decoded_bytes         <= record_bytes;
+      decoded_good          <= record_good;
+      decoded_crc_error     <= record_crc_error;
+      decoded_abort         <= record_abort;
+      decoded_sync_loss     <= s2_valid && record_sync_loss;
+      decoded_coding_errors <= s2_valid ? record_coding_errors : 2'd0;
+      decoded_sync_state    <= next_context.sync_state;
+      decoded_open          <= next_context.open;
     end
   end
 
@@ -699,23 +700,23 @@ module line_engine import bond_pkg::*; (
   // a register, so it stays off the stage 2 paths.
   assign close_emit = close_valid && !decoded_valid;
 
-  assign le_valid        = decoded_valid || close_valid;
-  assign le_line         = close_emit ? close_line : decoded_line;
-  assign le_word         = close_emit ? close_end : decoded_word;
-  assign le_data         = close_emit ? {close_octet, 24'h000000} : decoded_data;
-  assign le_start        = close_emit ? close_start : decoded_start;
-  assign le_seq          = close_emit ? '0 : decoded_seq;
-  assign le_sop          = !close_emit && decoded_sop;
-  assign le_eop          = !close_emit && decoded_eop;
-  assign le_end          = close_emit ? close_end : decoded_end;
-  assign le_bytes        = close_emit ? close_bytes : decoded_bytes;
-  assign le_good         = close_emit ? close_good : decoded_good;
-  assign le_crc_error    = close_emit ? close_crc_error : decoded_crc_error;
-  assign le_abort        = close_emit ? close_abort : decoded_abort;
-  assign le_sync_loss    = !close_emit && decoded_sync_loss;
-  assign le_coding_error = !close_emit && decoded_coding_error;
-  assign le_sync_state   = close_emit ? close_sync_state : decoded_sync_state;
-  assign le_open         = close_emit ? close_open : decoded_open;
+  assign le_valid         = decoded_valid || close_valid;
+  assign le_line          = close_emit ? close_line : decoded_line;
+  assign le_word          = close_emit ? close_end : decoded_word;
+  assign le_data          = close_emit ? {close_octet, 24'h000000} : decoded_data;
+  assign le_start         = close_emit ? close_start : decoded_start;
+  assign le_seq           = close_emit ? '0 : decoded_seq;
+  assign le_sop           = !close_emit && decoded_sop;
+  assign le_eop           = !close_emit && decoded_eop;
+  assign le_end           = close_emit ? close_end : decoded_end;
+  assign le_bytes         = close_emit ? close_bytes : decoded_bytes;
+  assign le_good          = close_emit ? close_good : decoded_good;
+  assign le_crc_error     = close_emit ? close_crc_error : decoded_crc_error;
+  assign le_abort         = close_emit ? close_abort : decoded_abort;
+  assign le_sync_loss     = !close_emit && decoded_sync_loss;
+  assign le_coding_errors = close_emit ? 2'd0 : decoded_coding_errors;
+  assign le_sync_state    = close_emit ? close_sync_state : decoded_sync_state;
+  assign le_open          = close_emit ? close_open : decoded_open;
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -26,7 +26,7 @@ module port_regs import bond_pkg::*; (
   input  logic [LINES-1:0]          ev_fragment,
   input  logic [LINES-1:0]          ev_crc_error,
   input  logic [LINES-1:0]          ev_sync_loss,
-  input  logic [LINES-1:0]          ev_coding_error,
+  input  logic [LINES-1:0][1:0]     ev_coding_errors,
   input  logic [LINES-1:0]          ev_abort,
   input  logic [LINES-1:0]          ev_link_abort,
 
@@ -153,7 +153,7 @@ module port_regs import bond_pkg::*; (
         if (line_write && (addr_q[2:0] == 3'(OFS_CODING_ERRORS))) begin
           coding_errors[l] <= '0;
         end else begin
-          coding_errors[l] <= coding_errors[l] + 32'(ev_coding_error[l]);
+          coding_errors[l] <= coding_errors[l] + 32'(ev_coding_errors[l]);
         end
 
         // A buffer abort and a link-down abort can meet in one cycle
