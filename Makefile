@@ -84,7 +84,7 @@ $(OUT)/$(1)/synth/synth.v: $(OUT)/$(1)/stamps/synth
 # Floorplan: die, macros, pins, scan swap, grid
 $(OUT)/$(1)/stamps/floorplan: $(OUT)/$(1)/synth/synth.v $($(1)_SDC) $($(1)_VIEWS) $(FLOW_LIB) \
     flow/lib/floorplan.tcl $(SCAN_TCL) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-    flow/stages/floorplan.tcl FORCE
+    $(wildcard flow/$(1)/pins.tcl) flow/stages/floorplan.tcl FORCE
 	$$(content_stamp)
 
 $(OUT)/$(1)/2_floorplan.odb: $(OUT)/$(1)/stamps/floorplan

@@ -61,25 +61,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set center_x  [expr {$die_width / 2}]
-set dsp_pins  [get_ports {dsp_*}]
-set cfg_pins  [get_ports {cfg_*}]
-set link_pins [get_ports {link_*}]
-set root_pins [get_ports {core_clk core_rst_n scan_clk scan_en test_mode scan_in* scan_out*}]
-
-# DSP bus in the middle of the south edge, facing its pads
-set_io_pin_constraint -pin_names $dsp_pins -region \
-  bottom:[expr {$center_x - 60}]-[expr {$center_x + 60}]
-
-# Configuration west, clock and test in the middle, link east on the north edge
-set_io_pin_constraint -pin_names $cfg_pins -region \
-  top:[expr {$center_x - 300}]-[expr {$center_x - 40}]
-set_io_pin_constraint -pin_names $root_pins -region \
-  top:[expr {$center_x - 30}]-[expr {$center_x + 30}]
-set_io_pin_constraint -pin_names $link_pins -region \
-  top:[expr {$center_x + 40}]-[expr {$center_x + 300}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+# Held where layout r28 placed them: the DSP bus in the middle of the south
+# edge, configuration, clock and test, and link from west to east on the
+# north edge. The top routes to these spots, so a new partition layout keeps
+# them.
+source $::env(BLOCK_DIR)/pins.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -92,6 +78,7 @@ scan_swap
 
 # Kept within reach of the DSP pins; grouped after the swap, which makes the
 # flops anew
+set center_x  [expr {$die_width / 2}]
 set rx_region [odb::dbRegion_create $db_block port_rx]
 $rx_region setRegionType INCLUSIVE
 odb::dbBox_create $rx_region \
