@@ -38,9 +38,16 @@ bond_engine_SDC    := constraints/bond_engine.sdc
 bond_engine_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                       RM_IHPSG13_1P_256x16_c2_bm_bist
 bond_engine_BOXES  := bond_port
-bond_engine_VIEWS  := $(OUT)/bond_port/abstract/bond_port.lef \
-                      $(foreach corner,slow typ fast,$(OUT)/bond_port/abstract/bond_port_$(corner).lib) \
-                      $(OUT)/bond_port/abstract/bond_port_shift_slow.lib
+
+# The top's layout is built on the partition's views of layout r28, kept in
+# flow/bond_engine/budget, so that a partition change that keeps its pins and
+# outline leaves the top's layout as it was. The sign-off, the flat timing and
+# the top's hand-off views read the partition's own views.
+BUDGET_DIR         := flow/bond_engine/budget
+bond_engine_VIEWS  := $(BUDGET_DIR)/bond_port.lef \
+                      $(foreach corner,slow typ fast,$(BUDGET_DIR)/bond_port_$(corner).lib) \
+                      $(BUDGET_DIR)/bond_port_shift_slow.lib
+bond_engine_LAYOUT := PARTITION_VIEWS=$(BUDGET_DIR)
 
 BLOCKS  := bond_port bond_engine
 CORNERS := slow typ fast
@@ -88,7 +95,7 @@ $(OUT)/$(1)/stamps/floorplan: $(OUT)/$(1)/synth/synth.v $($(1)_SDC) $($(1)_VIEWS
 	$$(content_stamp)
 
 $(OUT)/$(1)/2_floorplan.odb: $(OUT)/$(1)/stamps/floorplan
-	$$(call run_stage,$(1),floorplan,2_floorplan)
+	$$(call run_stage,$(1),floorplan,2_floorplan,$($(1)_LAYOUT))
 
 # Placement: global placement, scan stitch, repair
 $(OUT)/$(1)/stamps/place: $(OUT)/$(1)/2_floorplan.odb $($(1)_SDC) $(FLOW_LIB) $(SCAN_TCL) \
@@ -96,7 +103,7 @@ $(OUT)/$(1)/stamps/place: $(OUT)/$(1)/2_floorplan.odb $($(1)_SDC) $(FLOW_LIB) $(
 	$$(content_stamp)
 
 $(OUT)/$(1)/3_place.odb: $(OUT)/$(1)/stamps/place
-	$$(call run_stage,$(1),place,3_place)
+	$$(call run_stage,$(1),place,3_place,$($(1)_LAYOUT))
 
 $(OUT)/$(1)/3_place.def $(OUT)/$(1)/3_place.v: $(OUT)/$(1)/3_place.odb
 
@@ -106,7 +113,7 @@ $(OUT)/$(1)/stamps/cts: $(OUT)/$(1)/3_place.odb $($(1)_SDC) $(FLOW_LIB) flow/lib
 	$$(content_stamp)
 
 $(OUT)/$(1)/4_cts.odb: $(OUT)/$(1)/stamps/cts
-	$$(call run_stage,$(1),cts,4_cts)
+	$$(call run_stage,$(1),cts,4_cts,$($(1)_LAYOUT))
 
 # Global and detailed routing
 $(OUT)/$(1)/stamps/route: $(OUT)/$(1)/4_cts.odb $($(1)_SDC) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/floorplan.tcl \
@@ -114,11 +121,11 @@ $(OUT)/$(1)/stamps/route: $(OUT)/$(1)/4_cts.odb $($(1)_SDC) $(FLOW_LIB) flow/lib
 	$$(content_stamp)
 
 $(OUT)/$(1)/5_route.odb: $(OUT)/$(1)/stamps/route
-	$$(call run_stage,$(1),route,5_route)
+	$$(call run_stage,$(1),route,5_route,$($(1)_LAYOUT))
 
 # Routing only as far as the global router, to judge a change
 $(1)-global-route: $(OUT)/$(1)/4_cts.odb
-	$$(call run_stage,$(1),route,5_global_route,GLOBAL_ONLY=1)
+	$$(call run_stage,$(1),route,5_global_route,GLOBAL_ONLY=1 $($(1)_LAYOUT))
 
 # Late fixes, fill, extraction and the written views
 $(OUT)/$(1)/stamps/final: $(OUT)/$(1)/5_route.odb $($(1)_SDC) $(FLOW_LIB) \
@@ -126,7 +133,7 @@ $(OUT)/$(1)/stamps/final: $(OUT)/$(1)/5_route.odb $($(1)_SDC) $(FLOW_LIB) \
 	$$(content_stamp)
 
 $(OUT)/$(1)/6_final.odb: $(OUT)/$(1)/stamps/final
-	$$(call run_stage,$(1),final,6_final)
+	$$(call run_stage,$(1),final,6_final,$($(1)_LAYOUT))
 
 $(OUT)/$(1)/6_final.v $(OUT)/$(1)/6_final.sdc $(OUT)/$(1)/6_final.spef \
 $(foreach corner,$(CORNERS),$(OUT)/$(1)/6_final_$(corner).spef): $(OUT)/$(1)/6_final.odb
@@ -193,7 +200,7 @@ ABSTRACT_ORDER := $(OUT)/bond_port/abstract/bond_port.lef \
 $(foreach index,$(wordlist 2,$(words $(ABSTRACT_ORDER)),1 2 3 4 5 6 7 8 9), \
   $(eval $(word $(index),$(ABSTRACT_ORDER)): | $(word $(shell expr $(index) - 1),$(ABSTRACT_ORDER))))
 
-bond_port-abstract: $(bond_engine_VIEWS)
+bond_port-abstract: $(ABSTRACT_ORDER)
 
 .PHONY: bond_port-abstract
 

@@ -42,12 +42,17 @@ array set rc_scale {
   fast  0.88
 }
 
-# Views of a hardened partition, written by its abstract stage
+# Views of a hardened partition, written by its abstract stage, or the
+# budget views named by PARTITION_VIEWS that a level's layout is built on
 proc partition_view {name kind {corner ""}} {
+  set folder $::out_dir/$name/abstract
+  if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+    set folder $::env(PARTITION_VIEWS)
+  }
   switch $kind {
-    lef { return $::out_dir/$name/abstract/$name.lef }
-    lib { return $::out_dir/$name/abstract/${name}_$corner.lib }
-    shift_lib { return $::out_dir/$name/abstract/${name}_shift_$corner.lib }
+    lef { return $folder/$name.lef }
+    lib { return $folder/${name}_$corner.lib }
+    shift_lib { return $folder/${name}_shift_$corner.lib }
   }
 }
 
