@@ -593,3 +593,15 @@ testbench, and the two models are the Murphi models of the reorder protocol
        listed synchronizer stages. Each fails on its bad input.
      - ``check-running-cut-case``, ``check-commit-visibility-case``,
        ``check-reset-timing-case``
+   * - T31
+     - A codeword's octet 64 and the next codeword's sync octet can share
+       a bus word. A bad control character there, followed by an all-data
+       codeword with no packet open or by a bad sync octet, is two coding
+       errors, but the line engine raised one flag for the word and
+       ``CODING_ERRORS`` rose by 1.
+     - minor, fixed in release 1.4
+     - The line engine counts the coding errors of each octet of a word, and
+       the record, the event FIFO and the counter carry a count of 0 to 2
+       (section 2.2).
+     - ``errors`` (cases at octets 64 and 62, each 8 tries, exact
+       increments)
