@@ -182,7 +182,13 @@ if {$mode eq "func"} {
   set_input_delay  {*}$scan_outside -max 14.0 $held_inputs
   set_input_delay  {*}$scan_outside -min 0.0  $held_inputs
   set_output_delay {*}$scan_outside -max 14.0 $held_outputs
-  set_output_delay {*}$scan_outside -min 0.0  $held_outputs
+
+  # In shift every register of the top behind these outputs takes its scan
+  # input, so a change at them reaches no register. Their hold is therefore
+  # bounded 2.0 ns early rather than at the mean arrival, which the repair
+  # met with about 2 ns of delay cells on every link and configuration output
+  # of layout r30, all of it on the functional paths into the top.
+  set_output_delay {*}$scan_outside -min 2.0  $held_outputs
 
   # --------------------------------------------------------------------------
   # Resets (scan_clk)

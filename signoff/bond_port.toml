@@ -96,12 +96,14 @@ output_ns = [0.0, 3.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
-# every pin in shift, 10 ns at the top's pins and 4 ns of the top's wire
+# every pin in shift, 10 ns at the top's pins and 4 ns of the top's wire;
+# the functional outputs' hold is bounded 2.0 ns early, since the top's
+# registers behind them take their scan inputs in shift
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 14.0]
-output_ns = [0.0, 14.0]
+output_ns = [2.0, 14.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
