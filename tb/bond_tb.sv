@@ -3949,15 +3949,16 @@ module bond_tb;
     end
     quiesce(40000.0);
 
-    // A frame that ended just before may still be returning its cells, so
-    // the count is read again for up to 5 us, far longer than a fragment's
-    // read, before it is judged
+    // A fragment committed behind a dropped ID keeps its cells until its
+    // group's loss timer expires, because no later fragment arrives to pass
+    // the gap. The count is read again for up to a loss timeout before it is
+    // judged.
     begin
       bit [31:0] value;
       real       start;
       start = now_ns();
       u_reg.read(REG_FREE_CELLS, value);
-      while (value[8:0] != 9'(TB_CELLS) && now_ns() - start < 5000.0) begin
+      while (value[8:0] != 9'(TB_CELLS) && now_ns() - start < (loss_timeout + 8) * core_period + 3000.0) begin
         wait_ns(250.0);
         u_reg.read(REG_FREE_CELLS, value);
       end
