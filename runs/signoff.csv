@@ -28,19 +28,19 @@ bond_engine_eco,synth_cells,49280
 bond_engine_eco,timed_endpoints,70816
 bond_engine_eco,wire_length_um,7.28279e+06
 bond_port,bench_min_port_mbps,1130.5
-bond_port,cell_area_um2,436721
+bond_port,cell_area_um2,431669
 bond_port,core_area_um2,1.14394e+06
 bond_port,die_area_um2,1.1603e+06
 bond_port,excepted_endpoints,422
 bond_port,exceptions,10
-bond_port,hold_slack_ns,0.057112
+bond_port,hold_slack_ns,0.036264
 bond_port,max_delays_ns,10.0765
 bond_port,period_ns,7.0765
-bond_port,power_mw,28.5876
-bond_port,setup_slack_ns,0.618949
+bond_port,power_mw,28.5618
+bond_port,setup_slack_ns,0.85352
 bond_port,synth_cells,17556
 bond_port,timed_endpoints,22863
-bond_port,wire_length_um,1.15108e+06
+bond_port,wire_length_um,1.14508e+06
 bond_port_eco,bench_min_port_mbps,1130.5
 bond_port_eco,cell_area_um2,436077
 bond_port_eco,core_area_um2,1.14394e+06
