@@ -605,3 +605,27 @@ testbench, and the two models are the Murphi models of the reorder protocol
        (section 2.2).
      - ``errors`` (cases at octets 64 and 62, each 8 tries, exact
        increments)
+   * - T32
+     - In shift the partition timed the hold of its link, configuration
+       and ``dsp_xoff`` outputs against the register nearest the mean
+       ``scan_clk`` arrival. In partition layout r30 that register was
+       clocked 0.28 ns after the output registers at the fast corner, and
+       the repair put about 2 ns of delay cells (slow corner) on every such
+       output. The top, unchanged, then missed setup by 1.2 ns from
+       ``link_up`` into link 0's receive register.
+     - serious (constraints), fixed in release 1.4
+     - In shift every register of the top behind these outputs takes its
+       scan input, so their hold in shift is bounded 2.0 ns before the mean
+       arrival. The scan outputs keep their bound (*Upstream PTM Bonding
+       Engine: Integration Notes*, section 7.1).
+     - ``check-flat-timing``, the top's sign-off ``slack`` check
+   * - T33
+     - The ``registers`` run's counter-clear step judged ``FREE_CELLS``
+       5 us after the traffic ended. On seed 2 with ``+line_enable_skip`` a
+       group's last fragment was committed behind an ID with a bad TC-CRC
+       and kept its cell until the group's loss timer expired, 8 us later,
+       so the step failed although no cell was lost.
+     - minor (bench)
+     - Fixed in the bench. The step reads the count again for up to
+       ``LOSS_TIMEOUT`` + 8 cycles and 3 us before it judges it.
+     - ``check-line-enable-skip`` seeds 1 to 4, ``registers``

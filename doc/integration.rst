@@ -13,43 +13,37 @@ Upstream PTM Bonding Engine: Integration Notes
 
 The engine is delivered as one hard block, ``bond_engine``, which contains
 four placed copies of the partition ``bond_port``. The chip sees only the
-ports of ``bond_engine``. The hand-off layouts are partition layout r28 and
-top layout r29, both built from commit 36d1f88. They replace the layouts
-and the functional ECO levels of release 1.2 (section 11). Every figure in
-this document comes from one of the runs listed below, and names its run by
-the short name in the first column.
+ports of ``bond_engine``. The hand-off layouts are partition layout r31,
+built from commit 6bebb49, and top layout r29, which the top's flow of that
+commit gives unchanged from release 1.3 (section 11). Every figure in this
+document comes from one of the runs listed below, and names its run by the
+short name in the first column.
 
 ==============  ===============  ============================================================
 Run             Layout           Content and result
 ==============  ===============  ============================================================
-partition run   bond_port r28    Full sign-off run at commit 4323821 with the record written.
-                                 Signed off, 29 checks passed.
-top run         bond_engine r29  Full sign-off run at commit 4323821 with the record written,
-                                 after the partition run in the same build folder.
-                                 29 checks passed, the kit's extra DRC rules included. Its
-                                 levels check failed, because an assertion of the RTL
-                                 changed under the run after the partition run.
-checks run      r28 and r29      The project's own checks (``make -k checks``) at commit
-                                 b66e5eb on both layouts: floorplan, clocks, flat and reset
-                                 timing, reset X, scan flush, release latency, commit
-                                 visibility, flow control, stop/restart on the final
-                                 netlists, views and the partition's abstract. Every check
-                                 passed except ``check-scan-shift`` and
-                                 ``check-shift-case``, which failed on a testbench fault and
-                                 pass at commit 4b66534.
-density run     r28 and r29      ``make density`` at commit b66e5eb, the kit's density deck
+partition run   bond_port r31    Full sign-off run at commit 1225eb7 with the record written,
+                                 the kit's extra DRC rules included. Signed off, 29 checks
+                                 passed.
+release run     r31 and r29      ``make signoff`` with ``signoff run --release`` in a fresh
+                                 clone of commit 9a56115 (release 1.4), with an empty build
+                                 folder and ``HOME``: both layouts rebuilt, both levels
+                                 signed off, the project's own checks run.
+top run         bond_engine r29  The release run's sign-off of the top, on the partitions'
+                                 views of layout r31. Signed off, 31 checks passed.
+checks run      r31 and r29      The release run's own checks (``make -k checks``):
+                                 floorplan, clocks, flat and reset timing, reset X, scan
+                                 flush, release latency, commit visibility, flow control,
+                                 stop/restart on the final netlists, views and the
+                                 partition's abstract. Every check passed.
+density run     r31 and r29      ``make density`` at commit 6bebb49, the kit's density deck
                                  alone on the two final GDS files.
-release run     r28 and r29      ``make signoff`` with ``signoff run --release`` in a fresh
-                                 clone of the final commit of release 1.3. No figure in
-                                 this document is taken from it.
 ==============  ===============  ============================================================
 
-Commits 4323821 and b66e5eb hold the RTL logic, constraints and flow of
-commit 36d1f88, and differ from it only in the testbench and in the
-sign-off command's list of pending rows. The layouts carry the fixes of
-review rows T13 (the release reader's rotation), T21 (per-group entry
-registers and the release decision paced to the packer), T22 and T25 to
-T29 and, in part, T20 (descriptor entries counted per line). The top's core
+The layouts carry the fixes of review rows T13 (the release reader's
+rotation), T21 (per-group entry registers and the release decision paced
+to the packer), T22, T25 to T29 and T31 and, in part, T20 (descriptor
+entries counted per line). The top's core
 reset reaches each unit through a register of its own (*Upstream PTM
 Bonding Engine: Design Specification*, section 4).
 
@@ -83,7 +77,7 @@ partition's shift views (``bond_port_shift_{slow,typ,fast}.lib`` in
 ``build/views/bond_port/``). ``make check-views-bond_engine`` and
 ``check-views-bond_port`` read the views back into a timing session, the
 top in shift on those shift views, and compare them with the routed
-databases. On layouts r28 and r29 (checks run), every clock's worst slack
+databases. On layouts r31 and r29 (checks run), every clock's worst slack
 agreed exactly in both modes at both corners, no endpoint was
 unconstrained, and the LEF's pins, sides and supplies and the GDS's top
 cell and outline passed. Note that the top in shift, timed on the
@@ -113,7 +107,7 @@ in a row along the south edge of the top, at y = 45.36 um and x = 30.24,
 Block        Layout  Die (um)                    Core (um)                   Die area
 ===========  ======  ==========================  ==========================  ===========
 bond_engine  r29     4442.88 x 1999.62           4382.40 x 1939.14           8.884 mm2
-bond_port    r28     1073.28 x 1081.08           1065.60 x 1073.52           1.160 mm2
+bond_port    r31     1073.28 x 1081.08           1065.60 x 1073.52           1.160 mm2
 ===========  ======  ==========================  ==========================  ===========
 
 2.2 Pin Map
@@ -226,20 +220,20 @@ to the reset pins is outside the block's timing.
 
 The block has full scan with muxed scan flops in ten chains, each with its
 own ``scan_in`` and ``scan_out`` port. No chain mixes clock domains. The
-chains of layouts r28 and r29 are listed below, as the flow stitched them
+chains of layouts r31 and r29 are listed below, as the flow stitched them
 and the checks run's scan flush traced them.
 
 ==============  ============  ============  ==============
 Chain           Block         Clock         Scan flops
 ==============  ============  ============  ==============
-2N              partition N   ``core_clk``  2141
-2N + 1          partition N   ``dspN_clk``  1893
+2N              partition N   ``core_clk``  2147
+2N + 1          partition N   ``dspN_clk``  1902
 8               top           ``core_clk``  5928
 9               top           ``core_clk``  5929
 ==============  ============  ============  ==============
 
 Chains 0 to 7 reach the partitions through buffers in the top. The block
-holds 27,993 scan flops in all. ``scan_en`` high selects shift and switches
+holds 28,053 scan flops in all. ``scan_en`` high selects shift and switches
 every clock root to ``scan_clk``, and ``test_mode`` high bypasses the reset
 synchronizers. Shift is timed at 40 ns with both pins high, and the checks
 run's scan flush passes on all ten chains of the final netlists. Capture
@@ -288,8 +282,8 @@ Block        Layout  Run             Rail  Drop                Of the 1.5%   Of 
 ===========  ======  ==============  ====  ==================  ============  ===========
 bond_engine  r29     top run         VDD   0.205% (2.46 mV)    13.6%         6.8%
 bond_engine  r29     top run         VSS   0.194% (2.33 mV)    12.9%         6.5%
-bond_port    r28     partition run   VDD   0.0785% (0.942 mV)  5.2%          2.6%
-bond_port    r28     partition run   VSS   0.0785% (0.942 mV)  5.2%          2.6%
+bond_port    r31     partition run   VDD   0.0789% (0.947 mV)  5.3%          2.6%
+bond_port    r31     partition run   VSS   0.0857% (1.028 mV)  5.7%          2.9%
 ===========  ======  ==============  ====  ==================  ============  ===========
 
 The drops of the two levels add to 0.28% on VDD and 0.27% on VSS, about a
@@ -297,8 +291,8 @@ tenth of the 3% limit or less.
 
 Power is estimated at the typical corner (1.20 V, 25 C) from the activity
 of the workload run, which runs without cell delays and so leaves out
-glitch power. The partition takes 28.10 mW (partition run). The block
-takes 182.9 mW (top run), which counts each partition at its own run's
+glitch power. The partition takes 28.56 mW (partition run). The block
+takes 184.7 mW (top run), which counts each partition at its own run's
 power. At 1.2 V it draws about 152 mA.
 
 7 Timing Constraints
@@ -319,7 +313,7 @@ the top's functional mode are listed below. The two slack columns give the
 worst slack at the pins in the flow's timing of layout r26 (the top on the
 partitions' views and its own extraction), at the slow corner for setup and
 the fast corner for hold. They were measured on layout r26 and not
-repeated on layouts r28 and r29.
+repeated on layouts r31 and r29.
 
 ====================================  ================  ===========  ============  ==========  ==========
 Ports                                 Reference         Input delay  Output delay  Setup       Hold
@@ -339,11 +333,13 @@ Ports                                 Reference         Input delay  Output dela
 
 The scan ports take 2.0 ns on the core chains and 5.5 ns on the DSP
 chains. In shift every scan and functional port of the top has 10 ns at
-each end, and 14 ns at a partition pin. The partition's own functional
-budgets are 3.5 ns on its link and configuration ports and 9.4 ns on
-``dsp_xoff``, which keeps 0.2 ns for the top's clock and data wires between
-the die edge and the partition. The partition run counts 10 timing
-exceptions. The top run counts 8.
+each end, and 14 ns at a partition pin. A partition's functional outputs
+may change up to 2.0 ns before the mean arrival in shift, since every
+register of the top behind them takes its scan input then. The
+partition's own functional budgets are 3.5 ns on its link and
+configuration ports and 9.4 ns on ``dsp_xoff``, which keeps 0.2 ns for the
+top's clock and data wires between the die edge and the partition. The
+partition run counts 10 timing exceptions. The top run counts 8.
 
 The worst slacks of each level are listed below, from the partition run
 and the top run. The top is timed on the partitions' Liberty views.
@@ -353,8 +349,8 @@ Block        Layout  Mode   Setup, slow (ns)     Hold, fast (ns)
 ===========  ======  =====  ===================  =================
 bond_engine  r29     func   +0.118               +0.102
 bond_engine  r29     shift  +20.745              +0.102
-bond_port    r28     func   +0.732               +0.108
-bond_port    r28     shift  +18.431              +0.118
+bond_port    r31     func   +0.854               +0.102
+bond_port    r31     shift  +18.415              +0.036
 ===========  ======  =====  ===================  =================
 
 The checks run times the top flat with the partitions' netlists and the
@@ -394,7 +390,7 @@ Partition alone, shift: ``dsp_rst_n`` (1314)       removal    fast    +0.303
 =====================
 
 The chip's pads, board and neighbours must fit into the budgets below,
-given at the block's pins. They are those that layouts r28 and r29 were
+given at the block's pins. They are those that layouts r31 and r29 were
 built and signed off with.
 
 ``dspN_data``, ``dspN_line``, ``dspN_valid``
@@ -467,7 +463,8 @@ The block carries no metal fill, and no active or poly fill either. The
 final stage of each level places only the filler cells ``sg13g2_fill_1`` to
 ``sg13g2_fill_8``, so every density rule of the kit that the block fails
 must be met by the chip's fill. The kit's density deck measures top layout
-r29 over its die of 8.884 mm2 as listed below (density run). The limits
+r29 with partition layout r31 over its die of 8.884 mm2 as listed below
+(density run). The limits
 are those of the deck's rules, global over the whole area and local in any
 800 x 800 um window, and the last column gives the fill that brings the
 block's own area to the global minimum.
@@ -476,13 +473,13 @@ block's own area to the global minimum.
 Layer      Block (%)  Global rule and limit (%)             Window rule and        Fill to the global
                                                             limit (%)              minimum
 =========  =========  ====================================  =====================  =======================
-Activ      33.04      AFil.g min 35.00, AFil.g1 max 55.00   AFil.g2, g3: 25 to 65  1.96 points, 0.174 mm2
-GatPoly    22.10      GFil.g min 15.00                                             none
-Metal1     26.44      M1.j min 35.00, M1.k max 60.00        M1Fil.h, k: 25 to 75   8.56 points, 0.761 mm2
-Metal2     12.79      M2.j min 35.00, M2.k max 60.00        M2Fil.h, k: 25 to 75   22.21 points, 1.973 mm2
-Metal3     16.93      M3.j min 35.00, M3.k max 60.00        M3Fil.h, k: 25 to 75   18.07 points, 1.606 mm2
-Metal4     13.54      M4.j min 35.00, M4.k max 60.00        M4Fil.h, k: 25 to 75   21.46 points, 1.907 mm2
-Metal5     11.85      M5.j min 35.00, M5.k max 60.00        M5Fil.h, k: 25 to 75   23.15 points, 2.057 mm2
+Activ      33.05      AFil.g min 35.00, AFil.g1 max 55.00   AFil.g2, g3: 25 to 65  1.95 points, 0.173 mm2
+GatPoly    22.09      GFil.g min 15.00                                             none
+Metal1     26.45      M1.j min 35.00, M1.k max 60.00        M1Fil.h, k: 25 to 75   8.55 points, 0.760 mm2
+Metal2     12.72      M2.j min 35.00, M2.k max 60.00        M2Fil.h, k: 25 to 75   22.28 points, 1.979 mm2
+Metal3     17.01      M3.j min 35.00, M3.k max 60.00        M3Fil.h, k: 25 to 75   17.99 points, 1.598 mm2
+Metal4     13.50      M4.j min 35.00, M4.k max 60.00        M4Fil.h, k: 25 to 75   21.50 points, 1.910 mm2
+Metal5     11.79      M5.j min 35.00, M5.k max 60.00        M5Fil.h, k: 25 to 75   23.21 points, 2.062 mm2
 TopMetal1  9.44       TM1.c min 25.00, TM1.d max 70.00                             15.56 points, 1.383 mm2
 TopMetal2  11.13      TM2.c min 25.00, TM2.d max 70.00                             13.87 points, 1.232 mm2
 LBE        0.00       LBE.i max 20.00                                              none
@@ -490,9 +487,9 @@ LBE        0.00       LBE.i max 20.00                                           
 
 Every failure is a minimum, and no layer is near a maximum. The window
 rules fail inside the block as well. Metal2 and Metal4 are below 25% in
-all 44 window positions of the deck over the die, down to 9.6% and 8.9%,
-Metal3 in 40 (down to 11.7%), Metal5 in 41 (down to 5.9%) and Metal1 in 6
-(down to 24.2%). Activ passes its window rules. The chip's fill must
+all 44 window positions of the deck over the die, down to 9.6% and 9.0%,
+Metal3 in 40 (down to 11.9%), Metal5 in 41 (down to 5.9%) and Metal1 in 5
+(down to 24.0%). Activ passes its window rules. The chip's fill must
 therefore reach inside the block's outline on Metal1 to Metal5, since fill
 around the block cannot raise a window that lies within it. Activ,
 TopMetal1 and TopMetal2 fail only their global minimum, which counts the
@@ -509,32 +506,23 @@ run. The partition's own figures, which matter only inside the top, are
 in the density run's report of the partition
 (``build/density/bond_port/density.txt``).
 
-11 Changes from Release 1.2
+11 Changes from Release 1.3
 ===========================
 
-Release 1.3 replaces the functional ECO levels of release 1.2 with new
-layouts of both levels, partition layout r28 and top layout r29, built from
-RTL that carries the fixes of review rows T22 and T25 to T29. The outline,
-the side and layer of every pin, the supply pins and the partitions' places
-are those of release 1.2. The flow places the pins from the data flow, so
-pins moved along their edges, as listed below (the final DEFs of layouts
-r26 and r29 compared).
+Release 1.4 replaces partition layout r28 with partition layout r31, built
+from RTL that carries the fix of review row T31, and with the functional
+outputs' hold in shift bounded 2.0 ns early (section 7.1). The partition's
+outline, its supply pins and its 173 signal pins are those of layout r28,
+since its
+floorplan now places every signal pin from a table of layout r28's
+positions, and its LEF differs from that of r28 in antenna figures only.
+The top's layout stages read the partition's views of layout r28, so the
+top's final DEF is that of layout r29 and no top pin moved. The
+partition's new layout reaches the top's GDS, and the sign-off, the flat
+timing and the top's Liberty views read the partition's new views.
 
-=================  ==========================================================
-Pins               Change
-=================  ==========================================================
-DSP pins (south)   All 116 moved with the partition pins that they face, by
-                   up to 119.0 um.
-Register port      All 79 moved, by up to 153.6 um, and the group now spans
-                   2281.9 to 2414.4 um (section 2.2).
-Clock and test     24 of 27 moved, by up to 98.9 um.
-Egress             None moved.
-Total              219 of the top's 265 pins moved.
-=================  ==========================================================
-
-Every hand-off view of section 1 is new: GDS, LEF, Liberty, netlists, SPEF
-and SDC, from the same constraints. The chip's floorplan must take the new
-pin positions from the LEF.
+Every view of section 1 is written again by ``make views``. The chip's
+floorplan can keep the pin positions of release 1.3.
 
 12 Not Covered
 ==============
@@ -547,7 +535,10 @@ The following items are not covered by the runs above.
   drop was computed, and power leaves out glitches.
 * The reset timing results cover the slow and fast corners only.
 * The port slacks of section 7.1 were measured on layout r26 and not
-  repeated on layouts r28 and r29.
+  repeated on layouts r31 and r29.
+* The top's own layout timing (the flow's reports of layout r29) reads the
+  partition's views of layout r28. The top's timing with the partition's
+  views of layout r31 comes from the sign-off and the flat timing only.
 * The views read-back compares the top's hold in shift on the partitions'
   shift views with the routed database but does not judge it (section 1).
 * The stop/restart runs judge one lone expiry each against the resume

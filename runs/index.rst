@@ -278,3 +278,12 @@ own violation count. Each run has a short record beside this file.
      - 62 gcell edges over the adjusted capacity (top, global route)
      - 0 (sign-off drc, extra rules)
      - 54.5% (partition), 81.8% (top), final
+   * - r30
+     - partition
+     - partition layouts r30 (outputs padded for hold in shift) and r31 under top layout r29 with the fix of T31, partition signed off in full with the record written, both levels in the release 1.4 clean run
+     - +0.854 (partition), +0.118 (top), sign-off
+     - 0 (both)
+     - +0.036 (partition), +0.102 (top), sign-off
+     - n/a (top layout unchanged)
+     - 0 (sign-off drc; extra rules on the partition only)
+     - 54.6% (partition), 81.8% (top), final
