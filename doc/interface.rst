@@ -745,6 +745,9 @@ following table.
      - When the clock runs again, the DSP side is reset and released through
        its synchronizer, and ``link_up`` rises as after a port reset.
 
+A word sampled at one of the last three ``dspN_clk`` edges before
+``dspN_rst_n`` falls or the clock stops may be dropped without being counted.
+
 7 Requests that Meet
 ====================
 
