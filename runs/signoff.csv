@@ -8,7 +8,7 @@ bond_engine,exceptions,8
 bond_engine,hold_slack_ns,0.102264
 bond_engine,max_delays_ns,11.0765
 bond_engine,period_ns,7.0765
-bond_engine,power_mw,182.878
+bond_engine,power_mw,184.728
 bond_engine,setup_slack_ns,0.117995
 bond_engine,synth_cells,49445
 bond_engine,timed_endpoints,70834
