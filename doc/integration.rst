@@ -38,6 +38,11 @@ checks run      r31 and r29      The release run's own checks (``make -k checks`
                                  partition's abstract. Every check passed.
 density run     r31 and r29      ``make density`` at commit 6bebb49, the kit's density deck
                                  alone on the two final GDS files.
+record run      r31 and r29      ``make signoff`` with ``signoff run --record`` at commit
+                                 79c6f01, from an empty build folder: both layouts rebuilt
+                                 bit for bit, both levels signed off in full with the kit's
+                                 extra DRC rules (29 and 30 checks passed), the project's
+                                 own checks run, every one passed.
 ==============  ===============  ============================================================
 
 The layouts carry the fixes of review rows T13 (the release reader's
@@ -77,13 +82,13 @@ partition's shift views (``bond_port_shift_{slow,typ,fast}.lib`` in
 ``build/views/bond_port/``). ``make check-views-bond_engine`` and
 ``check-views-bond_port`` read the views back into a timing session, the
 top in shift on those shift views, and compare them with the routed
-databases. On layouts r31 and r29 (checks run), every clock's worst slack
+databases. On layouts r31 and r29 (record run), every clock's worst slack
 agreed exactly in both modes at both corners, no endpoint was
 unconstrained, and the LEF's pins, sides and supplies and the GDS's top
 cell and outline passed. Note that the top in shift, timed on the
-partitions' shift views, reads a worst hold slack of -0.080 ns at the slow
-corner and -0.078 ns at the fast corner, in the views and the routed
-database alike. The read-back compares the two and does not judge the
+partitions' shift views, reads a worst hold slack of -0.191 ns at the slow
+corner and -0.120 ns at the fast corner, in the views and the routed
+database alike (record run). The read-back compares the two and does not judge the
 sign, and the flat timing of section 7.1 reads +0.102 ns. Nine endpoints in
 functional mode have a bounded setup path and no hold check, because the
 raw resets' hold side is a false path: the eight reset pins of the
@@ -158,26 +163,26 @@ goes all 1 about 21 core cycles after the last edge. ``scan_clk`` (25 MHz)
 is used only in scan shift.
 
 The measured trees are listed below. The figures come from the clock
-report of the checks run, which times the top flat with the partitions'
+report of the record run, which times the top flat with the partitions'
 netlists and the flow's extraction. The limits are those of
 *Upstream PTM Bonding Engine: Design Specification*, sections 6.3 and 6.4.
 
 ============  ======  ======  ================  =========  =========================
 Clock         Corner  Sinks   Insertion (ns)    Skew (ns)  Limits (skew, insertion)
 ============  ======  ======  ================  =========  =========================
-core_clk      slow    20439   3.448-3.794       0.346      0.6, 5.1
-core_clk      typ     20439   2.211-2.489       0.278      0.6, 5.1
-core_clk      fast    20439   1.510-1.757       0.247      0.6, 5.1
-dspN_clk      slow    1895    2.594-2.686       0.092      0.6, 3.5
-dspN_clk      typ     1895    1.629-1.686       0.057      0.6, 3.5
-dspN_clk      fast    1895    1.093-1.146       0.053      0.6, 3.5
+core_clk      slow    20463   3.448-3.794       0.346      0.6, 5.1
+core_clk      typ     20463   2.211-2.489       0.278      0.6, 5.1
+core_clk      fast    20463   1.510-1.757       0.247      0.6, 5.1
+dspN_clk      slow    1904    2.271-2.339       0.068      0.6, 3.5
+dspN_clk      typ     1904    1.451-1.494       0.043      0.6, 3.5
+dspN_clk      fast    1904    0.985-1.033       0.048      0.6, 3.5
 ============  ======  ======  ================  =========  =========================
 
 The ``core_clk`` sinks are those of all five blocks, the SRAM clock pins
 included. The four DSP trees agree within 1 ps. Counted from the
-partition's own pins, the partition's core side sees ``core_clk`` at 1.245
-to 1.304 ns and its DSP side ``dsp_clk`` at 2.516 to 2.608 ns at the slow
-corner. The top's own 11,857 registers see ``core_clk`` at a mean of
+partition's own pins, the partition's core side sees ``core_clk`` at 1.276
+to 1.327 ns and its DSP side ``dsp_clk`` at 2.185 to 2.253 ns at the slow
+corner (record run). The top's own 11,857 registers see ``core_clk`` at a mean of
 3.398 ns at the slow corner and 1.498 ns at the fast corner (top run). The
 egress and register budgets of section 7 are taken at the top's mean
 arrival. The chip's registers on those ports must be clocked at that

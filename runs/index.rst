@@ -287,3 +287,12 @@ own violation count. Each run has a short record beside this file.
      - n/a (top layout unchanged)
      - 0 (sign-off drc; extra rules on the partition only)
      - 54.6% (partition), 81.8% (top), final
+   * - r31
+     - both
+     - partition layout r31 and top layout r29 rebuilt bit for bit at commit 79c6f01, both levels signed off in full with the record written and the kit's extra DRC rules
+     - +0.854 (partition), +0.118 (top), sign-off
+     - 0 (both)
+     - +0.036 (partition), +0.102 (top), sign-off
+     - n/a (layouts unchanged)
+     - 0 (sign-off drc, extra rules)
+     - 54.6% (partition), 81.8% (top), final
