@@ -5545,7 +5545,7 @@ module bond_tb;
     if (obeying) begin
       busy_lines.push_back(obeying_line);
     end
-    threshold_quiet(busy_lines);
+    threshold_quiet(busy_lines, overflow_lines, obeying);
     xoff_lines = 0;
     for (int l = 0; l < LINES; l++) begin
       xoff_lines -= ports[0].xoff_cycles[l];
@@ -5588,6 +5588,7 @@ module bond_tb;
         tb_fail($sformatf("backpressure: port 0 line %0d has no room to obey dsp_xoff", obeying_line));
       end
     end
+    threshold_late_rise();
     for (int l = 0; l < LINES; l++) begin
       ports[0].encoder[l].hold = !(l inside {overflow_lines} || (obeying && l == obeying_line));
     end
@@ -5669,20 +5670,34 @@ module bond_tb;
   // ==========================================================================
   // Step: dsp_xoff thresholds
   // ==========================================================================
-  // Part of backpressure. One line of port 0 goes quiet when the egress is
-  // held. Its last fragment is sized so that the line has written a multiple
-  // of four words since the reset, where bit 0 of the read pointer's Gray
-  // code is 0. Once the link has stalled and every word of the line has left,
-  // the line alone on the bus sends one 512-byte fragment and obeys dsp_xoff
-  // with its lag of 16 words. Its bit must rise exactly with the bus word
-  // that leaves fewer than 24 free words, after the latency of specification
-  // section 2.5, hold while the link stalls, and fall once the egress runs.
-  localparam int BUFFER_WORDS      = 64;
-  localparam int XOFF_ON_FREE      = 24;
-  localparam int XOFF_OFF_FREE     = 32;
-  localparam int CHUNK_WORDS       = 16;
-  localparam int THRESHOLD_BYTES   = 512;
-  localparam int THRESHOLD_LINES[3] = '{5, 3, 1};
+  // Part of backpressure, on port 0. When the egress is held, each measured
+  // line stops taking fragments from its source and ends on a multiple of
+  // four written words, where bit 0 of the read pointer's Gray code is 0.
+  // Once the link has stalled and their words have left, the lines send one
+  // fragment each in turn, alone on the bus, and obey dsp_xoff with its lag
+  // of 16 words. A line's bit must rise exactly with the bus word that leaves
+  // fewer than 24 free words, after the latency of specification section
+  // 2.5. A line that does not overflow later must then hold it while the
+  // link stalls and see it fall once the egress runs.
+  //
+  // The first line sends 512 bytes and keeps its fragment open until the
+  // egress runs. The others send 192 bytes, which end within the lag, so that
+  // they hold no descriptor entry while the overflow lines send. Line 0 and
+  // the other lines that overflow with 16-byte frames are measured in the
+  // stall too, because those frames fill the descriptor FIFO rather than the
+  // buffer. Line 4, whose read pointer already rests on a multiple of four,
+  // is measured on the first fragment of its overflow instead, alone on the
+  // bus and ignoring dsp_xoff. Line 2 stalls the link and is not measured.
+  // With +obeying_line only the first quiet line is measured, to leave the
+  // obeying line its descriptor entries.
+  localparam int BUFFER_WORDS       = 64;
+  localparam int XOFF_ON_FREE       = 24;
+  localparam int XOFF_OFF_FREE      = 32;
+  localparam int CHUNK_WORDS        = 16;
+  localparam int THRESHOLD_BYTES    = 512;
+  localparam int SHORT_BYTES        = 192;
+  localparam int THRESHOLD_LINES[5] = '{5, 3, 1, 0, 4};
+  localparam int OVERFLOW_LINE      = 4;
 
   // The bus word is sampled one DSP edge after the DSP drives it, its record
   // reaches the line buffer four edges later and the pin one more, so the
@@ -5692,12 +5707,15 @@ module bond_tb;
   localparam int PIN_CYCLES        = 1;
   localparam int RISE_CYCLES       = SAMPLE_CYCLES + RECORD_CYCLES + PIN_CYCLES;
 
-  int         threshold_line = -1;
-  int         threshold_words;
-  int         threshold_held;
-  bit         threshold_watching;
-  real        threshold_fall_ns;
-  tb_fragment threshold_fragment;
+  int  threshold_lines[$];
+  int  threshold_late = -1;
+  int  threshold_words[LINES];
+  int  threshold_held[LINES];
+  bit  threshold_hold[LINES];
+  bit  threshold_overflow[LINES];
+  bit  threshold_measured[LINES];
+  bit  threshold_watching[LINES];
+  real threshold_fall_ns[LINES];
 
   // Words a line has written since the run's reset: every fragment placed
   // in its stream, each packed from its first payload octet
@@ -5725,9 +5743,37 @@ module bond_tb;
     return count;
   endfunction
 
-  // At the egress hold: the line takes no more fragments from its source
-  // and ends on a multiple of four words
-  task automatic threshold_quiet(int busy_lines[$]);
+  // At the egress hold: the lines to measure
+  task automatic threshold_quiet(int busy_lines[$], int overflow_lines[$], bit first_only);
+    int line;
+    threshold_lines.delete();
+    threshold_late = -1;
+    foreach (THRESHOLD_LINES[i]) begin
+      line                     = THRESHOLD_LINES[i];
+      threshold_overflow[line] = line inside {overflow_lines};
+      threshold_measured[line] = 1'b0;
+      threshold_watching[line] = 1'b0;
+      if (first_only ? (line inside {busy_lines} || threshold_lines.size() > 0)
+                     : (line inside {busy_lines} && !threshold_overflow[line])) begin
+        continue;
+      end
+      if (threshold_overflow[line] && line == OVERFLOW_LINE) begin
+        threshold_late = line;
+        $display("[%0.1f ns] threshold: port 0 line %0d is measured as it overflows, after %0d words", now_ns(), line,
+                 words_written(line));
+      end else begin
+        threshold_lines.push_back(line);
+        threshold_pad(line);
+      end
+    end
+    if (threshold_lines.size() == 0 && threshold_late < 0) begin
+      $display("threshold: every line of port 0 has a role in this run, the threshold step is left out");
+    end
+  endtask
+
+  // The line takes no more fragments from its source and ends on a multiple
+  // of four words
+  task automatic threshold_pad(int line);
     int         group;
     int         words;
     int         size;
@@ -5735,70 +5781,80 @@ module bond_tb;
     bit         had_choices;
     tb_fragment last;
 
-    threshold_line = -1;
-    foreach (THRESHOLD_LINES[i]) begin
-      if (threshold_line < 0 && !(THRESHOLD_LINES[i] inside {busy_lines})) begin
-        threshold_line = THRESHOLD_LINES[i];
-      end
-    end
-    if (threshold_line < 0) begin
-      $display("threshold: every line of port 0 has a role in this run, the threshold step is left out");
-      return;
-    end
-    group = line_group(0, threshold_line);
-    ports[0].encoder[threshold_line].source = null;
-    had_choices = source[group].line_choices.exists(threshold_line);
+    group                         = line_group(0, line);
+    threshold_hold[line]          = ports[0].encoder[line].hold;
+    ports[0].encoder[line].hold   = 1'b0;
+    ports[0].encoder[line].source = null;
+    had_choices                   = source[group].line_choices.exists(line);
     if (had_choices) begin
-      saved = source[group].line_choices[threshold_line];
+      saved = source[group].line_choices[line];
     end
 
     // A frame already being cut can give a shorter piece, so the words are
     // counted again after each one.
-    words = words_written(threshold_line);
+    words = words_written(line);
     for (int round = 0; round < 4 && words % 4 != 0; round++) begin
       size = 64 + 4 * ((4 - words % 4) % 4);
-      source[group].line_choices[threshold_line] = '{size};
-      last = source[group].next_fragment(0, threshold_line);
+      source[group].line_choices[line] = '{size};
+      last = source[group].next_fragment(0, line);
       if (last == null) begin
         break;
       end
-      ports[0].encoder[threshold_line].forced.push_back(last);
+      ports[0].encoder[line].forced.push_back(last);
       words += (last.payload.size() + 3) / 4;
     end
     if (had_choices) begin
-      source[group].line_choices[threshold_line] = saved;
+      source[group].line_choices[line] = saved;
     end else begin
-      source[group].line_choices.delete(threshold_line);
+      source[group].line_choices.delete(line);
     end
-    $display("[%0.1f ns] threshold: port 0 line %0d goes quiet after %0d words", now_ns(), threshold_line, words);
+    $display("[%0.1f ns] threshold: port 0 line %0d goes quiet after %0d words", now_ns(), line, words);
   endtask
 
-  // Before the link stalls: every word of the line must have left
+  // Before the link stalls: every word of the lines must have left
   task automatic threshold_settle();
+    int  kept[$];
+    bit  empty;
+    real start;
+    start = now_ns();
+    foreach (threshold_lines[i]) begin
+      threshold_empty(threshold_lines[i], start, empty);
+      if (empty) begin
+        kept.push_back(threshold_lines[i]);
+      end else begin
+        ports[0].encoder[threshold_lines[i]].source = source[line_group(0, threshold_lines[i])];
+        ports[0].encoder[threshold_lines[i]].hold   = threshold_hold[threshold_lines[i]];
+      end
+    end
+    threshold_lines = kept;
+    if (threshold_late >= 0) begin
+      threshold_empty(threshold_late, start, empty);
+      if (!empty) begin
+        threshold_late = -1;
+      end
+    end
+  endtask
+
+  task automatic threshold_empty(int line, real start, output bit empty);
     line_encoder encoder;
-    real         start;
     bit [31:0]   fragments;
     bit [31:0]   aborts;
     int          expected;
-    if (threshold_line < 0) begin
-      return;
-    end
-    encoder = ports[0].encoder[threshold_line];
-    start   = now_ns();
+    encoder = ports[0].encoder[line];
     while ((encoder.open || encoder.end_pending() || encoder.forced.size() > 0) && now_ns() - start < 40000.0) begin
       cycles(16);
     end
-    expected = good_ends(threshold_line);
+    expected = good_ends(line);
     do begin
       cycles(32);
-      u_reg.read(line_addr(0, threshold_line, LR_FRAGMENTS), fragments);
+      u_reg.read(line_addr(0, line, LR_FRAGMENTS), fragments);
     end while (fragments != expected && now_ns() - start < 40000.0);
-    u_reg.read(line_addr(0, threshold_line, LR_ABORTS), aborts);
-    threshold_words = words_written(threshold_line);
-    if (encoder.open || fragments != expected || aborts != 0 || threshold_words % 4 != 0) begin
+    u_reg.read(line_addr(0, line, LR_ABORTS), aborts);
+    threshold_words[line] = words_written(line);
+    empty = !encoder.open && fragments == expected && aborts == 0 && threshold_words[line] % 4 == 0;
+    if (!empty) begin
       tb_fail($sformatf("threshold: port 0 line %0d is not empty before the stall: FRAGMENTS %0d of %0d, ABORTS %0d, %0d words written",
-                        threshold_line, fragments, expected, aborts, threshold_words));
-      threshold_line = -1;
+                        line, fragments, expected, aborts, threshold_words[line]));
     end
   endtask
 
@@ -5808,18 +5864,50 @@ module bond_tb;
     return (j <= 63) ? 1 + j : 65 * (1 + (j - 64) / 64) + 1 + (j - 64) % 64;
   endfunction
 
-  // With the link stalled: the line alone on the bus, counted word by word.
-  // The line engine keeps back the octets that may be a packet's TC-CRC, so
-  // a payload word that ends on the second octet of its bus word was seen to
-  // take one cycle more than the four of the specification. The fragment is
-  // therefore started on a codeword whose parity puts the last octet of
-  // payload word 41 first in its bus word.
+  // With the link stalled: the lines one after another
   task automatic threshold_rise();
+    int line;
+    foreach (threshold_lines[i]) begin
+      line = threshold_lines[i];
+      threshold_measure(line, (i == 0 && !threshold_overflow[line]) ? THRESHOLD_BYTES : SHORT_BYTES, 1'b0);
+      if (threshold_overflow[line]) begin
+        ports[0].encoder[line].source = source[line_group(0, line)];
+        ports[0].encoder[line].hold   = threshold_hold[line];
+      end
+    end
+  endtask
+
+  // At the start of the overflow: line 4 on its first fragment
+  task automatic threshold_late_rise();
+    int line;
+    if (threshold_late < 0) begin
+      return;
+    end
+    line                          = threshold_late;
+    threshold_hold[line]          = ports[0].encoder[line].hold;
+    ports[0].encoder[line].hold   = 1'b0;
+    ports[0].encoder[line].source = null;
+    ports[0].xoff_ignored[line]   = 1'b1;
+    threshold_measure(line, OVERFLOW_BYTES, 1'b1);
+    ports[0].encoder[line].source = source[line_group(0, line)];
+    ports[0].encoder[line].hold   = threshold_hold[line];
+  endtask
+
+  // One line alone on the bus, counted word by word. The line engine keeps
+  // back the octets that may be a packet's TC-CRC, so a payload word that
+  // ends on the second octet of its bus word was seen to take one cycle more
+  // than the four of the specification. The fragment is therefore started on
+  // a codeword whose parity puts the last octet of payload word 41 first in
+  // its bus word. A line that ignores dsp_xoff is followed until 16 edges
+  // after the rise.
+  task automatic threshold_measure(int line, int bytes, bit ignoring);
     line_encoder encoder;
+    tb_fragment  fragment;
     bit          active[LINES];
     int          group;
-    int          line;
     int          target;
+    int          saved[$];
+    bit          had_choices;
     longint      base;
     longint      next_codeword;
     longint      words;
@@ -5837,26 +5925,29 @@ module bond_tb;
     bit          gap;
     bit [31:0]   fragments;
 
-    if (threshold_line < 0) begin
-      return;
-    end
-    line    = threshold_line;
     encoder = ports[0].encoder[line];
     group   = line_group(0, line);
     target  = BUFFER_WORDS - XOFF_ON_FREE + 1;
     u_reg.read(line_addr(0, line, LR_FRAGMENTS), fragments);
-    if (fragments != good_ends(line) || words_written(line) != threshold_words) begin
+    if (fragments != good_ends(line) || words_written(line) != threshold_words[line]) begin
       tb_fail($sformatf("threshold: port 0 line %0d changed before its fragment (FRAGMENTS %0d of %0d)", line, fragments,
                         good_ends(line)));
-      threshold_line = -1;
       return;
     end
-    source[group].line_choices[line] = '{THRESHOLD_BYTES};
-    threshold_fragment = source[group].next_fragment(0, line);
-    source[group].line_choices.delete(line);
-    if (threshold_fragment.payload.size() != THRESHOLD_BYTES) begin
+    had_choices = source[group].line_choices.exists(line);
+    if (had_choices) begin
+      saved = source[group].line_choices[line];
+    end
+    source[group].line_choices[line] = '{bytes};
+    fragment = source[group].next_fragment(0, line);
+    if (had_choices) begin
+      source[group].line_choices[line] = saved;
+    end else begin
+      source[group].line_choices.delete(line);
+    end
+    if (fragment.payload.size() != bytes) begin
       tb_fail($sformatf("threshold: the fragment of port 0 line %0d has %0d bytes, expected %0d", line,
-                        threshold_fragment.payload.size(), THRESHOLD_BYTES));
+                        fragment.payload.size(), bytes));
     end
 
     // line alone on the bus, fragment into the codeword of the right parity
@@ -5871,7 +5962,7 @@ module bond_tb;
       end
       next_codeword = encoder.octets_sent + 65 - encoder.position;
     end while ((next_codeword + packet_octet(2 + 4 * target)) % 2 != 0);
-    encoder.forced.push_back(threshold_fragment);
+    encoder.forced.push_back(fragment);
 
     // Octets of the packet are those after its start code, less the sync
     // octet at the head of every codeword. The header takes two of them.
@@ -5888,7 +5979,7 @@ module bond_tb;
     started        = 1'b0;
     trailing       = 1'b0;
     gap            = 1'b0;
-    while (cycle < 4000 && quiet_cycles < 64) begin
+    while (cycle < 4000 && quiet_cycles < 64 && !(ignoring && rise_word != 0 && cycle >= rise_cycle + 16)) begin
       @(negedge dsp_tick[0]);
       if (ports[0].line_words[line] != base) begin
         base        = ports[0].line_words[line];
@@ -5898,6 +5989,9 @@ module bond_tb;
           if (started && position[i] != 0) begin
             packet_octets++;
             complete = (packet_octets > 2) ? (packet_octets - 2) / 4 : 0;
+            if (complete > (bytes + 3) / 4) begin
+              complete = (bytes + 3) / 4;
+            end
             if (complete == target && complete_word == 0) begin
               complete_word  = int'(words) + 1;
               complete_cycle = cycle + 1;
@@ -5905,7 +5999,7 @@ module bond_tb;
             end
           end else if (!started && !(i == 0 && position[1] == 0) &&
                        encoder.mark_kind[position[i]] == line_encoder::MARK_START &&
-                       encoder.mark_fragment[position[i]] == threshold_fragment) begin
+                       encoder.mark_fragment[position[i]] == fragment) begin
             started = 1'b1;
           end
         end
@@ -5934,7 +6028,7 @@ module bond_tb;
 
     // figures and verdict
     $display("threshold: port 0 line %0d empty after %0d words, payload word %0d (%0d words free) complete with bus word %0d of the fragment",
-             line, threshold_words, target, BUFFER_WORDS - target, complete_word);
+             line, threshold_words[line], target, BUFFER_WORDS - target, complete_word);
     $display("threshold: port 0 line %0d dsp_xoff rose after bus word %0d, expected after word %0d (%0d DSP edges later)",
              line, rise_word, complete_word + RISE_CYCLES, RISE_CYCLES);
     if (gap || trailing || complete_word == 0) begin
@@ -5945,45 +6039,63 @@ module bond_tb;
       tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff rose after bus word %0d, expected after word %0d",
                         line, rise_word, complete_word + RISE_CYCLES));
     end
-    threshold_held = complete;
-    $display("threshold: port 0 line %0d stopped after bus word %0d with %0d payload words sent, dsp_xoff held",
-             line, words, complete);
-    threshold_fall_ns  = 0.0;
-    threshold_watching = 1'b1;
+    threshold_held[line] = complete;
+    if (ignoring) begin
+      $display("threshold: port 0 line %0d goes on ignoring dsp_xoff after bus word %0d with %0d payload words sent",
+               line, words, complete);
+    end else begin
+      $display("threshold: port 0 line %0d stopped after bus word %0d with %0d payload words sent, dsp_xoff held",
+               line, words, complete);
+    end
+    if (!threshold_overflow[line]) begin
+      threshold_measured[line] = 1'b1;
+      threshold_fall_ns[line]  = 0.0;
+      threshold_watching[line] = 1'b1;
+    end
   endtask
 
-  // Once the egress runs, the drain takes the whole chunks of the line, at
+  // Once the egress runs, the drain takes the whole chunks of each line, at
   // least two of them, which leaves 32 or more free words
   task automatic threshold_fall(real egress_ns, real limit_ns);
     bit [31:0] aborts;
-    if (threshold_line < 0) begin
-      return;
+    int        line;
+    foreach (threshold_lines[i]) begin
+      line                     = threshold_lines[i];
+      threshold_watching[line] = 1'b0;
+      if (threshold_overflow[line]) begin
+        continue;
+      end
+      ports[0].encoder[line].source = source[line_group(0, line)];
+      if (!threshold_measured[line]) begin
+        continue;
+      end
+      if (BUFFER_WORDS - threshold_held[line] + 2 * CHUNK_WORDS < XOFF_OFF_FREE) begin
+        tb_fail($sformatf("threshold: port 0 line %0d holds %0d words, too many for two chunks to clear dsp_xoff",
+                          line, threshold_held[line]));
+      end
+      if (threshold_fall_ns[line] == 0.0 || threshold_fall_ns[line] > egress_ns + limit_ns) begin
+        tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff did not fall within %0.1f us of the egress running",
+                          line, limit_ns / 1000.0));
+      end else if (threshold_fall_ns[line] < egress_ns) begin
+        tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff fell %0.1f ns before the egress ran, with %0d words free",
+                          line, egress_ns - threshold_fall_ns[line], BUFFER_WORDS - threshold_held[line]));
+      end else begin
+        $display("threshold: port 0 line %0d dsp_xoff fell %0.2f us after the egress ran, at least %0d words free once two chunks left",
+                 line, (threshold_fall_ns[line] - egress_ns) / 1000.0,
+                 BUFFER_WORDS - threshold_held[line] + 2 * CHUNK_WORDS);
+      end
+      u_reg.read(line_addr(0, line, LR_ABORTS), aborts);
+      if (aborts != 0) begin
+        tb_fail($sformatf("threshold: port 0 line %0d obeyed dsp_xoff and counts %0d ABORTS", line, aborts));
+      end
     end
-    threshold_watching = 1'b0;
-    if (BUFFER_WORDS - threshold_held + 2 * CHUNK_WORDS < XOFF_OFF_FREE) begin
-      tb_fail($sformatf("threshold: port 0 line %0d holds %0d words, too many for two chunks to clear dsp_xoff",
-                        threshold_line, threshold_held));
-    end
-    if (threshold_fall_ns == 0.0 || threshold_fall_ns > egress_ns + limit_ns) begin
-      tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff did not fall within %0.1f us of the egress running",
-                        threshold_line, limit_ns / 1000.0));
-    end else if (threshold_fall_ns < egress_ns) begin
-      tb_fail($sformatf("threshold: port 0 line %0d dsp_xoff fell %0.1f ns before the egress ran, with %0d words free",
-                        threshold_line, egress_ns - threshold_fall_ns, BUFFER_WORDS - threshold_held));
-    end else begin
-      $display("threshold: port 0 line %0d dsp_xoff fell %0.2f us after the egress ran, at least %0d words free once two chunks left",
-               threshold_line, (threshold_fall_ns - egress_ns) / 1000.0, BUFFER_WORDS - threshold_held + 2 * CHUNK_WORDS);
-    end
-    u_reg.read(line_addr(0, threshold_line, LR_ABORTS), aborts);
-    if (aborts != 0) begin
-      tb_fail($sformatf("threshold: port 0 line %0d obeyed dsp_xoff and counts %0d ABORTS", threshold_line, aborts));
-    end
-    ports[0].encoder[threshold_line].source = source[line_group(0, threshold_line)];
   endtask
 
   always @(negedge dsp_tick[0]) begin
-    if (threshold_watching && threshold_fall_ns == 0.0 && !dsp_xoff[0][threshold_line]) begin
-      threshold_fall_ns = now_ns();
+    for (int l = 0; l < LINES; l++) begin
+      if (threshold_watching[l] && threshold_fall_ns[l] == 0.0 && !dsp_xoff[0][l]) begin
+        threshold_fall_ns[l] = now_ns();
+      end
     end
   end
 
