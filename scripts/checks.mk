@@ -561,7 +561,7 @@ check-shift-case:
 # backpressure on a copy of the partition whose line buffer sends the read
 # pointer to the DSP side with bit 0 of its Gray code held at 1, so that a
 # read pointer at a multiple of four is seen one word ahead. Passes only when
-# the run fails on the dsp_xoff rise of the threshold step alone.
+# the run fails on dsp_xoff rises of the threshold step alone.
 THRESHOLD_CASE_RUN   := +test=backpressure +period_ns=7.0765 +seed=1
 THRESHOLD_CASE_BENCH  = $(patsubst $(call rtl_file,port/line_buffer.sv),$(CHECKS)/cases/threshold/line_buffer.sv,$(FLOW_CONTROL_BENCH))
 
@@ -576,9 +576,31 @@ check-threshold-case:
 	  || { tail -20 $(CHECKS)/cases/threshold/build.log; exit 1; }
 	@log=$(CHECKS)/cases/threshold/threshold_case.log; \
 	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/threshold/obj/bond_tb $(THRESHOLD_CASE_RUN) > $$log 2>&1; status=$$?; \
-	  grep -hE '^threshold:|BENCH|%Error' $$log | head -8; \
+	  grep -hE '^threshold: .* rose after|BENCH|%Error' $$log | head -16; \
+	  rises=$$(grep -cE '^\[[0-9.]+ ns\] BENCH FAIL: threshold: port 0 line [0-9] dsp_xoff rose after bus word [0-9]+, expected after word [0-9]+$$' $$log); \
+	  [ $$status -ne 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && [ $$rises -ge 1 ] \
+	    && grep -qx "BENCH FAIL: $$rises failures in test backpressure" $$log
+
+# The same with Gray bit 0 held at 1 for line 0 alone, the line of the
+# partition's mutant. Passes only when the run fails on line 0's rise alone.
+# THRESHOLD_LINE_EDIT may name another edit file, to see the check fail.
+THRESHOLD_LINE_EDIT  ?= tests/cases/rd_gray_bit0_stuck_line0.sed
+THRESHOLD_LINE_BENCH  = $(patsubst $(call rtl_file,port/line_buffer.sv),$(CHECKS)/cases/threshold_line/line_buffer.sv,$(FLOW_CONTROL_BENCH))
+
+check-threshold-line-case:
+	@rm -rf $(CHECKS)/cases/threshold_line
+	@mkdir -p $(CHECKS)/cases/threshold_line
+	@sed -f $(THRESHOLD_LINE_EDIT) $(call rtl_file,port/line_buffer.sv) > $(CHECKS)/cases/threshold_line/line_buffer.sv
+	@! cmp -s $(call rtl_file,port/line_buffer.sv) $(CHECKS)/cases/threshold_line/line_buffer.sv
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --threads 1 \
+	  --top-module bond_tb --Mdir $(CHECKS)/cases/threshold_line/obj -o bond_tb \
+	  $(THRESHOLD_LINE_BENCH) > $(CHECKS)/cases/threshold_line/build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/cases/threshold_line/build.log; exit 1; }
+	@log=$(CHECKS)/cases/threshold_line/threshold_line_case.log; \
+	  timeout $(FLOW_CONTROL_WALL) $(CHECKS)/cases/threshold_line/obj/bond_tb $(THRESHOLD_CASE_RUN) > $$log 2>&1; status=$$?; \
+	  grep -hE '^threshold: .* rose after|BENCH|%Error' $$log | head -16; \
 	  [ $$status -ne 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] \
-	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: threshold: port 0 line [0-9] dsp_xoff rose after bus word [0-9]+, expected after word [0-9]+$$' $$log \
+	    && grep -qE '^\[[0-9.]+ ns\] BENCH FAIL: threshold: port 0 line 0 dsp_xoff rose after bus word [0-9]+, expected after word [0-9]+$$' $$log \
 	    && grep -qx 'BENCH FAIL: 1 failures in test backpressure' $$log
 
 # ----------------------------------------------------------------------------
@@ -746,7 +768,7 @@ check-views-reset-case: views
 checks-cases: check-floorplan-case check-clocks-case check-reset-timing-case check-reset-x-case check-scan-flush-case \
               check-stop-restart-case check-views-case check-views-reset-case check-lost-rule-case check-evict-apart-case \
               check-other-losses-case check-unsettled-case check-running-cut-case check-expiry-late-case check-shift-case \
-              check-threshold-case check-commit-visibility-case
+              check-threshold-case check-threshold-line-case check-commit-visibility-case
 
 # Listed misses: tests that the design is known to fail, kept out of checks
 misses: check-flow-control-full
@@ -764,6 +786,6 @@ checks: $(CHECK_FLOORPLAN) checks-cases $(CHECK_CLOCKS) check-flat-timing $(CHEC
         check-release-wait check-even-eviction check-stop-restart-netlist-build $(CHECK_STOP_RESTART) check-stop-restart-netlist \
         check-stop-restart-case check-lost-rule-case check-evict-apart-case check-other-losses-case check-unsettled-case \
         check-running-cut-case \
-        check-expiry-late-case check-shift-case check-threshold-case $(CHECK_VIEWS) check-views-case \
+        check-expiry-late-case check-shift-case check-threshold-case check-threshold-line-case $(CHECK_VIEWS) check-views-case \
         check-views-reset-case \
         check-scan-shift check-flow-control-full check-eviction-count check-line-enable-skip checks-cases checks misses report-abstract
