@@ -132,6 +132,17 @@ took 55.1 s with the bench before the change and 59.7 s after it. The
 sign-off's guideline is 40 s, and the suite misses it on this machine
 today with or without the change.
 
+Every own check that builds the testbench was run again at commit d70fed3
+on the same layouts (``make -k`` of check-flow-control, check-scan-shift,
+check-release-wait, check-even-eviction, check-eviction-count,
+check-line-enable-skip, the bad-input cases that build the bench,
+check-threshold-case, check-threshold-line-case and the stop/restart runs
+on the final netlists), and every one passed. The listed miss
+``check-flow-control-full`` still fails the same way, with line 1
+obeying ``dsp_xoff`` and losing one fragment (``ABORTS`` reads 2). CI
+passed in 1,016 s at commit d70fed3 from an empty build folder, beside
+those checks.
+
 5 Not Checked
 =============
 
